@@ -1,0 +1,333 @@
+Channel estimator interface
+===========================
+
+The block has four data interfaces on its west edge and its clock, reset and
+scan pins on the south edge. Everything is synchronous to the rising edge of
+``clk_core``. Every input goes into a register first, and every output comes
+straight from a register, except ``pilot_in_ready``, ``body_out_valid`` and
+``response_out_valid``, which are also gated low during reset.
+
+
+Ports
+-----
+
+======================  ===  =====  ===  ==================================
+Port                    Dir  Width  ns   Use
+======================  ===  =====  ===  ==================================
+``clk_core``            in   1           75.6 MHz, 13.227 ns
+``rst_n``               in   1      7.3  synchronous reset, active low
+``sample_in_valid``     in   1      5.3  one sample every ten cycles
+``sample_in_frame``     in   1      5.3  with valid, frame sample 0
+``sample_in_data``      in   24     5.3  I in 23:12, Q in 11:0
+``body_out_valid``      out  1      5.3  one cycle per body sample
+``body_out_frame``      out  1      5.3  with valid, body sample 0
+``body_out_data``       out  24     5.3  I in 23:12, Q in 11:0
+``pilot_in_valid``      in   1      6.0  word on offer
+``pilot_in_ready``      out  1      6.0  word can be accepted
+``pilot_in_tag``        in   1      6.0  0 pilot word, 1 configuration word
+``pilot_in_last``       in   1      6.0  last word of a frame or packet
+``pilot_in_data``       in   32     6.0  pilot: I in 31:16, Q in 15:0
+``response_out_valid``  out  1      6.6  word on offer
+``response_out_ready``  in   1      6.6  word can be accepted
+``response_out_tag``    out  1      6.6  0 response word, 1 status word
+``response_out_last``   out  1      6.6  last word of a frame or reply
+``response_out_data``   out  32     6.6  response: I in 31:16, Q in 15:0
+``scan_en``             in   1      5.3  scan shift enable
+``scan_in``             in   8      5.3  scan chain inputs
+``scan_out``            out  8      5.3  scan chain outputs
+======================  ===  =====  ===  ==================================
+
+Samples and words are two's complement. The budget in the ``ns`` column is
+the share of the 13.227 ns period that the neighbouring block uses, counted
+from the mean clock arrival at our registers. An input budget of 5.3 ns means
+the data reaches the pin at most 5.3 ns after the clock, which leaves us
+13.227 - 5.3 - 0.40 = 7.5 ns to the input register. An output budget of
+6.6 ns means our data must reach the pin 6.6 ns before the next clock edge.
+The minimum delay is 0 ns both ways. In scan shift every port has 16 ns of a
+40 ns period. Inputs are driven by ``sky130_fd_sc_hd__buf_2`` (the clock by
+``sky130_fd_sc_hd__clkbuf_4``), and outputs drive 10 fF.
+
+
+Samples in
+----------
+
+The front end presents one sample every ten cycles and cannot be held back.
+A frame is 4,200 samples, and ``sample_in_frame`` marks sample 0. The first
+frame mark accepted after reset starts a free-running ten-cycle grid, whose
+phase 0 is the cycle of that mark. After that the input follows these rules:
+
+* A frame mark on phase 0 starts a new frame. If the frame before it did not
+  deliver 4,200 samples, a framing error is counted.
+* A frame mark off the grid counts a cadence error, restarts the grid at the
+  mark and starts a new frame there. Every body sample still in flight is
+  discarded, so ``body_out`` stops at once.
+* While a frame is open (samples 1 to 4,199), a sample off the grid or a
+  missing sample on phase 0 counts a cadence error and closes the frame. The
+  input then waits for a frame mark.
+* After sample 4,199 the next sample on phase 0 must carry the mark.
+  Otherwise a framing error is counted, the sample is dropped and the input
+  waits for a mark. A pause with no samples is normal.
+* While the input waits for a mark, samples without one are dropped and not
+  counted.
+
+Note that a frame closed early is counted again as a framing error when the
+next mark arrives on the grid. An off-grid mark counts only as a cadence
+error.
+
+
+Body out
+--------
+
+Every accepted body sample leaves once, 10,240 cycles after the cycle in
+which it was at the input port, with ``body_out_valid`` high for one cycle.
+``body_out_frame`` marks body sample 0. Samples 0 to 255 are cleaned of the
+header tail, and samples 256 to 3,779 pass unchanged. A closed frame's body
+ends with its last accepted sample. An off-grid frame mark or a reset
+discards the samples in flight. The receiver cannot hold the output back.
+
+
+Valid and ready
+---------------
+
+The pilot and the response interfaces use the same handshake:
+
+* A word is transferred at a rising edge at which valid and ready are both
+  high.
+* Once the sender raises valid, it holds valid, tag, last and data steady
+  until the word is transferred.
+* Ready may rise or fall in any cycle, with or without valid.
+* Our ``pilot_in_ready`` and ``response_out_valid`` come from registers and do
+  not depend on the other side's signals in the same cycle.
+
+The receiver of the response interface may hold ``response_out_ready`` low as
+long as it likes. No word is lost or repeated, and the block goes on
+correlating and cancelling meanwhile.
+
+
+Pilots and configuration in
+---------------------------
+
+The pilot interface carries pilot frames (tag 0) and configuration packets
+(tag 1). A frame or packet is the run of accepted words from the word after a
+``last`` up to the next word with ``last`` high, and the tag of its first word
+gives its type. A word with the other tag inside it makes it invalid, and it
+is discarded and counted (``pilot_frame_errors`` or ``packet_errors``).
+
+A pilot frame holds exactly 128 words, ``y_0`` to ``y_127``, with ``last`` on
+``y_127``. Pilot *n* belongs to carrier 29 *n*. A frame of any other length is
+discarded and counted in ``pilot_frame_errors``. The host must write the
+phasor table after power-up, before the first pilot frame. A reset leaves the
+table as it is.
+
+The decoder takes words into a four-word buffer and handles them from its
+head. Outside reset ``pilot_in_ready`` is low only in the first cycle after
+reset and when that buffer is full. The buffer fills when the word at its
+head has to wait, which happens in these cases:
+
+* A pilot word waits for the pilot RAM while the solver reads it. This lasts
+  a cycle or two.
+* The first word of a pilot frame waits while both pilot banks hold complete
+  frames that the solver has not released.
+* A phasor table data word waits while a solve or a response holds the
+  table.
+* A status read waits while an earlier reply has been requested and has not
+  started.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A packet is a header word followed by ``count`` data words. The header holds
+the opcode in bits 31:28, ``count`` in bits 27:16 and the address in bits
+15:0.
+
+======  ==============  ==================================================
+Opcode  Packet          Data words
+======  ==============  ==================================================
+1       register write  write registers ``address``, ``address`` + 1, ...
+2       table write     bits 23:0 write table entries ``address``,
+                        ``address`` + 1, ..., wrapping at 1,024
+3       status read     none, ``count`` must be 0
+======  ==============  ==================================================
+
+Every other opcode discards the packet and counts a packet error. A packet
+whose number of data words differs from ``count`` is also a packet error.
+Its register writes are dropped, because the decoder stages them and commits
+them only when the packet ends correctly. Table entries already written stay
+written, data words beyond ``count`` are not written, and a status read is
+not answered. A register address with no register is ignored and is not an
+error. A register write with ``count`` 0 is a valid packet that changes
+nothing.
+
+Table words are written as they arrive. A table entry ``t(r)`` holds the
+cosine in bits 23:12 and the sine in bits 11:0 (the specification, section
+Response generator). Here are three packets, all with tag 1:
+
+========  ====  =============  =========================================
+Word      Last  Data           Meaning
+========  ====  =============  =========================================
+header    0     ``1002_0000``  register write, two words from address 0
+data      0     ``0020_0000``  threshold
+data      1     ``0000_0003``  average shift 3
+header    1     ``3000_0000``  status read
+header    0     ``23B1_0000``  table write of 945 entries from 0
+data      0     ``007F_F000``  table entry 0, c = 2047 and s = 0
+========  ====  =============  =========================================
+
+The table packet goes on with entries 1 to 944, with ``last`` on entry 944.
+
+Registers
+~~~~~~~~~
+
+Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
+A write goes to a shadow register, and the shadow registers are copied to the
+active registers at the next accepted frame mark. The frame that mark starts
+uses the new values throughout.
+
+=======  =================  =====================================  =============
+Address  Register           Bits                                   Reset
+=======  =================  =====================================  =============
+0        ``threshold``      31:0, tracker threshold ``T``          ``0010_0000``
+1        ``average_shift``  2:0, profile average shift ``w``       2
+2        ``margin_shift``   2:0, replacement margin shift ``s_m``  1
+3        ``gain_scale``     15:0 mantissa, 20:16 shift             ``0008_0100``
+=======  =================  =====================================  =============
+
+The reset value of ``gain_scale`` is mantissa 256 and shift 8, a scale of
+1.0. The integration notes derive the value for a given FFT block.
+
+
+Response and status out
+-----------------------
+
+A response frame is 3,780 words with tag 0, for carriers 0 to 3,779 in
+order, with ``last`` on carrier 3,779. The frame for a pilot frame ends
+within 42,000 cycles of that pilot frame's last word when
+``response_out_ready`` stays high. The arithmetic is in the specification,
+section Response generator.
+
+A status reply is eight words with tag 1 and ``last`` on word 7. It reports
+the state in the cycle in which the decoder handles the status read, a few
+cycles after its acceptance.
+
+====  ========================================================================
+Word  Content
+====  ========================================================================
+0     31:24 ``5C``, 23:16 zero, 15:0 ``frames_published``
+1     7:0 ``slot_valid``, 31 late pilot flag (0 in A0), others zero
+2     delays of slots 3 to 0, slot 0 in 7:0
+3     delays of slots 7 to 4, slot 4 in 7:0
+4     31:24 ``cadence_errors``, 23:16 ``framing_errors``,
+      15:8 ``pilot_frame_errors``, 7:0 ``packet_errors``
+5     31:16 ``solves_done``, 15:0 ``excluded_slots``
+6     15:0 ``delays_ready_cycles`` of the last publication, 31:16 zero
+7     active registers: 2:0 average shift, 6:4 margin shift, 12:8 gain
+      shift, 31:16 gain mantissa, others zero
+====  ========================================================================
+
+Word 6 counts the cycles from the acceptance of body sample 0 to the
+publication, saturates at 65,535 and is 0 before the first publication. It
+depends on internal timing, and test cases do not compare it.
+
+=======================  =====  ============================================
+Counter                  Width  Counts
+=======================  =====  ============================================
+``frames_published``     16     publications of a delay set
+``cadence_errors``       8      cadence errors on the sample input
+``framing_errors``       8      framing errors on the sample input
+``pilot_frame_errors``   8      pilot frames discarded
+``packet_errors``        8      configuration packets discarded
+``solves_done``          16     completed solves
+``excluded_slots``       16     slots left out of a solve for a small pivot
+=======================  =====  ============================================
+
+Counters saturate at their maximum and only a reset clears them. In the B
+stepping, bit 31 of word 1 is set when the first word of a pilot frame is
+accepted while a solve is running, and it is cleared by the status read that
+reports it.
+
+
+Reset at each interface
+-----------------------
+
+The cycle numbers of reset are in the specification, section Reset. The
+block has one clock and one reset, and a reset of the block alone, with its
+neighbours running, behaves as below.
+
+=================  ==========================  ================================
+Interface          During reset                After reset
+=================  ==========================  ================================
+Samples in         samples are dropped         samples are dropped up to the
+                                               next frame mark, which starts
+                                               the grid without an error
+Body out           ``body_out_valid`` low,     resumes 10,240 cycles after the
+                   samples in flight are       first body sample accepted
+                   discarded
+Pilots and         ``pilot_in_ready`` low,     words are discarded up to and
+configuration      nothing is accepted         including the next word with
+                                               ``last`` high, and the next
+                                               word starts a frame or packet
+Response and       ``response_out_valid``      a frame or reply in progress is
+status             low                         cut off without ``last``, and
+                                               the next word starts a new one
+Registers,         return to their reset       shadow values written before
+counters           values                      the reset are lost
+=================  ==========================  ================================
+
+The sender on the pilot interface need not be reset with us. A word it holds
+through our reset is accepted once ready rises and counts as part of the
+discard. For example, a reset during word 300 of a table packet discards the
+rest of that packet, and a reset after pilot 60 discards pilots 61 to 127,
+so neither lands at the wrong address.
+
+
+Where requests meet
+-------------------
+
+========================  =====================================================
+Case                      Outcome
+========================  =====================================================
+Phasor table write        A data word is written only when neither a solve nor
+against solve or          a response holds the table. The decoder holds the
+response reads            word back meanwhile. A solve does not start while a
+                          table packet is in progress, and the solver keeps
+                          the table until its response has taken it. A solve
+                          and its response see the same table.
+Pilot banks while solve   Frame *n* + 1 fills the other bank during solve
+*n* runs                  *n*. The first word of frame *n* + 2 waits until
+                          solve *n* has released its bank at its end.
+Thresholds and weights    They take effect at the next accepted frame mark.
+written mid-frame         A packet that completes in the same cycle as the
+                          mark takes effect at the mark after. A correlation never sees
+                          a change, because a mark aborts it.
+Gain scale written        A solve uses the active value when it scales the
+mid-frame                 canceller gains at its end. Gains already in the
+                          table are not rescaled.
+Status reply against      A reply waits for the last word of the response
+response words            frame in progress, and a response frame waits while
+                          a reply is sent. If both are waiting when the
+                          generator is idle, the reply goes first. Words of
+                          the two are never interleaved.
+Single SRAM port of each  In the header window the write wins, which matters
+memory                    only when a frame mark aborts a correlation. In the
+                          delay line, writes and reads fall in different
+                          cycles of a slot. In the pilot RAM the solver wins
+                          and the decoder buffers its write. Only the tracker
+                          uses the profile RAM. The phasor table is shared as
+                          in the first row.
+New frame mark during a   The correlation is aborted and nothing is published.
+correlation               The slots, the canceller's set and the gain table
+                          stay as they were, and profile lags already written
+                          stay written.
+Publication and solve     The publication is applied first, then the solve
+end in one cycle          writes the gains of slots whose delay still matches
+                          its snapshot. The canceller takes the table as it
+                          stands after that cycle, with the new gains.
+Set and read of the late  Both come from words taken from the decoder's
+pilot flag                buffer, one per cycle, and cannot meet. The set
+                          would win.
+========================  =====================================================
+
+When a publication and a solve end are a few cycles apart, which comes
+first depends on internal timing, and the order is free. Test cases keep
+publications, solve ends and status reads at least 1,500 cycles apart, so
+their expected outputs do not depend on it.

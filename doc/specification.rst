@@ -1,0 +1,907 @@
+TDS-OFDM channel estimator
+==========================
+
+The channel estimator sits in the TDS-OFDM demodulator between the front end
+and the FFT and equalizer block. Each frame begins with a 420-sample
+pseudo-noise header, and we use that header three times. We correlate it
+against the known sequence to find up to eight echo delays. We subtract its
+tail from the first 256 body samples, where the echoes have smeared it. When
+the FFT block has returned the frame's 128 pilots, we fit a complex gain to
+each delay and send the equalizer the frequency response on all 3,780
+carriers.
+
+The block is one flat module, ``channel_estimator``, built in sky130 with the
+``sky130_fd_sc_hd`` library and nine SRAM macros. It runs on a single clock,
+``clk_core`` at 75.6 MHz (13.227 ns), which gives ten cycles per sample of the
+7.56 Msample/s input. The parameter ``LANES`` sets the number of
+correlator lanes and with it most of the size. It is planned at 16, and any
+value from 10 to 24 is acceptable. After the first synthesis at 16 lanes we
+set it to the value that comes nearest 38,000 instances. All units have their
+full function at any value of ``LANES``.
+
+The ports, packets, registers and status words are specified in the
+interface specification. The chip-level view (pin order, boundary timing,
+gain scale setting and power) is in the integration notes.
+
+
+Frame timing
+------------
+
+A frame is 4,200 samples: a 420-sample header and a 3,780-sample body. At one
+sample every ten cycles a frame lasts 42,000 cycles. We count cycles from the
+frame mark. Frame sample *i* is at the input port in cycle 10 *i*, and body
+sample *b* is frame sample 420 + *b*. The table follows one frame at
+``LANES`` = 16.
+
+.. table:: Events of one frame at 16 lanes
+
+   =================================================================  ===========
+   Event                                                              Cycle
+   =================================================================  ===========
+   Frame mark, header sample 0 at the port                            0
+   Body sample 0 at the port                                          4,200
+   Frame sample 511 written, ``window_full``                          5,112
+   Last correlation result (16 groups of about 278 cycles)            about 9,560
+   Publication of the delay set, canceller takes its gains            about 9,960
+   Body sample 0 on ``body_out``                                      14,440
+   Body sample 255 on ``body_out``, last cancelled sample             16,990
+   Last body sample at the port                                       41,990
+   Next frame mark                                                    42,000
+   Last body sample on ``body_out``                                   52,230
+   =================================================================  ===========
+
+The FFT block can return a frame's pilots only after the whole body has left
+us, so the pilots of frame *n* arrive while frame *n* + 1 comes in, and the
+solve and the response of frame *n* run alongside the correlation of frame
+*n* + 1. The requirement is that the last response word leaves within
+42,000 cycles of the last pilot, so that the estimator keeps up with one frame
+per frame time.
+
+The body latency follows from the slowest correlator. At 10 lanes the delay
+set is published about 8,400 cycles after body sample 0 enters, and the
+canceller must have it before that sample leaves. We round the wait up to a
+ring of 1,024 slots, which is one macro depth. A body sample therefore leaves
+10,240 cycles after it enters. The section `Cycle budgets`_ gives the margins.
+
+
+Units
+-----
+
+======================  ==================================================  ==========
+Module                  Job                                                 Clock gate
+======================  ==================================================  ==========
+``sample_input``        Registers the samples, keeps the ten-cycle grid,    none
+                        writes the header window, runs the delay line
+``header_correlator``   ``LANES`` complex correlators over 256 lags, then   per lane
+                        the power of each lag                               group
+``delay_tracker``       Averages the lag powers over frames, keeps eight    one
+                        path slots
+``gain_solver``         Least-squares fit of eight complex gains to the     one
+                        pilots
+``header_canceller``    Subtracts the header tail from body samples 0 to    none
+                        255
+``response_generator``  Frequency response on 3,780 carriers, status        one
+                        replies
+``packet_decoder``      Pilot and configuration words, registers, status    none
+                        counters
+======================  ==================================================  ==========
+
+The five memory wrappers and the phasor table multiplexer sit at the top
+level. The sections below give each unit's operation and its arithmetic,
+which the reference model and the RTL share bit for bit.
+
+Arithmetic conventions
+~~~~~~~~~~~~~~~~~~~~~~
+
+``x >>> n`` is an arithmetic shift right, which rounds toward minus infinity.
+``sat_n(v)`` clamps *v* to the symmetric range from -(2^(n-1) - 1) to
+2^(n-1) - 1, which keeps a negation from overflowing. Complex values are
+pairs of integers, a product (a + jb)(c + jd) is (ac - bd) + j(ad + bc) formed exactly,
+and ``conj`` negates the imaginary part. Sums are formed at full width and are
+shifted and saturated only where stated, and the order of accumulation does
+not change a result. A shift or saturation of a complex value acts on each part.
+
+The header sequence comes from an 8-bit Fibonacci LFSR with taps
+x^8 + x^6 + x^5 + x^4 + 1, started at ``8'h01``. Each step outputs ``s[0]``
+and shifts in ``s[0] ^ s[2] ^ s[3] ^ s[4]`` at the top. Output 0 is chip +1
+and output 1 is chip -1, which gives ``pn(k)`` for *k* = 0 to 254 with period
+255. The header chip is ``h(n) = pn((n - 82) mod 255)`` for *n* = 0 to 419, a
+PN255 with an 82-chip cyclic prefix and an 83-chip postfix. The transmitter
+sends ``A_h * h(n)`` on I and 0 on Q.
+
+Sample input
+~~~~~~~~~~~~
+
+The sample input keeps the ten-cycle grid, checks the cadence and framing
+rules of the interface specification, and counts their errors. It writes
+frame samples 0 to 511 to the header window at address *i* (the upper eight
+bits as zero) and raises ``window_full`` after sample 511. All body samples
+go into the delay line, a ring of 1,024 entries with one entry per grid
+slot.
+
+The delay line must deliver a sample 10,240 cycles after it entered, and
+the read takes three cycles to reach the canceller. The read therefore runs
+one slot ahead of the exit. For a sample at the port in cycle *t* of slot *s*:
+
+==============  ============================================================
+Cycle           Step
+==============  ============================================================
+*t*             Sample at the port
+*t* + 1         Input register holds it
+*t* + 2         Write to address *s* mod 1024
+*t* + 10,235    Exit decision for slot *s* + 1023
+*t* + 10,236    Read of address *s* mod 1024
+*t* + 10,237    Macro drives ``dout0`` after the falling edge, and the
+                wrapper flop captures it
+*t* + 10,238    Exit register captures the read data
+*t* + 10,239    ``exit_data``, and the canceller subtracts its correction
+*t* + 10,240    ``body_out`` register drives the port
+==============  ============================================================
+
+The write of slot *s* + 1024 reuses the address in cycle *t* + 10,242, six
+cycles after the read, and 1,024 entries are enough. Writes fall in the
+third cycle of a slot and reads in the seventh, and the single port does not
+see both in one cycle.
+
+Header correlator
+~~~~~~~~~~~~~~~~~
+
+For each lag *L* = 0 to 255 the correlator forms ::
+
+   C(L) = sum over n = 0..254 of h(n) * r(n + L)      (20-bit signed I and Q)
+   P(L) = (C_I * C_I + C_Q * C_Q) >> 8                (32-bit unsigned)
+
+where ``r(i)`` is header window sample *i* with 12-bit I and Q. The sum is at
+most 255 x 2,048 in magnitude, below 2^19, and ``P`` is below 2^31.
+
+The lanes work on ``LANES`` consecutive lags at a time. In a group starting at
+lag *L0*, step *m* reads ``r(L0 + m)`` and broadcasts it, and lane *j* adds it
+with chip ``h(m - j)`` while 0 <= *m* - *j* <= 254. A group takes
+255 + ``LANES`` - 1 steps, and there are ceil(256 / ``LANES``) groups. Each
+lane then passes its sum through the two-stage squarer, and the results go to
+the tracker in lag order. Lags of 256 and above are not computed. In the last
+group of 10 or 24 lanes the reads past sample 509 serve only such lanes, and
+the group may stop early.
+
+A frame mark that arrives during a correlation aborts it. Nothing is
+published for that frame.
+
+Delay tracker
+~~~~~~~~~~~~~
+
+The tracker keeps the profile ``A(L)``, a 32-bit unsigned average of ``P(L)``
+per lag in the profile RAM. It uses three active registers: the threshold
+``T``, the average shift ``w`` and the margin shift ``s_m``. For each result
+it reads ``A(L)``, updates it and writes it back ::
+
+   A(L) = A(L) + ((P(L) - A(L)) >>> w)     (difference 33-bit signed)
+
+The new value always lies between the old value and ``P(L)`` and fits 32
+bits. The RAM powers up with any content. After reset the flag ``primed`` is
+therefore clear, and the first pass writes ``A(L) = P(L)`` without a read.
+The flag is set at the first publication, which follows a complete pass, and
+a first pass that is aborted is simply repeated.
+
+There are eight slots, each with ``valid``, an 8-bit ``delay`` and a 32-bit
+``level``, reset to invalid, 0 and 0. As the lags stream in order:
+
+* A valid slot whose delay is *L* takes ``level = A(L)`` and notes in
+  ``below`` whether ``A(L) < T``.
+* Lag *L* is a candidate when ``A(L) >= T``, ``A(L) > A(L-1)`` and
+  ``A(L) >= A(L+1)`` (with ``A(-1) = A(256) = 0``) and no valid slot holds
+  delay *L*.
+* The eight strongest candidates are kept in order of ``A``, and on equal
+  values the lower lag comes first.
+
+Publication follows lag 255:
+
+1. ``slot_drop[i] = valid_i & below_i``. Dropped slots become invalid.
+2. Slots that are now free take the candidates, slot 0 first and the
+   strongest candidate first. A slot filled here is new, with
+   ``delay = lag`` and ``level = A(lag)``.
+3. If step 1 left all eight slots valid and there is a candidate, let *k* be
+   the valid slot with the lowest level (on equal levels, the highest index).
+   If ``A(best) > level_k + (level_k >> s_m)``, compared at 33 bits, slot *k*
+   takes the best candidate and is new. There is at most one replacement per
+   frame.
+4. The one-cycle strobe ``publish`` (kept as ``tracker_update``) presents
+   ``slot_valid``, ``slot_delay`` and ``slot_new``.
+
+``slot_drop`` is a registered two-input term per slot, and the selection in
+steps 2 and 3 reads the drop decision only through it. It is the insertion point of respin
+change a. An aborted frame publishes nothing and leaves the slots as they
+were, and the profile lags already written stay written.
+
+Gain solver
+~~~~~~~~~~~
+
+A solve starts when a full pilot bank is waiting, the response generator is
+idle and no phasor table packet is in progress. It takes a snapshot of
+``valid_i`` and ``d_i`` for the eight slots and holds ``solve_busy`` from its
+start until the response generator has taken over the phasor table.
+
+Pilot *n* = 0 to 127 sits on carrier ``k_n = 29 n``, and its word ``y_n`` has
+16-bit I and Q. The phasor for pilot *n* and slot *i* is
+``P_ni = ph((k_n * d_i) mod 3780)``. The solver reads each pilot once and its
+eight phasors, and adds 36 products into 36 independent running sums ::
+
+   A_ij = sum over n of conj(P_ni) * P_nj      for i < j   (28 sums)
+   b_i  = sum over n of conj(P_ni) * y_n                    (8 sums)
+
+Because the 36 sums do not depend on each other, the multiplier issues every
+cycle. The pilot bank is released at the end of the solve. The normalised
+system has 18-bit complex entries and a 24-bit right-hand side ::
+
+   M_ii = 65536
+   M_ij = sat18(A_ij >>> 13)   if slots i and j are both valid, else 0   (i < j)
+   M_ji = conj(M_ij)
+   c_i  = sat24(b_i >>> 14)    if slot i is valid, else 0
+
+The LDL factorisation runs over columns *j* = 0 to 7 in order. ``E`` and
+``L`` are 18-bit complex, ``D`` and ``Dinv`` 18-bit signed real. A slot is
+active when it is valid in the snapshot and has not been excluded ::
+
+   if slot j is not active:
+       D_j = 65536, Dinv_j = 4096, L_ij = 0 for every i
+   else:
+       D_j = (65536 * 2^14 - sum over k < j of Re(E_jk * conj(L_jk))) >>> 14
+       if D_j < 4096:
+           slot j is excluded (counted in status)
+       else:
+           Dinv_j = floor(2^28 / D_j)
+           for every active i > j:
+               E_ij = sat18((M_ij * 2^14 - sum over k < j of E_ik * conj(L_jk)) >>> 14)
+               L_ij = sat18((E_ij * Dinv_j) >>> 14)
+
+An excluded slot is treated as not active from then on. Its row and column of
+``L`` become zero, ``D_j = 65536``, ``Dinv_j = 4096``, ``c_j = 0``, and its
+gain is zero. Rows that are not active get ``L_ij = 0``. The pivot test keeps
+the divisor at 4,096 or more. The divider never sees zero, and ``Dinv`` is
+at most 65,536. It also leaves out a path that the 128 pilots cannot tell
+apart from the paths before it. Two paths alone do not trigger it. The worst
+pair within 255 lags is 130 apart, because 29 x 130 = 3,770 is ten carriers
+short of a full turn, and its second pivot is still about 21,400. Four paths
+at 0, 1, 130 and 131 in slots 0 to 3 leave the fourth pivot near 2,300, so
+slot 3 is excluded. An invalid slot gets a unit row and column with a zero
+right-hand side. With paths in slots 0 and 1 only, the other six solve to zero
+and no pivot is singular.
+
+The substitutions follow ::
+
+   z_i = sat24((c_i * 2^14 - sum over k < i of L_ik * z_k) >>> 14)           i = 0..7
+   w_i = sat24((z_i * Dinv_i) >>> 12)
+   x_i = sat24((w_i * 2^14 - sum over k > i of conj(L_ki) * x_k) >>> 14)     i = 7..0
+
+The gain ``g_i`` is ``x_i`` for an active slot and 0 otherwise. It is 24-bit
+complex in pilot units with four fraction bits. A single path of gain *h*
+gives ``g = 16 K h`` to within 0.1%, where *K* is the pilot word of a unit
+path. The canceller needs the gain in input units, and its copy is scaled by
+the ``gain_scale`` register (mantissa *m*, 16-bit unsigned, and shift *e*,
+0 to 31) ::
+
+   gc_i = sat16((g_i * m) >>> e)
+
+The integration notes derive *m* and *e* from the FFT block's scaling.
+
+All products run on one complex multiplier with an 18-bit complex operand
+*a*, a 24-bit complex operand *b*, three pipeline stages and one issue per
+cycle. ``Dinv`` comes from one sequential divider. In the factorisation and
+the substitutions a scoreboard holds back any operation whose operand is
+still in the multiplier. The loop from a result to the next operand is
+therefore never closed within one cycle.
+
+The solver keeps the gain table, eight entries of ``g_i`` (24-bit complex)
+and ``gc_i`` (16-bit complex), reset to zero. At a publication the entries
+with ``slot_new[i]`` set are cleared. At the end of a solve, each slot that was
+active in the snapshot and still has ``slot_valid[i]`` set and
+``slot_delay[i] = d_i`` gets ``g_i`` and ``gc_i``. The other entries are left
+as they are. When a publication and a solve end fall in one cycle, the
+publication is applied first. The response generator receives the snapshot
+delays and the gains ``g_i`` of the solve at its end.
+
+Header canceller
+~~~~~~~~~~~~~~~~
+
+After a publication the canceller copies the published ``slot_valid`` and
+``slot_delay`` and the ``gc`` entries of the gain table. It does so in the
+first cycle after the publication in which it is not summing a correction,
+so that each correction uses one set. It therefore sees the table after the
+publication's clearing and after a solve that ended in the same cycle, and it
+holds that set until the next publication. For exiting body sample *b* from 0
+to 255 ::
+
+   corr(b) = sum over valid slots i with d_i > b of gc_i * h(420 + b - d_i)
+   out(b)  = sat12(x - corr(b))
+
+where *x* is the delay-line sample. Body samples from 256 on pass unchanged.
+The eight terms are added one per cycle in the slot before the sample's read,
+so one subtraction follows the read. Note that ``sat12`` applies to all
+samples from 0 to 255. An input of -2048 leaves as -2047 there, even with no
+path.
+
+In normal operation the publication falls at least 1,800 cycles before body
+sample 0 leaves and the next one about 35,000 cycles after sample 255 has
+left. All cancelled samples of a frame use one set. Only a framing error can
+put a publication inside the window, and then the samples that leave after it
+use the new set.
+
+Response generator
+~~~~~~~~~~~~~~~~~~
+
+For carriers *k* = 0 to 3,779 ::
+
+   H(k)   = sum over the 8 slots of g_i * ph((k * d_i) mod 3780)     (exact)
+   out(k) = sat16(H(k) >>> 15)
+
+Each word carries I in bits 31:16 and Q in bits 15:0. The generator has its
+own pipelined complex multiply-accumulate and handles one slot per cycle, so
+a frame takes 30,240 cycles plus the pipeline when ``response_out_ready``
+stays high. Invalid slots have zero gain and still take their cycle. Since
+``g = 16 K h`` and the phasor magnitude is 2,047, ``out(k)`` is close to
+``K H(k)``, the level at which the FFT block delivers the pilots.
+
+The phasor of index *m* = 945 *q* + *r* comes from table entry ``t(r)``
+holding ``c`` in bits 23:12 and ``s`` in bits 11:0 ::
+
+   q = 0: ( c, -s)      q = 1: (-s, -c)      q = 2: (-c,  s)      q = 3: ( s,  c)
+
+which is (-j)^q (c - js), about 2047 exp(-j 2π m / 3780). The standard table
+has ``c = round(2047 cos(2π r / 3780))`` and ``s = round(2047 sin(2π r /
+3780))`` for *r* = 0 to 944, rounded to nearest with ties to even in double
+precision. Two entries fall on a half (2047 x 0.5). In that computation the
+sine of entry 315 rounds to 1,024 and the cosine of entry 630 to 1,023, and
+the standard table holds those values. Entries 945 to 1,023 are unused. The
+host writes the table through configuration packets.
+
+Packet decoder
+~~~~~~~~~~~~~~
+
+The decoder takes all words of the pilot interface. Pilot frames go into the
+pilot RAM, which holds two banks of 128 words (bank *b* at address
+128 *b* + *n*). A complete frame hands its bank to the solver, and the decoder
+fills the other bank next. The solver reads the pilot RAM with priority, and
+the decoder buffers its writes. Configuration packets write the shadow
+registers and the phasor table and request status replies. The decoder keeps
+the status counters. Formats and rules are in the interface specification.
+
+The decoder takes words into a four-word buffer and parses them from its
+head. When it handles a status read it raises the strobe ``status_read`` for
+one cycle, and the eight status words must be captured for the reply at the
+edge that ends that cycle. ``sticky_status_bit`` feeds bit 31 of word 1
+without a register between. Respin change b relies on both.
+
+
+Memories
+--------
+
+Each memory is a kit macro behind a wrapper, and only port 0 is used.
+
+=====================  ===================  ======================================
+Memory                 Instance             Macros
+=====================  ===================  ======================================
+Header window          ``u_header_window``  one ``sky130_sram_2kbyte_1rw1r_32x512_8``
+512 x 32, 24 used                           (683.1 x 416.5 um)
+Body delay line        ``u_delay_line``     three ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+1024 x 24                                   (455.3 x 446.5 um)
+Pilots, two banks      ``u_pilot_ram``      one ``sky130_sram_1kbyte_1rw1r_32x256_8``
+256 x 32                                    (479.8 x 397.5 um)
+Correlation profile    ``u_profile_ram``    one ``sky130_sram_1kbyte_1rw1r_32x256_8``
+256 x 32
+Quarter-wave phasor    ``u_phasor_table``   three ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+table 1024 x 24
+=====================  ===================  ======================================
+
+The header window stores a 24-bit sample in each 32-bit word and writes the
+upper eight bits as zero. Inside a wrapper the macro is ``u_macro``, or ``u_macro_0`` to ``u_macro_2``
+for bits 7:0, 15:8 and 23:16. Port 1 is held idle with ``csb1`` high and
+``clk1`` and ``addr1`` low from tie cells, and the write masks are tied high.
+
+Read timing
+~~~~~~~~~~~
+
+A read presented in cycle *c* (enable high, write low) returns its data in
+``read_data`` during cycle *c* + 2, and the data stays there until the next
+read returns. A write takes effect at the edge that ends its cycle, and a
+later read of the address sees the new data. Each memory is written before
+it is read. The tracker primes the profile RAM after reset, and the host
+writes the phasor table after power-up (the interface specification, section
+Pilots and configuration in).
+
+The macro drives ``dout0`` after the falling edge of its clock, which leaves
+the read data half a cycle to reach a flop. Each wrapper captures it in
+``read_data_q``, a flop placed beside the macro with no logic in front of it.
+
+.. table:: Half-cycle read budget at ss, 100 C, 1.60 V
+
+   ====================================================  ========
+   Item                                                  ns
+   ====================================================  ========
+   Half period                                           6.61
+   Setup uncertainty                                     -0.40
+   Falling clock to ``dout0`` at its 27.6 fF limit,      -0.52
+   typical Liberty with 10% derate
+   Capture flop setup with a slow data edge              -0.70
+   Left for the wire, clock skew and OCV                 5.0
+   ====================================================  ========
+
+The setup and the remainder are approximate. Time is not the binding limit
+here. ``dout0`` may drive only 27.6 fF, which is about 128 um of met3. The capture flops must sit at the macro's pin face.
+The floorplan keeps rows for them at the mouth of each channel. The kit has
+only typical Liberty for the macros. They are timed with a 10% derate, and
+all figures that rest on them are estimates. Their Liberty also gives the
+address, data and mask inputs a 0.04 ns transition limit that no driver in
+the library meets. The constraints set a realistic limit on those pins, and
+sign-off lists them.
+
+Access schedules
+~~~~~~~~~~~~~~~~
+
+One port is enough for each memory, for different reasons.
+
+*Header window.* The sample input writes frame samples 0 to 511, one per
+slot, up to cycle 5,112. The correlator reads one sample per cycle after that
+and finishes by about 12,200 even at 10 lanes. The next frame's writes start
+at cycle 42,002. The only overlap is a frame mark during a correlation, which
+aborts it, and the top-level multiplexer gives the write priority.
+
+*Body delay line.* Each slot has one write in its third cycle and at most
+one read in its seventh, two accesses in ten cycles.
+
+*Pilot RAM.* A frame brings 128 writes, and a solve makes 128 reads, one for
+every 36 cycles of multiplier work. The solver wins a conflict and the decoder
+buffers the write. ``pilot_in_ready`` drops only when that buffer is full.
+
+*Profile RAM.* The tracker makes a read and a write per lag, at least two
+cycles apart, which is 2 x ``LANES`` accesses in a group of more than 264
+cycles.
+
+*Phasor table.* A solve reads eight phasors per pilot (1,024 in all), and a
+response reads one per cycle for 30,240 cycles. The multiplexer serves the
+solver while ``solve_busy`` is high, otherwise the response generator while
+``response_busy`` is high, otherwise the decoder's writes. The decoder writes
+only when neither is busy, and ``solve_busy`` stays high until
+``response_busy`` has risen, so no write falls between a solve and its
+response. In steady state the table is busy for about 36,000 cycles of every
+42,000, and a full rewrite of 945 entries fits in the rest.
+
+
+Cycle budgets
+-------------
+
+The correlator does 256 x 255 = 65,280 lane steps, and the work per frame is
+65,280 / ``LANES`` cycles. With the group structure and about eight cycles per
+group to fill the read and squarer pipelines, we get the figures below. We
+budget 400 cycles from the last result to the publication, and the delays are
+counted from ``body_start`` in cycle 4,202.
+
+.. table:: Correlator and delay budget
+
+   =========  ======  ============  ===========  ============  ============  ============
+   ``LANES``  Groups  Cycles per    Correlation  Publication   Delays ready  Margin to
+                      group                      at about      after         10,240
+   =========  ======  ============  ===========  ============  ============  ============
+   10         26      272           7,072        12,586        8,384         1,856
+   16         16      278           4,448        9,962         5,760         4,480
+   24         11      286           3,146        8,660         4,458         5,782
+   =========  ======  ============  ===========  ============  ============  ============
+
+The solve and the response do not depend on ``LANES``. From the last pilot,
+the solve needs 128 x 36 = 4,608 products for the sums plus about 30 cycles of
+pipeline. The factorisation and substitutions add 184 products: 28 for ``D``,
+56 for ``E``, 28 for ``L``, 28 forward, 8 for the scaling, 28 back and 8 for
+the canceller gains. At worst each waits three cycles for its operand, which
+gives at most 736 cycles, and eight divisions of about 20 cycles add 160. The
+total is about 5,550 cycles against a budget of 6,000.
+
+The response takes 30,240 cycles and about 10 of pipeline. From the last pilot
+to the last response word we need at most 6,000 + 30,250 = 36,250 cycles
+against the required 42,000, which leaves about 5,750 cycles. That margin
+also covers a status reply of eight words, which can hold a response frame
+back. Since a frame's solve and response end before the next frame's last
+pilot, a solve does not wait for the previous response in steady state.
+
+
+Clocking
+--------
+
+There is one clock, ``clk_core``, which enters on the south edge. There are
+no generated or divided clocks and nothing is asynchronous. The macros'
+``clk0`` pins are leaves of the same tree as the flops.
+
+Bulk datapath registers sit behind clock gates, one per unit or per lane
+group, through the ``clock_gate`` wrapper on ``sky130_fd_sc_hd__sdlclkp_4``.
+The gate's enable is the unit's working term, and its test enable is
+``scan_en``. Control state, counters, reset registers, port registers and the
+wrapper capture flops run on the ungated clock. The sample input and the
+canceller have no clock gate because their registers change in each slot,
+and the decoder holds mostly control state.
+
+The port budgets count from the mean clock arrival at the registers. The
+clock tree's skew and insertion delay are measured by the project's
+scripts and recorded in the run records.
+
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, with a 7.3 ns input budget. Three
+registers sit between the pin and the state of a unit: ``reset_pin_q`` beside
+the pin (active high), ``reset_tree_q`` at the top, and ``reset_q`` in each
+unit. A unit resets its state at each edge at which its ``reset_q`` is 1.
+With ``rst_n`` first low in cycle *c* and first high again in cycle *d*:
+
+=======  ===================================================================
+Cycle    State
+=======  ===================================================================
+*c*      ``rst_n`` low at the pin, sampled at the end of the cycle
+*c* + 1  ``reset_pin_q`` is 1
+*c* + 2  ``reset_tree_q`` is 1
+*c* + 3  ``reset_q`` is 1 in all units. ``pilot_in_ready``,
+         ``body_out_valid`` and ``response_out_valid`` are forced low from
+         this cycle on
+*c* + 4  All registers hold their reset values
+*d* + 3  First cycle out of reset. A sample presented in this cycle can be
+         accepted, and so can a pilot word if ``pilot_in_ready`` is already
+         high
+*d* + 4  ``pilot_in_ready`` is high at the latest, unless an ordinary hold
+         applies
+=======  ===================================================================
+
+The block is in reset from cycle *c* + 3 to cycle *d* + 2. The outputs are
+gated combinationally with ``reset_q``, and no transfer completes in the
+first reset cycle either. ``rst_n`` must stay low for at least three cycles.
+One cycle is enough for A0, and the miss flops of the B stepping need three
+(section `Respin`_).
+
+Reset returns the slots to invalid, the gain table to zero, the registers to
+their defaults and the counters to zero, and clears ``primed``. It does not
+touch the RAM contents, and the phasor table survives a reset. What each
+interface does during and after reset is in the interface specification.
+
+
+Scan and test modes
+-------------------
+
+The block has full scan with eight chains of ``sky130_fd_sc_hd__sdfxtp_1``
+from ``scan_in[k]`` to ``scan_out[k]``. The chains are stitched in placement
+order and balanced to within one flop. The RTL ties ``scan_out`` low and
+leaves ``scan_in`` unused, and the flow connects both. All flops are on a
+chain, including the port, reset and capture flops and the spare flops. Because the
+reset is synchronous, the reset registers scan like any other flop.
+
+During shift, ``scan_en`` holds all clock gates open through its test
+enable. The macros are not on the chains and their inputs toggle during
+shift. RAM contents are undefined after a scan test.
+
+.. table:: Sign-off modes
+
+   =========  ===================  ===============  ===========================
+   Mode       ``clk_core`` period  Case analysis    Port budgets
+   =========  ===================  ===============  ===========================
+   ``func``   13.227 ns            ``scan_en`` = 0  as in the interface
+                                                    specification
+   ``shift``  40 ns (25 MHz)       ``scan_en`` = 1  16 ns on all ports
+   =========  ===================  ===============  ===========================
+
+Capture cycles run at the functional period with ``scan_en`` low and are
+covered by ``func``. The flow's own constraints leave ``scan_en`` free, so
+that the shift paths also get hold repair.
+
+
+Floorplan
+---------
+
+The macros fix the size of the block. They ring the north, east and south
+edges, and the logic fills the middle band, which is open to the west edge
+where the four buses enter.
+
+::
+
+                      north: phasor table
+       +-------+-----------+----+-----------+----+-----------+
+       |       | PH0 (MY)  |    | PH1 (R0)  |    | PH2 (R0)  |
+       |       +-----------+    +-----------+    +-----------+
+       |                                  channel            |
+       |                            +------------------------+
+       |  response generator        |        PI (R0)         |
+     W |  packet decoder    solver  +------------------------+
+     E |                                  channel            |
+     S |                   tracker  +------------------------+
+     T |                            |        PR (R0)         |
+       |  sample input              +------------------------+
+       |  canceller                       channel            |
+       |                     +-------------------------------+
+       |       correlator    |            HW (R0)            |
+       |                     +-------------------------------+
+       |                                  channel            |
+       +-------+-----------+    +-----------+    +-----------+
+       | corr- | DL0 (R180)|    | DL1 (MX)  |    | DL2 (MX)  |
+       | idor  |           |    |           |    |           |
+       +-------+-----------+----+-----------+----+-----------+
+                      south: clock, reset and scan
+
+Core size
+~~~~~~~~~
+
+The width is set by the south row. Three delay-line macros of 455.3 um and
+two 40 um channels between them take 1,445.9 um. At the west end we add a
+79.1 um corridor for the 19 south-edge pins at 3.68 um pitch (66 um) and the
+reset and scan port registers beside them. The core is 1,525.0 um wide.
+
+The height is the two macro rows plus the east column and its channels.
+
+=======================================================  =======
+Part                                                     um
+=======================================================  =======
+South row (delay line)                                   446.46
+Channel under the header window, also taking DL2's pins  100
+Header window                                            416.54
+Channel under the profile RAM                            60
+Profile RAM                                              397.5
+Channel under the pilot RAM                              60
+Pilot RAM                                                397.5
+Channel under PH2, at least 40                           55.54
+North row (phasor table)                                 446.46
+Core height, 875 rows of 2.72 um                         2,380.0
+=======================================================  =======
+
+The sum with a 40 um channel under PH2 is 2,364.5 um. We round up to whole
+rows and give the 15.5 um left over to that channel. The core is 1,525 by
+2,380 um (3.63 mm²), with the long edge west and a ratio of 1.56. It is inset
+10 um from the die on all sides, which makes the die 1,545 by 2,400 um. The inset
+on the north, east and south matters because the idle port-1 inputs
+(``clk1``, ``csb1``, ``addr1``) lie on macro faces that point at the block
+edge and can only be reached from outside the macro. Their tie nets run in
+that strip.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macros sit flush with the core edges to avoid short rows beside them.
+PH0 is mirrored and DL0 rotated so that the port-0 control pins of PH0 and
+PH1, and of DL0 and DL1, face one channel and share their address bus. The
+delay-line macros are flipped so that their data pins face north into the
+core.
+
+.. The floorplan script fills the origin column from the placed database.
+
+.. table:: Macro placement (origins filled in by the floorplan script)
+
+   ====  ============================  =======  ===================  ================
+   Name  Instance                      Orient.  Position             Origin x, y (um)
+   ====  ============================  =======  ===================  ================
+   PH0   ``u_phasor_table/u_macro_0``  MY       north row, west
+   PH1   ``u_phasor_table/u_macro_1``  R0       north row, middle
+   PH2   ``u_phasor_table/u_macro_2``  R0       north row, east
+   PI    ``u_pilot_ram/u_macro``       R0       east column, top
+   PR    ``u_profile_ram/u_macro``     R0       east column, middle
+   HW    ``u_header_window/u_macro``   R0       east column, bottom
+   DL0   ``u_delay_line/u_macro_0``    R180     south row, west
+   DL1   ``u_delay_line/u_macro_1``    MX       south row, middle
+   DL2   ``u_delay_line/u_macro_2``    MX       south row, east
+   ====  ============================  =======  ===================  ================
+
+Channels
+~~~~~~~~
+
+The 40 um channels between the macros of the north and south rows carry wires
+and repair buffers only. Each east macro has about 70 data and port-0 pins on
+its south face, and they leave westward through the channel below it. A
+channel of *w* um holds 1.47 *w* met3 tracks, and we keep met3 use at 80% or
+less. That gives 60 um (88 tracks) under PI and PR. The channel under HW also
+takes DL2's pins, about 102 nets in all, and is 100 um (147 tracks). Each
+channel mouth keeps rows for the capture flops.
+
+Pins
+~~~~
+
+The west edge carries 124 signal pins on met3 in the middle band, which runs
+from the top of the south row to the bottom of the north row (1,487 um). They
+are in four groups, from south to north: samples in (26), body out (26),
+pilots in (36) and response out (36). That is the pin order of the abutting
+FFT and equalizer block, and the integration notes list it pin by pin. The
+pitch is 8.16 um, which is 12 met3 tracks and three rows. Each pin has
+three rows beside it for its port register and buffer. The groups span
+979 um, and the floorplan script spreads them over the band with equal gaps
+of about 100 um.
+
+The south edge carries 19 pins on met2 at 3.68 um pitch in the corridor west
+of DL0: ``clk_core``, ``rst_n``, ``scan_en``, ``scan_in[7:0]`` and
+``scan_out[7:0]``. Signals and clocks use li1 to met4, and met5 belongs to the
+chip grid.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the standard-cell area (logic, scan, clock tree, repair, tap
+and spare cells, without fill) over the core area that is not covered by the
+macros and their keep-out. The keep-out is a 5 um halo on each macro face
+toward the rows plus the four 40 um channels of the north and south rows.
+The target is 45%.
+
+======================  =====
+Area                    mm²
+======================  =====
+Core, 1,525 x 2,380 um  3.630
+Macros                  1.886
+Keep-out                0.112
+Rows available          1.632
+Standard cells at 45%   0.734
+======================  =====
+
+At 45% the rows hold 0.734 mm² of cells, or 19.3 um² for each of 38,000
+instances. Because the macro ring fixes the core, a smaller netlist cannot
+shrink the block and gives a lower figure. The floorplan check fails when the placed
+design exceeds 45%, and the measured figure is in the run records. Counting
+the macros as well would give a figure near 72%, which says nothing about
+routability.
+
+Power grid
+~~~~~~~~~~
+
+The grid is met1 rails, met4 vertical straps and met5 horizontal straps at
+the chip grid's pitch. The met5 straps are the block's power pins, and the
+SRAM rings join the grid through met4. Static IR drop is analysed with the
+met5 straps fed at their west and east ends and each SRAM taken at 4 mW, and
+it must stay within 3% on each rail. The integration notes give the chip's
+share.
+
+
+Spare cells
+-----------
+
+After global placement each 100 um square of the grid that contains rows
+gets a cluster of ``nand2_1``, ``nor2_1``, ``inv_1``, ``mux2_1`` and
+``sedfxtp_1``, with a ``conb_1`` tie cell beside them. A cluster is 62.6 um².
+213 squares contain rows, and one cluster each gives 13,300 um², or 1.8% of
+the 0.734 mm² budget. We add clusters to the squares with the most rows until
+spares are 3% of the cell area, which is about 140 more at that size. The
+limits are 2% and 4%, measured on the placed design.
+
+The spare flop is ``sedfxtp_1``, a scan flop with a data enable. A new
+register that holds its value then needs no mux. The spare inputs are tied to the
+cluster's tie cell over met1, so an ECO can reconnect them without touching li1
+or anything below. Spare flops hang on ungated leaves of the clock tree and
+are stitched into the scan chains, and a new flop needs no clock or scan
+change. Spare gates are ``dont_touch``. Spare flops are not, so that the clock
+tree builder can connect them to its leaves.
+
+
+Respin
+------
+
+A0 ships without two changes that wait for the field trial of the B stepping.
+A1 carries them as a metal-only revision. It is a script on A0's routed
+database, and the RTL change is a patch in ``eco/``. Each change uses only
+A0's spare cells, fewer than 30 per change. No instance is added, moved or
+resized, and the layers through li1 stay as they are.
+
+Flat synthesis keeps no hierarchical names. The A0 RTL therefore marks each
+net that a change taps with ``keep``. A CI check finds each one in the A0 netlist with
+a driver and at least one load.
+
+.. table:: Kept nets
+
+   ==================  =====================  =================================
+   Unit                Net                    Used by
+   ==================  =====================  =================================
+   ``delay_tracker``   ``slot_drop[7:0]``     change a, drop term and miss
+                                              input
+   ``delay_tracker``   ``tracker_update``     change a, miss enable
+   ``delay_tracker``   ``tracker_reset``      changes a and b, clearing
+   ``packet_decoder``  ``pilot_start``        change b, set term
+   ``gain_solver``     ``solve_busy``         change b, set term
+   ``packet_decoder``  ``status_read``        change b, clearing
+   ``packet_decoder``  ``sticky_status_bit``  change b, driven by the new flag
+   ==================  =====================  =================================
+
+In the counts below a ``mux2_1`` computes ``X = S ? A1 : A0``, and a constant
+input comes from the cluster's ``conb_1``.
+
+Change a, drop after two frames
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the B stepping a valid slot is dropped at the second consecutive
+publication at which it is below the threshold. Each slot gets a miss flop
+that is written only at a publication or in reset and holds in between ::
+
+   confirmed_drop[i] = slot_drop[i] & miss[i]
+   miss[i] <= slot_drop[i] & ~miss[i]      when tracker_update | tracker_reset
+
+``confirmed_drop[i]`` replaces ``slot_drop[i]`` at the selection logic, which
+reads nothing else. For a slot below the threshold in two frames, the first
+publication sets ``miss`` and keeps the slot, and the second drops it and
+clears ``miss``. A slot above the threshold, or invalid, clears ``miss``.
+
+.. table:: Change a on paper
+
+   =============  =====  ======================================================
+   Cell           Count  Connection
+   =============  =====  ======================================================
+   ``sedfxtp_1``  8      ``miss[i]``: D = ``miss_next[i]``, DE =
+                         ``miss_enable``, SCD and SCE stay on the chain
+   ``mux2_1``     8      ``confirmed_drop[i]``: A0 = 0, A1 = ``slot_drop[i]``,
+                         S = ``miss[i]``
+   ``mux2_1``     8      ``miss_next[i]``: A0 = ``slot_drop[i]``, A1 = 0, S =
+                         ``miss[i]``
+   ``mux2_1``     1      ``miss_enable``: A0 = ``tracker_update``, A1 = 1, S =
+                         ``tracker_reset``
+   Total          25
+   =============  =====  ======================================================
+
+The enable term is shared by all eight flops, and that is what keeps the
+change under 30. During reset the enable is high. The slots are invalid after
+the first reset cycle, the registered ``slot_drop`` is 0 after the second,
+and ``miss`` is 0 after the third, which is why ``rst_n`` must stay low for
+three cycles. Clearing ``miss`` also for a slot that is
+replaced in step 3 would take another gate per slot and ``slot_new`` as a
+kept net, 33 cells in all. We accept that a slot replaced in the frame of its
+first miss passes the miss to the new path, which is then dropped if its
+first frame is also below the threshold. The 17 muxes and 8 flops come from
+the clusters nearest the tracker, and the 5 by 5 squares around it hold at
+least 25 of each.
+
+Change b, late pilot flag
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sticky flag is set when the first word of a pilot frame is accepted while a
+solve is running, and a status read clears it. It appears in bit 31 of status
+word 1, which reads 0 in A0 ::
+
+   sticky <= 0                              when tracker_reset
+   sticky <= 1                              when pilot_start & solve_busy
+   sticky <= 0                              when status_read
+   sticky holds                             otherwise
+
+Both strobes are registered one cycle after the decoder takes a word from
+its buffer, one word per cycle, and a set and a read do not meet. If they did, the mapping below
+would let the set win to avoid losing an event. The reply captures the flag
+at the same edge that clears it and reports the flag as it was.
+
+.. table:: Change b on paper
+
+   =============  =====  ======================================================
+   Cell           Count  Connection
+   =============  =====  ======================================================
+   ``nand2_1``    1      ``late_start_n`` = NAND(``pilot_start``,
+                         ``solve_busy``)
+   ``nor2_1``     1      ``sticky_next`` = NOR(``late_start_n``, ``tracker_reset``)
+   ``nor2_1``     1      ``sticky_quiet`` = NOR(``tracker_reset``, ``status_read``)
+   ``nand2_1``    1      ``sticky_enable`` = NAND(``sticky_quiet``,
+                         ``late_start_n``)
+   ``sedfxtp_1``  1      D = ``sticky_next``, DE = ``sticky_enable``, Q drives
+                         ``sticky_status_bit`` in place of its A0 tie
+   Total          5
+   =============  =====  ======================================================
+
+The enable is high on a set, a read or a reset, and the data input is high
+only on a set outside reset. The flag is cleared in the first reset cycle.
+The cells come from the clusters next to the decoder. ``tracker_reset`` is
+the tracker's kept reset register, which has the same timing as the
+decoder's own.
+
+
+Verification figures
+--------------------
+
+The sustained workload of the testbench prints these figures, and sign-off
+holds them to the specification's goals. The gate-level runs repeat them on
+both netlists.
+
+=======================  ===================================  ==============
+Figure                   Measured from, to                    Goal
+=======================  ===================================  ==============
+``body_latency_cycles``  a body sample at the input port, to  exactly 10,240
+                         the same sample on ``body_out``
+``delays_ready_cycles``  ``body_start``, to the publication   at most 10,240
+                         for that frame
+``response_cycles``      acceptance of a frame's last pilot   at most 42,000
+                         word, to acceptance of its last
+                         response word, for frames without
+                         back-pressure
+=======================  ===================================  ==============
+
+The project's scripts measure utilization, spare density, clock skew and
+insertion delay, the scan shift through all chains, the four-state reset
+simulation, the ECO's cell count and the A0-to-A1 GDS XOR through li1. Their
+results are in the run records.

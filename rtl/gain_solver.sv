@@ -1,0 +1,1072 @@
+// Least-squares fit of the eight path gains to a bank of 128 pilots. We first run
+// pilot by pilot through the 36 products conj(P_i) * P_j and conj(P_i) * y on one
+// complex multiplier, each landing in its own accumulator of a rotating ring, then
+// factor the normalised matrix as L D L^H, substitute forward and back, and scale
+// the gains for the canceller. A scoreboard holds any term whose operand is still
+// in the multiplier, and the slot table is written only where the paths still match.
+module gain_solver
+  import channel_estimator_pkg::*;
+(
+  input  logic          clk,
+  input  logic          reset_in,
+  input  logic          scan_en,
+  input  logic          bank_ready,
+  input  logic          bank_index,
+  output logic          bank_release,
+  output logic          pilot_read_enable,
+  output logic [7:0]    pilot_read_address,
+  input  logic [31:0]   pilot_read_data,
+  output logic          phasor_read_enable,
+  output logic [9:0]    phasor_read_address,
+  input  logic [23:0]   phasor_read_data,
+  input  logic          publish,
+  input  logic [7:0]    slot_valid,
+  input  logic [63:0]   slot_delay,
+  input  logic [7:0]    slot_new,
+  input  logic [15:0]   gain_mantissa,
+  input  logic [4:0]    gain_shift,
+  input  logic          response_busy,
+  input  logic          table_write_busy,
+  (* keep *)
+  output logic          solve_busy,
+  output logic          solve_done,
+  output logic [3:0]    solve_excluded,
+  output logic [255:0]  cancel_gain,
+  output logic          response_start,
+  output logic [63:0]   response_delay,
+  output logic [383:0]  response_gain
+);
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SETUP,
+    ACCUMULATE,
+    DRAIN,
+    DIAGONAL,
+    ELIMINATE,
+    PIVOT_WAIT,
+    LOWER,
+    FORWARD,
+    SCALE,
+    BACK,
+    CANCEL,
+    FINISH
+  } phase_t;
+
+  typedef enum logic [2:0] {
+    A_PHASOR,
+    A_POWER16,
+    A_POWER14,
+    A_SUM,
+    A_FACTOR,
+    A_RECIPROCAL,
+    A_MANTISSA
+  } a_source_t;
+
+  typedef enum logic [2:0] {
+    B_PHASOR,
+    B_PILOT,
+    B_POWER14,
+    B_RIGHT,
+    B_FACTOR,
+    B_VECTOR
+  } b_source_t;
+
+  typedef enum logic [2:0] {
+    TO_PIVOT,
+    TO_ELIMINATED,
+    TO_FACTOR,
+    TO_SOLUTION,
+    TO_SCALED,
+    TO_CANCEL
+  } target_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       normal_sum;
+    logic       right_side;
+    logic       first_pilot;
+    logic       first;
+    logic       last;
+    target_t    target;
+    logic [4:0] index;
+  } tag_t;
+
+  // start of row r in the packed lower triangle
+  function automatic logic [4:0] pair(input logic [2:0] row, input logic [2:0] column);
+    logic [4:0] base;
+    unique case (row)
+      3'd0: base = 5'd0;
+      3'd1: base = 5'd0;
+      3'd2: base = 5'd1;
+      3'd3: base = 5'd3;
+      3'd4: base = 5'd6;
+      3'd5: base = 5'd10;
+      3'd6: base = 5'd15;
+      3'd7: base = 5'd21;
+    endcase
+    return base + 5'(column);
+  endfunction
+
+  function automatic logic signed [17:0] saturate18(input logic signed [45:0] value);
+    if (value > 46'sd131071) begin
+      return 18'sd131071;
+    end
+    if (value < -46'sd131071) begin
+      return -18'sd131071;
+    end
+    return value[17:0];
+  endfunction
+
+  function automatic logic signed [23:0] saturate24(input logic signed [45:0] value);
+    if (value > 46'sd8388607) begin
+      return 24'sd8388607;
+    end
+    if (value < -46'sd8388607) begin
+      return -24'sd8388607;
+    end
+    return value[23:0];
+  endfunction
+
+  function automatic logic signed [15:0] saturate16(input logic signed [45:0] value);
+    if (value > 46'sd32767) begin
+      return 16'sd32767;
+    end
+    if (value < -46'sd32767) begin
+      return -16'sd32767;
+    end
+    return value[15:0];
+  endfunction
+
+  logic reset_q;
+
+  always_ff @(posedge clk) begin
+    reset_q <= reset_in;
+  end
+
+  // Bank queue
+
+  // The decoder fills the other bank while we solve, so up to two banks can wait.
+  logic [1:0] queue_valid;
+  logic [1:0] queue_bank;
+  logic       response_pending;
+  logic       solve_start;
+  logic       solve_bank;
+  phase_t     phase;
+
+  assign solve_start = (phase == IDLE) && queue_valid[0] && !response_busy && !table_write_busy && !response_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      queue_valid <= '0;
+    end else if (solve_start) begin
+      queue_valid[0] <= queue_valid[1] || bank_ready;
+      queue_valid[1] <= queue_valid[1] && bank_ready;
+      queue_bank[0] <= queue_valid[1] ? queue_bank[1] : bank_index;
+      queue_bank[1] <= bank_index;
+    end else if (bank_ready) begin
+      queue_valid[0] <= 1'b1;
+      queue_valid[1] <= queue_valid[0];
+      if (queue_valid[0]) begin
+        queue_bank[1] <= bank_index;
+      end else begin
+        queue_bank[0] <= bank_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_q && bank_ready) begin
+      assert (!queue_valid[1]);
+    end
+  end
+
+  // Datapath clock
+
+  logic datapath_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (solve_busy || publish || reset_q),
+    .test_enable (scan_en),
+    .gated_clk   (datapath_clk)
+  );
+
+  // Snapshot
+
+  logic [7:0]  snap_valid;
+  logic [7:0]  snap_delay [8];
+  logic [15:0] mantissa;
+  logic [4:0]  shift;
+  logic [3:0]  setup_count;
+
+  always_ff @(posedge datapath_clk) begin
+    if (phase == SETUP && setup_count == 4'd0) begin
+      snap_valid <= slot_valid;
+      for (int i = 0; i < SLOTS; i++) begin
+        snap_delay[i] <= slot_delay[8*i +: 8];
+      end
+      mantissa <= gain_mantissa;
+      shift <= gain_shift;
+    end
+  end
+
+  // Phasor steps
+
+  // We step each slot's carrier index 29 * d mod 3780 once per pilot, kept as a
+  // quadrant and a remainder below 945. The step itself takes two setup cycles.
+  logic [12:0] step_product;
+  logic [2:0]  step_slot;
+  logic [2:0]  step_quotient;
+  logic [9:0]  step_remainder;
+  logic [1:0]  step_quadrant [8];
+  logic [9:0]  step_offset [8];
+  logic [1:0]  phase_quadrant [8];
+  logic [9:0]  phase_offset [8];
+
+  always_comb begin
+    step_quotient = '0;
+    for (int k = 1; k < 8; k++) begin
+      if (step_product >= 13'(k * QUARTER)) begin
+        step_quotient = 3'(k);
+      end
+    end
+    step_remainder = 10'(step_product - 13'(step_quotient) * 13'(QUARTER));
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (phase == SETUP) begin
+      step_product <= 13'(snap_delay[setup_count[2:0] - 3'd1]) * 13'(PILOT_SPACING);
+      step_slot <= setup_count[2:0] - 3'd1;
+      if (setup_count >= 4'd2) begin
+        step_quadrant[step_slot] <= step_quotient[1:0];
+        step_offset[step_slot] <= step_remainder;
+        phase_quadrant[step_slot] <= 2'd0;
+        phase_offset[step_slot] <= 10'd0;
+      end
+    end
+  end
+
+  // Pilot windows
+
+  // Window w multiplies pilot w - 1 and fetches pilot w. The fetch runs in the last
+  // eight products, after each slot's phasor has had its last use in the window.
+  logic [7:0] window;
+  logic [5:0] product_index;
+  logic [2:0] pair_row;
+  logic [3:0] pair_column;
+  logic       window_issue;
+  logic       window_fetch;
+  logic       fetch_phasor;
+  logic       fetch_pilot;
+  logic [2:0] fetch_slot;
+
+  assign window_issue = (phase == ACCUMULATE) && (window != 8'd0);
+  assign window_fetch = (phase == ACCUMULATE) && (window != 8'd128);
+  assign fetch_phasor = window_fetch && (product_index >= 6'd27) && (product_index <= 6'd34);
+  assign fetch_pilot = window_fetch && (product_index == 6'd34);
+  assign fetch_slot = 3'(product_index - 6'd27);
+
+  always_ff @(posedge clk) begin
+    if (phase == SETUP) begin
+      window <= 8'd0;
+      product_index <= 6'd27;
+      pair_row <= 3'd0;
+      pair_column <= 4'd1;
+    end else if (phase == ACCUMULATE) begin
+      if (product_index == 6'd35) begin
+        product_index <= 6'd0;
+        window <= window + 8'd1;
+        pair_row <= 3'd0;
+        pair_column <= 4'd1;
+      end else begin
+        product_index <= product_index + 6'd1;
+        if (window_issue && pair_column == 4'd8) begin
+          pair_row <= pair_row + 3'd1;
+          pair_column <= 4'(pair_row) + 4'd2;
+        end else if (window_issue) begin
+          pair_column <= pair_column + 4'd1;
+        end
+      end
+    end
+  end
+
+  // Phasor and pilot fetch
+
+  logic       phasor_wait;
+  logic       phasor_return;
+  logic [2:0] phasor_wait_slot;
+  logic [2:0] phasor_return_slot;
+  logic [1:0] phasor_request_quadrant;
+  logic [1:0] phasor_wait_quadrant;
+  logic [1:0] phasor_return_quadrant;
+  logic [2:0] phasor_request_slot;
+  logic       pilot_wait;
+  logic       pilot_return;
+  logic [10:0] offset_sum;
+  logic       offset_wrap;
+
+  assign offset_sum = 11'(phase_offset[fetch_slot]) + 11'(step_offset[fetch_slot]);
+  assign offset_wrap = offset_sum >= 11'(QUARTER);
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      phasor_read_enable <= 1'b0;
+      phasor_wait <= 1'b0;
+      phasor_return <= 1'b0;
+      pilot_read_enable <= 1'b0;
+      pilot_wait <= 1'b0;
+      pilot_return <= 1'b0;
+    end else begin
+      phasor_read_enable <= fetch_phasor;
+      phasor_wait <= phasor_read_enable;
+      phasor_return <= phasor_wait;
+      pilot_read_enable <= fetch_pilot;
+      pilot_wait <= pilot_read_enable;
+      pilot_return <= pilot_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    phasor_read_address <= phase_offset[fetch_slot];
+    phasor_request_quadrant <= phase_quadrant[fetch_slot];
+    phasor_request_slot <= fetch_slot;
+    phasor_wait_quadrant <= phasor_request_quadrant;
+    phasor_wait_slot <= phasor_request_slot;
+    phasor_return_quadrant <= phasor_wait_quadrant;
+    phasor_return_slot <= phasor_wait_slot;
+    pilot_read_address <= {solve_bank, window[6:0]};
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (fetch_phasor) begin
+      phase_quadrant[fetch_slot] <= phase_quadrant[fetch_slot] + step_quadrant[fetch_slot] + 2'(offset_wrap);
+      phase_offset[fetch_slot] <= 10'(offset_wrap ? offset_sum - 11'(QUARTER) : offset_sum);
+    end
+  end
+
+  // Phasors of the current pilot
+
+  logic signed [12:0] phasor_re [8];
+  logic signed [12:0] phasor_im [8];
+  logic signed [15:0] pilot_re;
+  logic signed [15:0] pilot_im;
+  logic signed [12:0] table_cos;
+  logic signed [12:0] table_sin;
+
+  assign table_cos = 13'(signed'(phasor_read_data[23:12]));
+  assign table_sin = 13'(signed'(phasor_read_data[11:0]));
+
+  always_ff @(posedge datapath_clk) begin
+    if (phasor_return) begin
+      unique case (phasor_return_quadrant)
+        2'd0: begin
+          phasor_re[phasor_return_slot] <= table_cos;
+          phasor_im[phasor_return_slot] <= -table_sin;
+        end
+        2'd1: begin
+          phasor_re[phasor_return_slot] <= -table_sin;
+          phasor_im[phasor_return_slot] <= -table_cos;
+        end
+        2'd2: begin
+          phasor_re[phasor_return_slot] <= -table_cos;
+          phasor_im[phasor_return_slot] <= table_sin;
+        end
+        2'd3: begin
+          phasor_re[phasor_return_slot] <= table_sin;
+          phasor_im[phasor_return_slot] <= table_cos;
+        end
+      endcase
+    end
+    if (pilot_return) begin
+      pilot_re <= pilot_read_data[31:16];
+      pilot_im <= pilot_read_data[15:0];
+    end
+  end
+
+  // Solve sequencer state
+
+  logic [7:0] active;
+  logic [2:0] row;
+  logic [2:0] column;
+  logic       op_open;
+  logic [7:0] term_mask;
+  logic [27:0] pending_eliminated;
+  logic [27:0] pending_factor;
+  logic [7:0]  pending_vector;
+  logic [7:0]  pending_reciprocal;
+  logic        pipeline_empty;
+
+  // Operand decode
+
+  a_source_t  a_source;
+  b_source_t  b_source;
+  logic       a_conjugate;
+  logic [4:0] a_pair;
+  logic [4:0] b_pair;
+  logic [2:0] a_slot;
+  logic [2:0] b_slot;
+  logic       op_needed;
+  logic       op_wanted;
+  logic       op_takes_terms;
+  logic       terms_high_first;
+  logic [7:0] term_range;
+  logic [7:0] term_pick;
+  logic [2:0] term_slot;
+  logic       term_last;
+  logic       stall;
+  logic       issue;
+  logic       op_skip;
+  logic       op_done;
+  target_t    target;
+  logic [4:0] target_index;
+  logic       rotate_sums;
+  logic       rotate_right;
+
+  always_comb begin
+    term_pick = '0;
+    term_slot = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (term_mask[k] && (terms_high_first || term_pick == 8'd0)) begin
+        term_pick = 8'(1 << k);
+        term_slot = 3'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    a_source = A_POWER14;
+    b_source = B_POWER14;
+    a_conjugate = 1'b0;
+    a_pair = pair(column, term_slot);
+    b_pair = pair(row, column);
+    a_slot = row;
+    b_slot = row;
+    op_needed = 1'b0;
+    op_takes_terms = 1'b0;
+    terms_high_first = 1'b0;
+    term_range = '0;
+    target = TO_SOLUTION;
+    target_index = 5'(row);
+    unique case (phase)
+      IDLE, SETUP, DRAIN, PIVOT_WAIT, FINISH: begin
+      end
+      ACCUMULATE: begin
+        a_source = A_PHASOR;
+        b_source = (pair_column == 4'd8) ? B_PILOT : B_PHASOR;
+        a_conjugate = 1'b1;
+        op_needed = window_issue;
+      end
+      DIAGONAL: begin
+        op_needed = active[column];
+        op_takes_terms = 1'b1;
+        term_range = active & 8'((1 << column) - 1);
+        target = TO_PIVOT;
+        target_index = 5'(column);
+        if (op_open) begin
+          a_source = A_FACTOR;
+          b_source = B_FACTOR;
+          a_conjugate = 1'b1;
+          b_pair = pair(column, term_slot);
+        end else begin
+          a_source = A_POWER16;
+        end
+      end
+      ELIMINATE: begin
+        op_needed = active[row] && active[column];
+        op_takes_terms = 1'b1;
+        term_range = active & 8'((1 << column) - 1);
+        target = TO_ELIMINATED;
+        target_index = pair(row, column);
+        a_conjugate = 1'b1;
+        if (op_open) begin
+          a_source = A_FACTOR;
+          b_source = B_FACTOR;
+          b_pair = pair(row, term_slot);
+        end else begin
+          a_source = A_SUM;
+        end
+      end
+      LOWER: begin
+        op_needed = active[row] && active[column];
+        a_source = A_RECIPROCAL;
+        a_slot = column;
+        b_source = B_FACTOR;
+        target = TO_FACTOR;
+        target_index = pair(row, column);
+      end
+      FORWARD: begin
+        op_needed = active[row];
+        op_takes_terms = 1'b1;
+        term_range = active & 8'((1 << row) - 1);
+        if (op_open) begin
+          a_source = A_FACTOR;
+          a_pair = pair(row, term_slot);
+          b_source = B_VECTOR;
+          b_slot = term_slot;
+        end else begin
+          b_source = B_RIGHT;
+        end
+      end
+      SCALE: begin
+        op_needed = active[row];
+        a_source = A_RECIPROCAL;
+        b_source = B_VECTOR;
+        target = TO_SCALED;
+      end
+      BACK: begin
+        op_needed = active[row];
+        op_takes_terms = 1'b1;
+        terms_high_first = 1'b1;
+        term_range = active & ~8'((2 << row) - 1);
+        b_source = B_VECTOR;
+        if (op_open) begin
+          a_source = A_FACTOR;
+          a_conjugate = 1'b1;
+          a_pair = pair(term_slot, row);
+          b_slot = term_slot;
+        end
+      end
+      CANCEL: begin
+        op_needed = active[row];
+        a_source = A_MANTISSA;
+        b_source = B_VECTOR;
+        target = TO_CANCEL;
+      end
+    endcase
+  end
+
+  // Scoreboard
+
+  always_comb begin
+    stall = 1'b0;
+    if (a_source == A_FACTOR && pending_factor[a_pair]) begin
+      stall = 1'b1;
+    end
+    if (a_source == A_RECIPROCAL && pending_reciprocal[a_slot]) begin
+      stall = 1'b1;
+    end
+    if (b_source == B_FACTOR && pending_eliminated[b_pair]) begin
+      stall = 1'b1;
+    end
+    if (b_source == B_VECTOR && pending_vector[b_slot]) begin
+      stall = 1'b1;
+    end
+  end
+
+  // An op once opened runs to its last term even if a pivot test drops its column.
+  assign op_wanted = op_open || op_needed;
+  assign issue = op_wanted && !stall;
+  assign op_skip = !op_wanted && phase >= DIAGONAL && phase != PIVOT_WAIT && phase != FINISH;
+  assign term_last = op_open ? (term_mask & ~term_pick) == 8'd0 : !op_takes_terms || term_range == 8'd0;
+  assign op_done = op_skip || (issue && term_last);
+  assign rotate_sums = phase == ELIMINATE && !op_open && !stall;
+  assign rotate_right = phase == FORWARD && !op_open && !stall;
+
+  // Tags
+
+  tag_t issue_tag;
+  tag_t operand_tag;
+  tag_t stage1_tag;
+  tag_t stage2_tag;
+  tag_t product_tag;
+  logic       finish_valid;
+  target_t    finish_target;
+  logic [4:0] finish_index;
+
+  always_comb begin
+    issue_tag.valid = issue;
+    issue_tag.normal_sum = phase == ACCUMULATE;
+    issue_tag.right_side = pair_column == 4'd8;
+    issue_tag.first_pilot = window == 8'd1;
+    issue_tag.first = !op_open;
+    issue_tag.last = term_last;
+    issue_tag.target = target;
+    issue_tag.index = target_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      operand_tag.valid <= 1'b0;
+      stage1_tag.valid <= 1'b0;
+      stage2_tag.valid <= 1'b0;
+      product_tag.valid <= 1'b0;
+      finish_valid <= 1'b0;
+    end else begin
+      operand_tag <= issue_tag;
+      stage1_tag <= operand_tag;
+      stage2_tag <= stage1_tag;
+      product_tag <= stage2_tag;
+      finish_valid <= product_tag.valid && !product_tag.normal_sum && product_tag.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    finish_target <= product_tag.target;
+    finish_index <= product_tag.index;
+  end
+
+  assign pipeline_empty = !operand_tag.valid && !stage1_tag.valid && !stage2_tag.valid && !product_tag.valid && !finish_valid;
+
+  // Operand registers
+
+  logic signed [17:0] eliminated_re [28];
+  logic signed [17:0] eliminated_im [28];
+  logic signed [17:0] factor_re [28];
+  logic signed [17:0] factor_im [28];
+  logic        [16:0] reciprocal [8];
+  logic signed [23:0] vector_re [8];
+  logic signed [23:0] vector_im [8];
+  logic signed [31:0] ring_sum_re [28];
+  logic signed [31:0] ring_sum_im [28];
+  logic signed [36:0] ring_right_re [8];
+  logic signed [36:0] ring_right_im [8];
+  logic signed [17:0] normal_re;
+  logic signed [17:0] normal_im;
+  logic signed [17:0] operand_a_re;
+  logic signed [17:0] operand_a_im;
+  logic signed [23:0] operand_b_re;
+  logic signed [23:0] operand_b_im;
+  logic               operand_conjugate;
+
+  assign normal_re = saturate18(46'(ring_sum_re[0] >>> 13));
+  assign normal_im = saturate18(46'(ring_sum_im[0] >>> 13));
+
+  always_ff @(posedge datapath_clk) begin
+    operand_conjugate <= a_conjugate;
+    unique case (a_source)
+      A_PHASOR: begin
+        operand_a_re <= 18'(phasor_re[pair_row]);
+        operand_a_im <= 18'(phasor_im[pair_row]);
+      end
+      A_POWER16: begin
+        operand_a_re <= 18'sd65536;
+        operand_a_im <= '0;
+      end
+      A_POWER14: begin
+        operand_a_re <= 18'sd16384;
+        operand_a_im <= '0;
+      end
+      A_SUM: begin
+        operand_a_re <= normal_re;
+        operand_a_im <= normal_im;
+      end
+      A_FACTOR: begin
+        operand_a_re <= factor_re[a_pair];
+        operand_a_im <= factor_im[a_pair];
+      end
+      A_RECIPROCAL: begin
+        operand_a_re <= {1'b0, reciprocal[a_slot]};
+        operand_a_im <= '0;
+      end
+      A_MANTISSA: begin
+        operand_a_re <= {2'b00, mantissa};
+        operand_a_im <= '0;
+      end
+    endcase
+    unique case (b_source)
+      B_PHASOR: begin
+        operand_b_re <= 24'(phasor_re[pair_column[2:0]]);
+        operand_b_im <= 24'(phasor_im[pair_column[2:0]]);
+      end
+      B_PILOT: begin
+        operand_b_re <= 24'(pilot_re);
+        operand_b_im <= 24'(pilot_im);
+      end
+      B_POWER14: begin
+        operand_b_re <= 24'sd16384;
+        operand_b_im <= '0;
+      end
+      // The right-hand sums stay below 2^35 in magnitude, so after the shift by 14
+      // they always fit and need no saturation.
+      B_RIGHT: begin
+        operand_b_re <= 24'(ring_right_re[0] >>> 14);
+        operand_b_im <= 24'(ring_right_im[0] >>> 14);
+      end
+      B_FACTOR: begin
+        operand_b_re <= 24'(eliminated_re[b_pair]);
+        operand_b_im <= 24'(eliminated_im[b_pair]);
+      end
+      B_VECTOR: begin
+        operand_b_re <= vector_re[b_slot];
+        operand_b_im <= vector_im[b_slot];
+      end
+    endcase
+  end
+
+  // Multiplier
+
+  logic signed [42:0] product_re;
+  logic signed [42:0] product_im;
+
+  complex_multiplier u_multiplier (
+    .clk        (datapath_clk),
+    .conjugate  (operand_conjugate),
+    .a_re       (operand_a_re),
+    .a_im       (operand_a_im),
+    .b_re       (operand_b_re),
+    .b_im       (operand_b_im),
+    .product_re (product_re),
+    .product_im (product_im)
+  );
+
+  // Normal equation rings
+
+  // Every product of a window lands in the accumulator at the head of its ring,
+  // and the ring turns once per product, so each sum comes round again 36 cycles on.
+  logic sum_step;
+  logic right_step;
+  logic signed [31:0] sum_in_re;
+  logic signed [31:0] sum_in_im;
+  logic signed [36:0] right_in_re;
+  logic signed [36:0] right_in_im;
+
+  assign sum_step = (product_tag.valid && product_tag.normal_sum && !product_tag.right_side) || rotate_sums;
+  assign right_step = (product_tag.valid && product_tag.normal_sum && product_tag.right_side) || rotate_right;
+
+  always_comb begin
+    sum_in_re = ring_sum_re[0];
+    sum_in_im = ring_sum_im[0];
+    right_in_re = ring_right_re[0];
+    right_in_im = ring_right_im[0];
+    if (product_tag.valid && product_tag.normal_sum) begin
+      if (product_tag.first_pilot) begin
+        sum_in_re = product_re[31:0];
+        sum_in_im = product_im[31:0];
+        right_in_re = product_re[36:0];
+        right_in_im = product_im[36:0];
+      end else begin
+        sum_in_re = ring_sum_re[0] + product_re[31:0];
+        sum_in_im = ring_sum_im[0] + product_im[31:0];
+        right_in_re = ring_right_re[0] + product_re[36:0];
+        right_in_im = ring_right_im[0] + product_im[36:0];
+      end
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (sum_step) begin
+      for (int k = 0; k < 27; k++) begin
+        ring_sum_re[k] <= ring_sum_re[k + 1];
+        ring_sum_im[k] <= ring_sum_im[k + 1];
+      end
+      ring_sum_re[27] <= sum_in_re;
+      ring_sum_im[27] <= sum_in_im;
+    end
+    if (right_step) begin
+      for (int k = 0; k < 7; k++) begin
+        ring_right_re[k] <= ring_right_re[k + 1];
+        ring_right_im[k] <= ring_right_im[k + 1];
+      end
+      ring_right_re[7] <= right_in_re;
+      ring_right_im[7] <= right_in_im;
+    end
+  end
+
+  // Solve accumulator
+
+  // We hold the complement of init - sum: the first term goes in inverted and every
+  // later term is a plain add, so the loop has no subtract and the result step
+  // inverts once more.
+  logic signed [45:0] accumulator_re;
+  logic signed [45:0] accumulator_im;
+
+  always_ff @(posedge datapath_clk) begin
+    if (product_tag.valid && !product_tag.normal_sum) begin
+      if (product_tag.first) begin
+        accumulator_re <= ~46'(product_re);
+        accumulator_im <= ~46'(product_im);
+      end else begin
+        accumulator_re <= accumulator_re + 46'(product_re);
+        accumulator_im <= accumulator_im + 46'(product_im);
+      end
+    end
+  end
+
+  // Result shift and saturation
+
+  logic [4:0]         result_shift;
+  logic signed [45:0] result_re;
+  logic signed [45:0] result_im;
+  logic               pivot_small;
+  logic               divider_start;
+  logic               divider_done;
+  logic [16:0]        divider_quotient;
+  logic [2:0]         divider_column;
+
+  always_comb begin
+    result_shift = 5'd14;
+    if (finish_target == TO_SCALED) begin
+      result_shift = 5'd12;
+    end
+    if (finish_target == TO_CANCEL) begin
+      result_shift = shift;
+    end
+  end
+
+  assign result_re = ~(accumulator_re >>> result_shift);
+  assign result_im = ~(accumulator_im >>> result_shift);
+  assign pivot_small = result_re < 46'sd4096;
+  assign divider_start = finish_valid && finish_target == TO_PIVOT && !pivot_small;
+
+  reciprocal_divider u_divider (
+    .clk      (clk),
+    .reset    (reset_q),
+    .start    (divider_start),
+    .divisor  (result_re[17:0]),
+    .done     (divider_done),
+    .quotient (divider_quotient)
+  );
+
+  always_ff @(posedge datapath_clk) begin
+    if (finish_valid) begin
+      unique case (finish_target)
+        TO_PIVOT: begin
+        end
+        TO_ELIMINATED: begin
+          eliminated_re[finish_index] <= saturate18(result_re);
+          eliminated_im[finish_index] <= saturate18(result_im);
+        end
+        TO_FACTOR: begin
+          factor_re[finish_index] <= saturate18(result_re);
+          factor_im[finish_index] <= saturate18(result_im);
+        end
+        TO_SOLUTION, TO_SCALED: begin
+          vector_re[finish_index[2:0]] <= saturate24(result_re);
+          vector_im[finish_index[2:0]] <= saturate24(result_im);
+        end
+        // the canceller gains wait in E entries 0 to 7, which the factor no longer needs
+        TO_CANCEL: begin
+          eliminated_re[finish_index] <= 18'(saturate16(result_re));
+          eliminated_im[finish_index] <= 18'(saturate16(result_im));
+        end
+      endcase
+    end
+    if (divider_start) begin
+      divider_column <= finish_index[2:0];
+    end
+    if (divider_done) begin
+      reciprocal[divider_column] <= divider_quotient;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_q && divider_start) begin
+      assert (result_re <= 46'sd65536);
+    end
+  end
+
+  // Sequencer
+
+  logic [3:0] excluded_count;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      phase <= IDLE;
+      solve_busy <= 1'b0;
+      op_open <= 1'b0;
+      pending_eliminated <= '0;
+      pending_factor <= '0;
+      pending_vector <= '0;
+      pending_reciprocal <= '0;
+    end else begin
+      unique case (phase)
+        IDLE: begin
+          if (solve_start) begin
+            phase <= SETUP;
+            solve_busy <= 1'b1;
+            solve_bank <= queue_bank[0];
+            setup_count <= '0;
+          end
+        end
+        SETUP: begin
+          setup_count <= setup_count + 4'd1;
+          if (setup_count == 4'd9) begin
+            phase <= ACCUMULATE;
+            active <= snap_valid;
+            excluded_count <= '0;
+          end
+        end
+        ACCUMULATE: begin
+          if (product_index == 6'd35 && window == 8'd128) begin
+            phase <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (pipeline_empty) begin
+            phase <= DIAGONAL;
+            column <= 3'd0;
+          end
+        end
+        DIAGONAL: begin
+          if (op_done && column == 3'd7) begin
+            phase <= PIVOT_WAIT;
+          end else if (op_done) begin
+            phase <= ELIMINATE;
+            row <= column + 3'd1;
+          end
+        end
+        ELIMINATE: begin
+          if (op_done && row == 3'd7) begin
+            phase <= PIVOT_WAIT;
+          end else if (op_done) begin
+            row <= row + 3'd1;
+          end
+        end
+        PIVOT_WAIT: begin
+          if (!pending_reciprocal[column] && column == 3'd7) begin
+            phase <= FORWARD;
+            row <= 3'd0;
+          end else if (!pending_reciprocal[column]) begin
+            phase <= LOWER;
+            row <= column + 3'd1;
+          end
+        end
+        LOWER: begin
+          if (op_done && row == 3'd7) begin
+            phase <= DIAGONAL;
+            column <= column + 3'd1;
+          end else if (op_done) begin
+            row <= row + 3'd1;
+          end
+        end
+        FORWARD: begin
+          if (op_done && row == 3'd7) begin
+            phase <= SCALE;
+            row <= 3'd0;
+          end else if (op_done) begin
+            row <= row + 3'd1;
+          end
+        end
+        SCALE: begin
+          if (op_done && row == 3'd7) begin
+            phase <= BACK;
+          end else if (op_done) begin
+            row <= row + 3'd1;
+          end
+        end
+        BACK: begin
+          if (op_done && row == 3'd0) begin
+            phase <= CANCEL;
+            row <= 3'd7;
+          end else if (op_done) begin
+            row <= row - 3'd1;
+          end
+        end
+        CANCEL: begin
+          if (op_done && row == 3'd0) begin
+            phase <= FINISH;
+          end else if (op_done) begin
+            row <= row - 3'd1;
+          end
+        end
+        FINISH: begin
+          if (pipeline_empty) begin
+            phase <= IDLE;
+            solve_busy <= 1'b0;
+          end
+        end
+      endcase
+
+      // term walk
+      if (op_done) begin
+        op_open <= 1'b0;
+      end else if (issue && !op_open) begin
+        op_open <= 1'b1;
+        term_mask <= term_range;
+      end else if (issue) begin
+        term_mask <= term_mask & ~term_pick;
+      end
+
+      // pivot test
+      if (finish_valid && finish_target == TO_PIVOT && pivot_small) begin
+        active[finish_index[2:0]] <= 1'b0;
+        excluded_count <= excluded_count + 4'd1;
+      end
+
+      // scoreboard
+      for (int k = 0; k < 28; k++) begin
+        if (finish_valid && finish_target == TO_ELIMINATED && finish_index == 5'(k)) begin
+          pending_eliminated[k] <= 1'b0;
+        end
+        if (issue && !op_open && target == TO_ELIMINATED && target_index == 5'(k)) begin
+          pending_eliminated[k] <= 1'b1;
+        end
+        if (finish_valid && finish_target == TO_FACTOR && finish_index == 5'(k)) begin
+          pending_factor[k] <= 1'b0;
+        end
+        if (issue && !op_open && target == TO_FACTOR && target_index == 5'(k)) begin
+          pending_factor[k] <= 1'b1;
+        end
+      end
+      for (int k = 0; k < 8; k++) begin
+        if (finish_valid && (finish_target == TO_SOLUTION || finish_target == TO_SCALED) && finish_index == 5'(k)) begin
+          pending_vector[k] <= 1'b0;
+        end
+        if (issue && !op_open && (target == TO_SOLUTION || target == TO_SCALED) && target_index == 5'(k)) begin
+          pending_vector[k] <= 1'b1;
+        end
+        if (finish_valid && finish_target == TO_PIVOT && pivot_small && finish_index == 5'(k)) begin
+          pending_reciprocal[k] <= 1'b0;
+        end
+        if (divider_done && divider_column == 3'(k)) begin
+          pending_reciprocal[k] <= 1'b0;
+        end
+        if (issue && !op_open && target == TO_PIVOT && target_index == 5'(k)) begin
+          pending_reciprocal[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Handover
+
+  logic commit;
+
+  assign commit = phase == FINISH && pipeline_empty;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      response_pending <= 1'b0;
+      response_start <= 1'b0;
+      solve_done <= 1'b0;
+      bank_release <= 1'b0;
+      solve_excluded <= '0;
+    end else begin
+      response_start <= commit;
+      solve_done <= commit;
+      bank_release <= commit;
+      if (commit) begin
+        solve_excluded <= excluded_count;
+        response_pending <= 1'b1;
+      end else if (response_busy) begin
+        response_pending <= 1'b0;
+      end
+    end
+  end
+
+  // Gain table
+
+  // A publication zeroes new slots first, and a solve ending in the same cycle then
+  // writes over the slots whose path still matches its snapshot.
+  always_ff @(posedge datapath_clk) begin
+    if (reset_q) begin
+      cancel_gain <= '0;
+      response_delay <= '0;
+      response_gain <= '0;
+    end else begin
+      for (int i = 0; i < SLOTS; i++) begin
+        if (commit && snap_valid[i] && slot_valid[i] && slot_delay[8*i +: 8] == snap_delay[i]) begin
+          cancel_gain[32*i +: 32] <= active[i] ? {eliminated_im[i][15:0], eliminated_re[i][15:0]} : 32'd0;
+        end else if (publish && slot_new[i]) begin
+          cancel_gain[32*i +: 32] <= 32'd0;
+        end
+        if (commit) begin
+          response_delay[8*i +: 8] <= snap_delay[i];
+          response_gain[48*i +: 48] <= active[i] ? {vector_im[i], vector_re[i]} : 48'd0;
+        end
+      end
+    end
+  end
+
+endmodule
