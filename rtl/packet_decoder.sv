@@ -1,9 +1,8 @@
 // Words from the pilot interface go into a short FIFO, and a parser takes them from its head,
-// types each frame or packet by its first word and acts on it. Pilot words are written into the
-// bank being filled, register writes are staged until their packet ends correctly, table words
-// are written as they come and a status read is handed to the response generator. When the
-// parser cannot act on the head word yet, it leaves it there, and pilot_in_ready only drops
-// once the FIFO is full.
+// types each frame or packet by its first word and acts on it. Pilot words go to the bank being
+// filled, register writes are staged until their packet ends correctly, table words are written
+// as they come and a status read is passed to the response generator. When we cannot act on the
+// head word yet, we leave it there, and pilot_in_ready only drops once the FIFO is full.
 
 module packet_decoder
   import channel_estimator_pkg::*;
@@ -189,11 +188,15 @@ module packet_decoder
           pilot_begin = 1'b1;
           pilot_word = 1'b1;
           pilot_error = head_last;
-          parse_state_next = head_last ? PARSE_FIRST : PARSE_PILOTS;
+          if (!head_last) begin
+            parse_state_next = PARSE_PILOTS;
+          end
         end else if (!header_known || (header_opcode == OPCODE_STATUS && header_count != 12'd0)
                      || (head_last && header_count != 12'd0)) begin
           packet_error = 1'b1;
-          parse_state_next = head_last ? PARSE_FIRST : PARSE_DISCARD;
+          if (!head_last) begin
+            parse_state_next = PARSE_DISCARD;
+          end
         end else if (head_last) begin
           stall = status_header & (status_pending_q | status_read);
           status_read_word = status_header;
@@ -206,7 +209,10 @@ module packet_decoder
       PARSE_PILOTS: begin
         if (head_tag || pilot_count_q == 8'(PILOTS)) begin
           pilot_error = 1'b1;
-          parse_state_next = head_last ? PARSE_FIRST : PARSE_DISCARD;
+          parse_state_next = PARSE_DISCARD;
+          if (head_last) begin
+            parse_state_next = PARSE_FIRST;
+          end
         end else begin
           stall = pilot_write_valid_q & ~pilot_write_drain;
           pilot_word = 1'b1;
@@ -221,7 +227,10 @@ module packet_decoder
       PARSE_PACKET: begin
         if (!head_tag || packet_remaining_q == 12'd0) begin
           packet_error = 1'b1;
-          parse_state_next = head_last ? PARSE_FIRST : PARSE_DISCARD;
+          parse_state_next = PARSE_DISCARD;
+          if (head_last) begin
+            parse_state_next = PARSE_FIRST;
+          end
         end else begin
           stall = table_packet_q & table_write_pending_q & ~table_write_enable;
           packet_word = 1'b1;

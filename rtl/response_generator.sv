@@ -1,9 +1,9 @@
-// On response_start we latch the solve's delays and gains and work out H(k) for the 3,780
-// carriers, one path per cycle, so a carrier takes eight cycles. Each slot keeps its phase
-// k*d mod 3780 as a quadrant and a remainder mod 945, reads the quarter-wave table at the
-// remainder and rotates by the quadrant through the Booth digits. A carrier is only started when
-// it has a place reserved in the output FIFO, so back-pressure stalls between carriers and never
-// inside the pipeline, and status replies queue behind the current frame's last word.
+// We latch the solve's delays and gains at response_start and work out H(k) for the 3,780
+// carriers one path per cycle, so a carrier takes eight cycles. Each slot keeps k*d mod 3780 as
+// a quadrant and a remainder mod 945, reads the quarter-wave table at the remainder and applies
+// the quadrant as a swap and sign of the phasor's Booth digits. A carrier only starts once its
+// word has a place reserved in the output FIFO, so back-pressure never stalls the pipeline, and
+// status replies queue behind the current frame's last word.
 
 module response_generator
   import channel_estimator_pkg::*;
@@ -90,12 +90,12 @@ module response_generator
   endfunction
 
   // Sixteen rows down to a sum and a carry row in six levels
-  function automatic logic [79:0] reduce_rows(input logic [39:0] rows [16]);
-    logic [39:0] level_1 [11];
-    logic [39:0] level_2 [8];
-    logic [39:0] level_3 [6];
-    logic [39:0] level_4 [4];
-    logic [39:0] level_5 [3];
+  function automatic logic [79:0] reduce_rows(input logic [15:0][39:0] rows);
+    logic [10:0][39:0] level_1;
+    logic [7:0][39:0]  level_2;
+    logic [5:0][39:0]  level_3;
+    logic [3:0][39:0]  level_4;
+    logic [2:0][39:0]  level_5;
     for (int g = 0; g < 5; g++) begin
       {level_1[2*g+1], level_1[2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
     end
@@ -398,8 +398,8 @@ module response_generator
 
   // real: g.re * ph.re - g.im * ph.im, imaginary: g.re * ph.im + g.im * ph.re
   logic [20:0] real_negated_digits;
-  logic [39:0] real_rows [16];
-  logic [39:0] imag_rows [16];
+  logic [15:0][39:0] real_rows;
+  logic [15:0][39:0] imag_rows;
 
   assign real_negated_digits = imag_digits_q ^ {7{3'b100}};
 
