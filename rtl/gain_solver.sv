@@ -3,7 +3,7 @@
 // complex multiplier, each landing in its own accumulator of a rotating ring, then
 // factor the normalised matrix as L D L^H, substitute forward and back, and scale
 // the gains for the canceller. A scoreboard holds any term whose operand is still
-// in the multiplier, and the slot table is written only where the paths still match.
+// in the multiplier, and the gain table is written only where the paths still match.
 module gain_solver
   import channel_estimator_pkg::*;
 (
@@ -92,7 +92,7 @@ module gain_solver
     logic [4:0] index;
   } tag_t;
 
-  // start of row r in the packed lower triangle
+  // index of (row, column) in the packed lower triangle
   function automatic logic [4:0] pair(input logic [2:0] row, input logic [2:0] column);
     logic [4:0] base;
     unique case (row)
@@ -538,12 +538,10 @@ module gain_solver
 
   // Scoreboard
 
+  // Reciprocals need no check, because PIVOT_WAIT holds a column until its divide ends.
   always_comb begin
     stall = 1'b0;
     if (a_source == A_FACTOR && pending_factor[a_pair]) begin
-      stall = 1'b1;
-    end
-    if (a_source == A_RECIPROCAL && pending_reciprocal[a_slot]) begin
       stall = 1'b1;
     end
     if (b_source == B_FACTOR && pending_eliminated[b_pair]) begin
@@ -569,7 +567,11 @@ module gain_solver
   tag_t operand_tag;
   tag_t stage1_tag;
   tag_t stage2_tag;
+  tag_t stage3_tag;
   tag_t product_tag;
+  logic       flush_valid;
+  target_t    flush_target;
+  logic [4:0] flush_index;
   logic       finish_valid;
   target_t    finish_target;
   logic [4:0] finish_index;
@@ -590,23 +592,29 @@ module gain_solver
       operand_tag.valid <= 1'b0;
       stage1_tag.valid <= 1'b0;
       stage2_tag.valid <= 1'b0;
+      stage3_tag.valid <= 1'b0;
       product_tag.valid <= 1'b0;
+      flush_valid <= 1'b0;
       finish_valid <= 1'b0;
     end else begin
       operand_tag <= issue_tag;
       stage1_tag <= operand_tag;
       stage2_tag <= stage1_tag;
-      product_tag <= stage2_tag;
-      finish_valid <= product_tag.valid && !product_tag.normal_sum && product_tag.last;
+      stage3_tag <= stage2_tag;
+      product_tag <= stage3_tag;
+      flush_valid <= product_tag.valid && !product_tag.normal_sum && product_tag.last;
+      finish_valid <= flush_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    finish_target <= product_tag.target;
-    finish_index <= product_tag.index;
+    flush_target <= product_tag.target;
+    flush_index <= product_tag.index;
+    finish_target <= flush_target;
+    finish_index <= flush_index;
   end
 
-  assign pipeline_empty = !operand_tag.valid && !stage1_tag.valid && !stage2_tag.valid && !product_tag.valid && !finish_valid;
+  assign pipeline_empty = !operand_tag.valid && !stage1_tag.valid && !stage2_tag.valid && !stage3_tag.valid && !product_tag.valid && !flush_valid && !finish_valid;
 
   // Operand registers
 
@@ -714,33 +722,84 @@ module gain_solver
 
   // Every product of a window lands in the accumulator at the head of its ring,
   // and the ring turns once per product, so each sum comes round again 36 cycles on.
-  logic sum_step;
-  logic right_step;
+  // An entry adds in two halves and keeps the low half's carry beside it until its
+  // next turn. After the last product, DRAIN turns both rings once more with a zero
+  // product to fold every kept carry in, because the solve reads the totals.
+  logic        sum_step;
+  logic        right_step;
+  logic        fold;
+  logic [4:0]  fold_count;
+  logic        sum_add;
+  logic [31:0] sum_addend_re;
+  logic [31:0] sum_addend_im;
+  logic [36:0] right_addend_re;
+  logic [36:0] right_addend_im;
+  logic [16:0] sum_low_re;
+  logic [16:0] sum_low_im;
+  logic [19:0] right_low_re;
+  logic [19:0] right_low_im;
+  logic        ring_sum_carry_re [28];
+  logic        ring_sum_carry_im [28];
+  logic        ring_right_carry_re [8];
+  logic        ring_right_carry_im [8];
   logic signed [31:0] sum_in_re;
   logic signed [31:0] sum_in_im;
   logic signed [36:0] right_in_re;
   logic signed [36:0] right_in_im;
+  logic        sum_carry_in_re;
+  logic        sum_carry_in_im;
+  logic        right_carry_in_re;
+  logic        right_carry_in_im;
 
-  assign sum_step = (product_tag.valid && product_tag.normal_sum && !product_tag.right_side) || rotate_sums;
-  assign right_step = (product_tag.valid && product_tag.normal_sum && product_tag.right_side) || rotate_right;
+  assign fold = phase == DRAIN && pipeline_empty;
+  assign sum_add = product_tag.valid && product_tag.normal_sum;
+  assign sum_step = (sum_add && !product_tag.right_side) || rotate_sums || fold;
+  assign right_step = (sum_add && product_tag.right_side) || rotate_right || (fold && fold_count < 5'd8);
+
+  always_ff @(posedge clk) begin
+    if (phase == SETUP) begin
+      fold_count <= '0;
+    end else if (fold) begin
+      fold_count <= fold_count + 5'd1;
+    end
+  end
+
+  assign sum_addend_re = fold ? 32'd0 : product_re[31:0];
+  assign sum_addend_im = fold ? 32'd0 : product_im[31:0];
+  assign right_addend_re = fold ? 37'd0 : product_re[36:0];
+  assign right_addend_im = fold ? 37'd0 : product_im[36:0];
+  assign sum_low_re = 17'(ring_sum_re[0][15:0]) + 17'(sum_addend_re[15:0]);
+  assign sum_low_im = 17'(ring_sum_im[0][15:0]) + 17'(sum_addend_im[15:0]);
+  assign right_low_re = 20'(ring_right_re[0][18:0]) + 20'(right_addend_re[18:0]);
+  assign right_low_im = 20'(ring_right_im[0][18:0]) + 20'(right_addend_im[18:0]);
 
   always_comb begin
     sum_in_re = ring_sum_re[0];
     sum_in_im = ring_sum_im[0];
     right_in_re = ring_right_re[0];
     right_in_im = ring_right_im[0];
-    if (product_tag.valid && product_tag.normal_sum) begin
-      if (product_tag.first_pilot) begin
-        sum_in_re = product_re[31:0];
-        sum_in_im = product_im[31:0];
-        right_in_re = product_re[36:0];
-        right_in_im = product_im[36:0];
-      end else begin
-        sum_in_re = ring_sum_re[0] + product_re[31:0];
-        sum_in_im = ring_sum_im[0] + product_im[31:0];
-        right_in_re = ring_right_re[0] + product_re[36:0];
-        right_in_im = ring_right_im[0] + product_im[36:0];
-      end
+    sum_carry_in_re = ring_sum_carry_re[0];
+    sum_carry_in_im = ring_sum_carry_im[0];
+    right_carry_in_re = ring_right_carry_re[0];
+    right_carry_in_im = ring_right_carry_im[0];
+    if (sum_add && product_tag.first_pilot) begin
+      sum_in_re = product_re[31:0];
+      sum_in_im = product_im[31:0];
+      right_in_re = product_re[36:0];
+      right_in_im = product_im[36:0];
+      sum_carry_in_re = 1'b0;
+      sum_carry_in_im = 1'b0;
+      right_carry_in_re = 1'b0;
+      right_carry_in_im = 1'b0;
+    end else if (sum_add || fold) begin
+      sum_in_re = {ring_sum_re[0][31:16] + sum_addend_re[31:16] + 16'(ring_sum_carry_re[0]), sum_low_re[15:0]};
+      sum_in_im = {ring_sum_im[0][31:16] + sum_addend_im[31:16] + 16'(ring_sum_carry_im[0]), sum_low_im[15:0]};
+      right_in_re = {ring_right_re[0][36:19] + right_addend_re[36:19] + 18'(ring_right_carry_re[0]), right_low_re[18:0]};
+      right_in_im = {ring_right_im[0][36:19] + right_addend_im[36:19] + 18'(ring_right_carry_im[0]), right_low_im[18:0]};
+      sum_carry_in_re = sum_low_re[16];
+      sum_carry_in_im = sum_low_im[16];
+      right_carry_in_re = right_low_re[19];
+      right_carry_in_im = right_low_im[19];
     end
   end
 
@@ -749,17 +808,25 @@ module gain_solver
       for (int k = 0; k < 27; k++) begin
         ring_sum_re[k] <= ring_sum_re[k + 1];
         ring_sum_im[k] <= ring_sum_im[k + 1];
+        ring_sum_carry_re[k] <= ring_sum_carry_re[k + 1];
+        ring_sum_carry_im[k] <= ring_sum_carry_im[k + 1];
       end
       ring_sum_re[27] <= sum_in_re;
       ring_sum_im[27] <= sum_in_im;
+      ring_sum_carry_re[27] <= sum_carry_in_re;
+      ring_sum_carry_im[27] <= sum_carry_in_im;
     end
     if (right_step) begin
       for (int k = 0; k < 7; k++) begin
         ring_right_re[k] <= ring_right_re[k + 1];
         ring_right_im[k] <= ring_right_im[k + 1];
+        ring_right_carry_re[k] <= ring_right_carry_re[k + 1];
+        ring_right_carry_im[k] <= ring_right_carry_im[k + 1];
       end
       ring_right_re[7] <= right_in_re;
       ring_right_im[7] <= right_in_im;
+      ring_right_carry_re[7] <= right_carry_in_re;
+      ring_right_carry_im[7] <= right_carry_in_im;
     end
   end
 
@@ -767,19 +834,48 @@ module gain_solver
 
   // We hold the complement of init - sum: the first term goes in inverted and every
   // later term is a plain add, so the loop has no subtract and the result step
-  // inverts once more.
+  // inverts once more. The loop adds in two 23-bit halves, and the low half's carry
+  // reaches the high half one cycle later, so the flush cycle after the last term
+  // folds the last carry in before the result step reads the total.
+  logic [45:0]        product_wide_re;
+  logic [45:0]        product_wide_im;
+  logic [23:0]        low_sum_re;
+  logic [23:0]        low_sum_im;
+  logic [22:0]        accumulator_low_re;
+  logic [22:0]        accumulator_low_im;
+  logic [22:0]        accumulator_high_re;
+  logic [22:0]        accumulator_high_im;
+  logic               accumulator_carry_re;
+  logic               accumulator_carry_im;
   logic signed [45:0] accumulator_re;
   logic signed [45:0] accumulator_im;
+
+  assign product_wide_re = 46'(product_re);
+  assign product_wide_im = 46'(product_im);
+  assign low_sum_re = 24'(accumulator_low_re) + 24'(product_wide_re[22:0]);
+  assign low_sum_im = 24'(accumulator_low_im) + 24'(product_wide_im[22:0]);
 
   always_ff @(posedge datapath_clk) begin
     if (product_tag.valid && !product_tag.normal_sum) begin
       if (product_tag.first) begin
-        accumulator_re <= ~46'(product_re);
-        accumulator_im <= ~46'(product_im);
+        accumulator_low_re <= ~product_wide_re[22:0];
+        accumulator_low_im <= ~product_wide_im[22:0];
+        accumulator_high_re <= ~product_wide_re[45:23];
+        accumulator_high_im <= ~product_wide_im[45:23];
+        accumulator_carry_re <= 1'b0;
+        accumulator_carry_im <= 1'b0;
       end else begin
-        accumulator_re <= accumulator_re + 46'(product_re);
-        accumulator_im <= accumulator_im + 46'(product_im);
+        accumulator_low_re <= low_sum_re[22:0];
+        accumulator_low_im <= low_sum_im[22:0];
+        accumulator_high_re <= accumulator_high_re + product_wide_re[45:23] + 23'(accumulator_carry_re);
+        accumulator_high_im <= accumulator_high_im + product_wide_im[45:23] + 23'(accumulator_carry_im);
+        accumulator_carry_re <= low_sum_re[23];
+        accumulator_carry_im <= low_sum_im[23];
       end
+    end
+    if (flush_valid) begin
+      accumulator_re <= {accumulator_high_re + 23'(accumulator_carry_re), accumulator_low_re};
+      accumulator_im <= {accumulator_high_im + 23'(accumulator_carry_im), accumulator_low_im};
     end
   end
 
@@ -893,7 +989,7 @@ module gain_solver
           end
         end
         DRAIN: begin
-          if (pipeline_empty) begin
+          if (fold && fold_count == 5'd27) begin
             phase <= DIAGONAL;
             column <= 3'd0;
           end
