@@ -1,5 +1,5 @@
 // We hold the delay set and canceller gains taken at each publication and, for body samples 0
-// to 255, subtract the header tail that the echoes smear into them. The correction for the next
+// to 255, subtract the header tail that the echoes add to them. The correction for the next
 // sample is summed over the eight slots, one slot a cycle, in the slot before that sample
 // leaves, so only a subtract and a clamp sit in front of the output register.
 

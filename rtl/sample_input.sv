@@ -37,8 +37,7 @@ module sample_input
   typedef enum logic [1:0] {
     FRAME_WAIT,
     FRAME_OPEN,
-    FRAME_COMPLETE,
-    FRAME_CLOSED
+    FRAME_COMPLETE
   } frame_state_t;
 
   logic        reset_q;
@@ -88,6 +87,8 @@ module sample_input
   logic        exit_capture;
 
   // port registers
+  // A sample is dropped if reset_q is high when it arrives, because the cycle that decides
+  // on it may already be out of reset.
   always_ff @(posedge clk) begin
     reset_q <= reset_in;
     input_valid_q <= sample_in_valid & ~reset_q;
@@ -133,7 +134,7 @@ module sample_input
     frame_state_next = frame_state;
     if (mark) begin
       accept = 1'b1;
-      framing_event = ~off_grid_mark & ((frame_state == FRAME_OPEN) | (frame_state == FRAME_CLOSED));
+      framing_event = ~off_grid_mark & (frame_state == FRAME_OPEN);
       frame_state_next = FRAME_OPEN;
     end else if (input_valid_q) begin
       unique case (frame_state)
@@ -145,7 +146,7 @@ module sample_input
             end
           end else begin
             cadence_event = 1'b1;
-            frame_state_next = FRAME_CLOSED;
+            frame_state_next = FRAME_WAIT;
           end
         end
         FRAME_COMPLETE: begin
@@ -153,12 +154,12 @@ module sample_input
           cadence_event = ~slot_begin;
           frame_state_next = FRAME_WAIT;
         end
-        FRAME_WAIT, FRAME_CLOSED: begin
+        FRAME_WAIT: begin
         end
       endcase
     end else if (slot_begin && frame_state == FRAME_OPEN) begin
       cadence_event = 1'b1;
-      frame_state_next = FRAME_CLOSED;
+      frame_state_next = FRAME_WAIT;
     end
   end
 
@@ -256,6 +257,8 @@ module sample_input
   end
 
   // exit decision, one slot ahead of the exit
+  // We decide in phase 4 and read in phase 5, so exit_valid lands in phase 8 of the slot, 10,239
+  // cycles after the sample was at the port, and the canceller's register adds the last one.
   assign exit_check = grid_running & (phase_now == 4'd4);
   assign head_due = ~queue_empty & (event_slot[queue_read_pointer] == read_slot);
   assign queue_pop = exit_check & head_due;
