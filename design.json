@@ -51,6 +51,8 @@
       "+case=backpressure",
       "+case=config",
       "+case=reset_mid",
+      "+case=replacement",
+      "+case=exclusion",
       "+test=framing_errors",
       "+test=reset_alone"
     ]

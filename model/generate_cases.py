@@ -257,8 +257,8 @@ def overdriven_table():
 
 
 def reset_mid():
-    about = ('resets inside a table packet and at pilot 60, each followed by traffic in its first '
-             'cycle')
+    about = ('resets inside a table packet, at pilot 60 and during a solve, each followed by traffic in '
+             'its first cycle')
     case = Case('reset_mid', about, 808)
     paths = ch.channel((25, 0.9 * np.exp(-0.9j)), (110, 0.55 * np.exp(1.6j)))
     case.sync()
@@ -274,7 +274,7 @@ def reset_mid():
     case.resets.append((reset_one, length_one))
 
     # Frame 0 starts with the first cycle after the first reset
-    case.sample_stream(release_one - 3410, -341, 341 + 2 * ar.FRAME_SAMPLES, static(paths))
+    case.sample_stream(release_one - 3410, -341, 341 + 3 * ar.FRAME_SAMPLES, static(paths))
     case.add(ch.status_read(5000))
     registers = dict(threshold=THRESHOLD, average_shift=2, margin_shift=1,
                      gain_scale=ch.gain_scale_for(HEADER_AMPLITUDE, case.pilot_scale))
@@ -294,13 +294,87 @@ def reset_mid():
     case.add(ch.register_packet(case.frame_cycle(0, 14800), **registers))
 
     case.pilots(case.frame_cycle(1, 11500), paths, 8001)
-    case.add(ch.status_read(case.frame_cycle(1, 49000)))
-    case.expected_slots = {1: {25, 110}}
+
+    # Third reset in the middle of that solve, which must leave no response behind
+    reset_three, length_three = case.frame_cycle(1, 14500), 8
+    release_three = reset_three + length_three + 3
+    case.resets.append((reset_three, length_three))
+    case.sync(release_three)
+    case.add(ch.register_packet(release_three + 100, **registers))
+    case.add(ch.status_read(case.frame_cycle(1, 20000)))
+
+    case.pilots(case.frame_cycle(2, 11500), paths, 8002)
+    case.add(ch.status_read(case.frame_cycle(2, 49000)))
+    case.expected_slots = {1: {25, 110}, 2: {25, 110}}
     case.notes.append('frame 0 uses the register defaults, because the first reset clears the registers')
+    case.notes.append('a third reset cuts the solve of frame 1, and frame 2 is solved after it')
     return case
 
 
-CASES = [workload, echoes, full_table, gain_scale, late_solve, backpressure, config, reset_mid]
+SWAP_EIGHT = [(10, 0.6 * np.exp(0.5j)), (45, 0.5 * np.exp(-1.4j)), (80, 0.45 * np.exp(2.2j)),
+              (120, 0.42 * np.exp(-2.8j)), (160, 0.4 * np.exp(1.0j)), (190, 0.38 * np.exp(-0.2j)),
+              (220, 0.36 * np.exp(2.7j)), (250, 0.34 * np.exp(-1.7j))]
+SWAP_INTO_TWO = (100, 0.7 * np.exp(-0.9j))
+SWAP_INTO_SIX = (30, 0.7 * np.exp(1.9j))
+
+
+def replacement():
+    about = ('replacements into slots 2 and 6, a solve that runs across a publication, and pilot frames '
+             'that arrive during a solve')
+    case = Case('replacement', about, 909)
+    weak = 0.27
+    steady = ch.channel(*SWAP_EIGHT)
+    second = ch.channel(*[(d, weak * g / abs(g)) if d == 80 else (d, g) for d, g in SWAP_EIGHT],
+                        SWAP_INTO_TWO)
+    third = ch.channel(*[(d, weak * g / abs(g)) if d == 190 else (d, g) for d, g in SWAP_EIGHT if d != 80],
+                       SWAP_INTO_TWO, SWAP_INTO_SIX)
+    frames = [steady, steady, second, third]
+    case.sync()
+    case.configure(4, threshold=THRESHOLD, average_shift=0, margin_shift=1)
+    case.sample_stream(2600, 0, 3 * ar.FRAME_SAMPLES + 720, lambda f: frames[min(max(f, 0), 3)])
+
+    # The second solve waits for the first response and so ends after the publication of
+    # frame 1, which keeps the solver clocked while slot_new still marks the whole table. The
+    # third pilot frame finds both banks held and waits for the end of the first solve.
+    case.pilots(case.frame_cycle(0, 13084), steady, 9000)
+    case.pilots(case.frame_cycle(0, 14500), steady, 9001)
+    case.pilots(case.frame_cycle(0, 15000), steady, 9002)
+    case.add(ch.status_read(case.frame_cycle(0, 24000)))
+    case.add(ch.packet(case.frame_cycle(0, 26000), 5, 0, [1, 2]))
+    case.add(ch.status_read(case.frame_cycle(3, 12000)))
+
+    delays = {d for d, _ in SWAP_EIGHT}
+    case.expected_slots = {0: delays, 1: delays, 2: (delays - {80}) | {100},
+                           3: (delays - {80, 190}) | {100, 30}}
+    case.residual_limits = {1: 20.0}
+    case.notes.append('the second pilot frame arrives while the first is solved, and its solve ends '
+                      'about 2,000 cycles after the publication of frame 1')
+    case.notes.append('the third pilot frame waits for a free bank')
+    case.notes.append('a status read waits behind the first response while a bad packet is counted, '
+                      'and the last frame stops after body sample 299')
+    return case
+
+
+def exclusion():
+    about = ('a slot excluded for its pivot keeps the gain of the solve before, and the canceller '
+             'takes it at the next publication')
+    case = Case('exclusion', about, 1010)
+    paths = ch.channel((40, 0.85 * np.exp(1.2j)), (170, 0.5 * np.exp(-0.5j)))
+    case.sync()
+    case.configure(4, threshold=THRESHOLD, average_shift=1, margin_shift=1)
+    case.sample_stream(4500, 0, 2 * ar.FRAME_SAMPLES + 720, static(paths))
+    case.pilots(case.frame_cycle(0, 11500), paths, 10000)
+    case.add(ch.table_packet(case.frame_cycle(1, 6000), overdriven_table()))
+    case.pilots(case.frame_cycle(1, 11500), paths, 10001)
+    case.add(ch.status_read(case.frame_cycle(2, 12000)))
+    case.expected_slots = {0: {40, 170}, 1: {40, 170}, 2: {40, 170}}
+    case.notes.append('the second solve runs on the overdriven table, which excludes slot 1, and the '
+                      'last frame stops after body sample 299')
+    return case
+
+
+CASES = [workload, echoes, full_table, gain_scale, late_solve, backpressure, config, reset_mid, replacement,
+         exclusion]
 
 
 # Checks on the model's view of a case

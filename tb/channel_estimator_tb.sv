@@ -12,6 +12,7 @@ module channel_estimator_tb;
   localparam int STATUS_WORDS = 8;
   localparam int RESPONSE_LIMIT = 42000;
   localparam int DELAYS_READY_LIMIT = 10240;
+  localparam int DELAYS_READY_CYCLES = 5272;
   localparam int INITIAL_RESET = 16;
   localparam int MESSAGE_LIMIT = 40;
 
@@ -100,8 +101,8 @@ module channel_estimator_tb;
   bit gaps_random = 1'b0;
   int gap_percent = 100;
   int unsigned gap_state = 32'h1;
-  int stall_after_words = -1;
-  int stall_until = 0;
+  int stall_after_words[$];
+  int stall_until[$];
   logic [63:0] hex_lines[$];
 
   // Clock
@@ -292,8 +293,7 @@ module channel_estimator_tb;
 
   localparam logic [31:0] DEFAULT_REGISTERS = 32'h0100_0812;
 
-  // Word 6 depends on the design's internal timing, so it is masked here and
-  // held to its limit by the status checks.
+  // Word 6 is masked here, because the status checks hold it to its exact value.
   task automatic expect_reply(input int published, input logic [31:0] errors_word, input logic [31:0] registers, input int words);
     logic [31:0] reply [STATUS_WORDS];
     reply[0] = {16'h5C00, 16'(published)};
@@ -391,10 +391,24 @@ module channel_estimator_tb;
     expect_reply(1, 32'h0000_0000, 32'h0100_0835, STATUS_WORDS);
     expect_reply(1, 32'h0000_0000, 32'h0100_0835, 3);
     expect_reply(1, 32'h0100_0000, DEFAULT_REGISTERS, STATUS_WORDS);
-    stall_after_words = STATUS_WORDS + 3;
-    stall_until = resume - 1;
+    stall_after_words.push_back(STATUS_WORDS + 3);
+    stall_until.push_back(resume - 1);
 
-    end_cycle = 33000;
+    // second reset with the last word of a reply held on the port
+    reset_cycle = 33100;
+    reset_cycles = 4;
+    resume = reset_cycle + reset_cycles + 3;
+    reset_start.push_back(reset_cycle);
+    reset_length.push_back(reset_cycles);
+    add_status_read(33000);
+    add_word(resume, 1'b1, 1'b1, 32'h0000_0000);
+    add_status_read(resume + 20);
+    expect_reply(1, 32'h0100_0000, DEFAULT_REGISTERS, STATUS_WORDS - 1);
+    expect_reply(0, 32'h0000_0000, DEFAULT_REGISTERS, STATUS_WORDS);
+    stall_after_words.push_back(2 * STATUS_WORDS + 3 + STATUS_WORDS - 1);
+    stall_until.push_back(resume - 1);
+
+    end_cycle = 33600;
   endtask
 
   // Run state
@@ -428,6 +442,15 @@ module channel_estimator_tb;
     if (c <= 2) return 1'b1;
     foreach (reset_start[r]) begin
       if (c >= reset_start[r] && c <= reset_start[r] + reset_length[r] + 2) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Cycles from the second reset cycle on, when every register holds its reset value
+  function automatic bit registers_reset(int c);
+    if (c >= FIRST_JUDGED && c <= 2) return 1'b1;
+    foreach (reset_start[r]) begin
+      if (c >= reset_start[r] + 4 && c <= reset_start[r] + reset_length[r] + 2) return 1'b1;
     end
     return 1'b0;
   endfunction
@@ -608,7 +631,9 @@ module channel_estimator_tb;
 
     if (ready_random) response_out_ready = roll(ready_state, ready_percent);
     else response_out_ready = 1'b1;
-    if (stall_after_words >= 0 && response_seen >= stall_after_words && c <= stall_until) response_out_ready = 1'b0;
+    foreach (stall_after_words[s]) begin
+      if (response_seen >= stall_after_words[s] && c <= stall_until[s]) response_out_ready = 1'b0;
+    end
   endtask
 
   // Checks
@@ -626,6 +651,7 @@ module channel_estimator_tb;
   logic [33:0] held_word = '0;
   int replies_seen = 0;
   int frames_seen = 0;
+  int reply_published = 0;
 
   function automatic void check_pilot_transfer(int c);
     if (!(pilot_in_valid && pilot_in_ready)) return;
@@ -639,11 +665,19 @@ module channel_estimator_tb;
     case (position)
       0: begin
         if (data[31:16] != 16'h5C00) fail($sformatf("status word 0 is %08h, expected 5C00xxxx", data));
+        reply_published = int'(data[15:0]);
       end
       1: if (data[31:8] != '0) fail($sformatf("status word 1 is %08h, bits 31:8 must read 0", data));
       6: begin
         if (data[31:16] != '0) fail($sformatf("status word 6 is %08h, bits 31:16 must read 0", data));
         if (int'(data[15:0]) > DELAYS_READY_LIMIT) fail($sformatf("delays_ready_cycles %0d over %0d", data[15:0], DELAYS_READY_LIMIT));
+
+        // The correlator and the tracker run fixed schedules, so every publication
+        // comes the same number of cycles after its body_start.
+        if (reply_published == 0 && data[15:0] != '0) fail($sformatf("status word 6 is %08h before any publication", data));
+        if (reply_published != 0 && int'(data[15:0]) != DELAYS_READY_CYCLES) begin
+          fail($sformatf("delays_ready_cycles %0d, expected %0d", data[15:0], DELAYS_READY_CYCLES));
+        end
         delays_ready_seen = 1'b1;
         if (int'(data[15:0]) > delays_ready_max) delays_ready_max = int'(data[15:0]);
       end
@@ -768,6 +802,12 @@ module channel_estimator_tb;
       if (pilot_in_ready !== 1'b0) fail("pilot_in_ready not low in reset");
       if (body_out_valid !== 1'b0) fail("body_out_valid not low in reset");
       if (response_out_valid !== 1'b0) fail("response_out_valid not low in reset");
+    end
+    if (registers_reset(c)) begin
+      if (response_out_tag !== 1'b0 || response_out_last !== 1'b0) begin
+        fail($sformatf("response_out_tag %0d and response_out_last %0d in reset, expected 0", response_out_tag, response_out_last));
+      end
+      if (body_out_frame !== 1'b0) fail("body_out_frame not low in reset");
     end
     if (c > 2 && $isunknown({body_out_valid, body_out_frame, pilot_in_ready, response_out_valid, response_out_tag, response_out_last})) begin
       fail("control output unknown after reset");
