@@ -2,8 +2,8 @@
 // pilot by pilot through the 36 products conj(P_i) * P_j and conj(P_i) * y on one
 // complex multiplier, each landing in its own accumulator of a rotating ring, then
 // factor the normalised matrix as L D L^H, substitute forward and back, and scale
-// the gains for the canceller. A scoreboard holds any term whose operand is still
-// in the multiplier, and the gain table is written only where the paths still match.
+// the gains for the canceller. Each term is selected a cycle before it issues, and a
+// scoreboard holds any term whose operand is still in the multiplier.
 module gain_solver
   import channel_estimator_pkg::*;
 (
@@ -214,7 +214,8 @@ module gain_solver
   // Phasor steps
 
   // We step each slot's carrier index 29 * d mod 3780 once per pilot, kept as a
-  // quadrant and a remainder below 945. The step itself takes two setup cycles.
+  // quadrant and a remainder below 945. The step itself takes three setup cycles.
+  logic [7:0]  step_delay;
   logic [12:0] step_product;
   logic [2:0]  step_slot;
   logic [2:0]  step_quotient;
@@ -236,13 +237,12 @@ module gain_solver
 
   always_ff @(posedge datapath_clk) begin
     if (phase == SETUP) begin
-      step_product <= 13'(snap_delay[setup_count[2:0] - 3'd1]) * 13'(PILOT_SPACING);
-      step_slot <= setup_count[2:0] - 3'd1;
-      if (setup_count >= 4'd2) begin
+      step_delay <= snap_delay[setup_count[2:0] - 3'd1];
+      step_product <= 13'(step_delay) * 13'(PILOT_SPACING);
+      step_slot <= setup_count[2:0] - 3'd2;
+      if (setup_count >= 4'd3) begin
         step_quadrant[step_slot] <= step_quotient[1:0];
         step_offset[step_slot] <= step_remainder;
-        phase_quadrant[step_slot] <= 2'd0;
-        phase_offset[step_slot] <= 10'd0;
       end
     end
   end
@@ -270,7 +270,7 @@ module gain_solver
   always_ff @(posedge clk) begin
     if (phase == SETUP) begin
       window <= 8'd0;
-      product_index <= 6'd27;
+      product_index <= 6'd26;
       pair_row <= 3'd0;
       pair_column <= 4'd1;
     end else if (phase == ACCUMULATE) begin
@@ -303,10 +303,12 @@ module gain_solver
   logic [2:0] phasor_request_slot;
   logic       pilot_wait;
   logic       pilot_return;
+  logic [2:0] prefetch_slot;
   logic [10:0] offset_sum;
+  logic [1:0] quadrant_sum;
   logic       offset_wrap;
 
-  assign offset_sum = 11'(phase_offset[fetch_slot]) + 11'(step_offset[fetch_slot]);
+  assign prefetch_slot = 3'(product_index - 6'd26);
   assign offset_wrap = offset_sum >= 11'(QUARTER);
 
   always_ff @(posedge clk) begin
@@ -338,9 +340,19 @@ module gain_solver
     pilot_read_address <= {solve_bank, window[6:0]};
   end
 
+  // Carrier index advance
+
+  // The step of slot s is added in the cycle before its fetch and wrapped at the fetch.
   always_ff @(posedge datapath_clk) begin
-    if (fetch_phasor) begin
-      phase_quadrant[fetch_slot] <= phase_quadrant[fetch_slot] + step_quadrant[fetch_slot] + 2'(offset_wrap);
+    offset_sum <= 11'(phase_offset[prefetch_slot]) + 11'(step_offset[prefetch_slot]);
+    quadrant_sum <= phase_quadrant[prefetch_slot] + step_quadrant[prefetch_slot];
+    if (phase == SETUP) begin
+      for (int i = 0; i < SLOTS; i++) begin
+        phase_quadrant[i] <= 2'd0;
+        phase_offset[i] <= 10'd0;
+      end
+    end else if (fetch_phasor) begin
+      phase_quadrant[fetch_slot] <= quadrant_sum + 2'(offset_wrap);
       phase_offset[fetch_slot] <= 10'(offset_wrap ? offset_sum - 11'(QUARTER) : offset_sum);
     end
   end
@@ -409,25 +421,20 @@ module gain_solver
   logic       op_needed;
   logic       op_wanted;
   logic       op_takes_terms;
-  logic       terms_high_first;
   logic [7:0] term_range;
   logic [7:0] term_pick;
   logic [2:0] term_slot;
   logic       term_last;
-  logic       stall;
-  logic       issue;
   logic       op_skip;
   logic       op_done;
   target_t    target;
   logic [4:0] target_index;
-  logic       rotate_sums;
-  logic       rotate_right;
 
   always_comb begin
     term_pick = '0;
     term_slot = '0;
     for (int k = 0; k < 8; k++) begin
-      if (term_mask[k] && (terms_high_first || term_pick == 8'd0)) begin
+      if (term_mask[k] && (phase == BACK || term_pick == 8'd0)) begin
         term_pick = 8'(1 << k);
         term_slot = 3'(k);
       end
@@ -444,7 +451,6 @@ module gain_solver
     b_slot = row;
     op_needed = 1'b0;
     op_takes_terms = 1'b0;
-    terms_high_first = 1'b0;
     term_range = '0;
     target = TO_SOLUTION;
     target_index = 5'(row);
@@ -453,7 +459,9 @@ module gain_solver
       end
       ACCUMULATE: begin
         a_source = A_PHASOR;
+        a_slot = pair_row;
         b_source = (pair_column == 4'd8) ? B_PILOT : B_PHASOR;
+        b_slot = pair_column[2:0];
         a_conjugate = 1'b1;
         op_needed = window_issue;
       end
@@ -517,7 +525,6 @@ module gain_solver
       BACK: begin
         op_needed = active[row];
         op_takes_terms = 1'b1;
-        terms_high_first = 1'b1;
         term_range = active & ~8'((2 << row) - 1);
         b_source = B_VECTOR;
         if (op_open) begin
@@ -536,30 +543,103 @@ module gain_solver
     endcase
   end
 
-  // Scoreboard
+  // Term selection
 
-  // Reciprocals need no check, because PIVOT_WAIT holds a column until its divide ends.
-  always_comb begin
-    stall = 1'b0;
-    if (a_source == A_FACTOR && pending_factor[a_pair]) begin
-      stall = 1'b1;
-    end
-    if (b_source == B_FACTOR && pending_eliminated[b_pair]) begin
-      stall = 1'b1;
-    end
-    if (b_source == B_VECTOR && pending_vector[b_slot]) begin
-      stall = 1'b1;
-    end
-  end
+  // A selected term waits in the candidate register, and the select stage holds
+  // while the scoreboard stalls it. The scoreboard lookups and claims are decoded
+  // here, so the issue cycle only ands them with the pending bits.
+  typedef struct packed {
+    logic        rotate_sums;
+    logic        rotate_right;
+    a_source_t   a_source;
+    b_source_t   b_source;
+    logic        a_conjugate;
+    logic [4:0]  a_pair;
+    logic [4:0]  b_pair;
+    logic [2:0]  a_slot;
+    logic [2:0]  b_slot;
+    logic [27:0] need_factor;
+    logic [27:0] need_eliminated;
+    logic [7:0]  need_vector;
+    logic [27:0] claim_eliminated;
+    logic [27:0] claim_factor;
+    logic [7:0]  claim_vector;
+    logic [7:0]  claim_reciprocal;
+    tag_t        tag;
+  } candidate_t;
+
+  candidate_t selected;
+  candidate_t candidate;
+  logic       candidate_valid;
+  logic       stall;
+  logic       issue;
+  logic       advance;
+  logic       emit;
+  logic       op_starts;
+  logic       sums_turning;
+  logic       right_turning;
 
   // An op once opened runs to its last term even if a pivot test drops its column.
   assign op_wanted = op_open || op_needed;
-  assign issue = op_wanted && !stall;
-  assign op_skip = !op_wanted && phase >= DIAGONAL && phase != PIVOT_WAIT && phase != FINISH;
+  assign advance = !candidate_valid || !stall;
+  assign emit = advance && op_wanted;
+  assign op_skip = advance && !op_wanted && phase >= DIAGONAL && phase != PIVOT_WAIT && phase != FINISH;
   assign term_last = op_open ? (term_mask & ~term_pick) == 8'd0 : !op_takes_terms || term_range == 8'd0;
-  assign op_done = op_skip || (issue && term_last);
-  assign rotate_sums = phase == ELIMINATE && !op_open && !stall;
-  assign rotate_right = phase == FORWARD && !op_open && !stall;
+  assign op_done = op_skip || (emit && term_last);
+  assign op_starts = op_wanted && !op_open && phase != ACCUMULATE;
+
+  // Ops in ELIMINATE and FORWARD turn their ring once each, skipped ones included.
+  always_comb begin
+    selected.rotate_sums = phase == ELIMINATE && !op_open;
+    selected.rotate_right = phase == FORWARD && !op_open;
+    selected.a_source = a_source;
+    selected.b_source = b_source;
+    selected.a_conjugate = a_conjugate;
+    selected.a_pair = a_pair;
+    selected.b_pair = b_pair;
+    selected.a_slot = a_slot;
+    selected.b_slot = b_slot;
+    selected.need_factor = (a_source == A_FACTOR) ? 28'd1 << a_pair : '0;
+    selected.need_eliminated = (b_source == B_FACTOR) ? 28'd1 << b_pair : '0;
+    selected.need_vector = (b_source == B_VECTOR) ? 8'd1 << b_slot : '0;
+    selected.claim_eliminated = (op_starts && target == TO_ELIMINATED) ? 28'd1 << target_index : '0;
+    selected.claim_factor = (op_starts && target == TO_FACTOR) ? 28'd1 << target_index : '0;
+    selected.claim_vector = (op_starts && (target == TO_SOLUTION || target == TO_SCALED)) ? 8'd1 << target_index[2:0] : '0;
+    selected.claim_reciprocal = (op_starts && target == TO_PIVOT) ? 8'd1 << target_index[2:0] : '0;
+    selected.tag.valid = op_wanted;
+    selected.tag.normal_sum = phase == ACCUMULATE;
+    selected.tag.right_side = pair_column == 4'd8;
+    selected.tag.first_pilot = window == 8'd1;
+    selected.tag.first = !op_open;
+    selected.tag.last = term_last;
+    selected.tag.target = target;
+    selected.tag.index = target_index;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      candidate_valid <= 1'b0;
+    end else if (advance) begin
+      candidate_valid <= emit || (op_skip && (selected.rotate_sums || selected.rotate_right));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      candidate <= selected;
+    end
+  end
+
+  // Issue
+
+  // A ring turns in the cycle after the issue that read its head, so the next
+  // term that reads the same ring waits that one cycle.
+  assign stall = (candidate.need_factor & pending_factor) != '0
+              || (candidate.need_eliminated & pending_eliminated) != '0
+              || (candidate.need_vector & pending_vector) != '0
+              || (candidate.rotate_sums && sums_turning)
+              || (candidate.rotate_right && right_turning);
+  assign issue = candidate_valid && !stall;
 
   // Tags
 
@@ -568,7 +648,12 @@ module gain_solver
   tag_t stage1_tag;
   tag_t stage2_tag;
   tag_t stage3_tag;
-  tag_t product_tag;
+  logic       landed_valid;
+  logic       landed_normal_sum;
+  logic       landed_first;
+  logic       landed_last;
+  target_t    landed_target;
+  logic [4:0] landed_index;
   logic       flush_valid;
   target_t    flush_target;
   logic [4:0] flush_index;
@@ -577,14 +662,8 @@ module gain_solver
   logic [4:0] finish_index;
 
   always_comb begin
-    issue_tag.valid = issue;
-    issue_tag.normal_sum = phase == ACCUMULATE;
-    issue_tag.right_side = pair_column == 4'd8;
-    issue_tag.first_pilot = window == 8'd1;
-    issue_tag.first = !op_open;
-    issue_tag.last = term_last;
-    issue_tag.target = target;
-    issue_tag.index = target_index;
+    issue_tag = candidate.tag;
+    issue_tag.valid = issue && candidate.tag.valid;
   end
 
   always_ff @(posedge clk) begin
@@ -593,28 +672,37 @@ module gain_solver
       stage1_tag.valid <= 1'b0;
       stage2_tag.valid <= 1'b0;
       stage3_tag.valid <= 1'b0;
-      product_tag.valid <= 1'b0;
+      landed_valid <= 1'b0;
       flush_valid <= 1'b0;
       finish_valid <= 1'b0;
+      sums_turning <= 1'b0;
+      right_turning <= 1'b0;
     end else begin
       operand_tag <= issue_tag;
       stage1_tag <= operand_tag;
       stage2_tag <= stage1_tag;
       stage3_tag <= stage2_tag;
-      product_tag <= stage3_tag;
-      flush_valid <= product_tag.valid && !product_tag.normal_sum && product_tag.last;
+      landed_valid <= stage3_tag.valid;
+      flush_valid <= landed_valid && !landed_normal_sum && landed_last;
       finish_valid <= flush_valid;
+      sums_turning <= issue && candidate.rotate_sums;
+      right_turning <= issue && candidate.rotate_right;
     end
   end
 
   always_ff @(posedge clk) begin
-    flush_target <= product_tag.target;
-    flush_index <= product_tag.index;
+    landed_normal_sum <= stage3_tag.normal_sum;
+    landed_first <= stage3_tag.first;
+    landed_last <= stage3_tag.last;
+    landed_target <= stage3_tag.target;
+    landed_index <= stage3_tag.index;
+    flush_target <= landed_target;
+    flush_index <= landed_index;
     finish_target <= flush_target;
     finish_index <= flush_index;
   end
 
-  assign pipeline_empty = !operand_tag.valid && !stage1_tag.valid && !stage2_tag.valid && !stage3_tag.valid && !product_tag.valid && !flush_valid && !finish_valid;
+  assign pipeline_empty = !candidate_valid && !operand_tag.valid && !stage1_tag.valid && !stage2_tag.valid && !stage3_tag.valid && !landed_valid && !flush_valid && !finish_valid;
 
   // Operand registers
 
@@ -641,11 +729,11 @@ module gain_solver
   assign normal_im = saturate18(46'(ring_sum_im[0] >>> 13));
 
   always_ff @(posedge datapath_clk) begin
-    operand_conjugate <= a_conjugate;
-    unique case (a_source)
+    operand_conjugate <= candidate.a_conjugate;
+    unique case (candidate.a_source)
       A_PHASOR: begin
-        operand_a_re <= 18'(phasor_re[pair_row]);
-        operand_a_im <= 18'(phasor_im[pair_row]);
+        operand_a_re <= 18'(phasor_re[candidate.a_slot]);
+        operand_a_im <= 18'(phasor_im[candidate.a_slot]);
       end
       A_POWER16: begin
         operand_a_re <= 18'sd65536;
@@ -660,11 +748,11 @@ module gain_solver
         operand_a_im <= normal_im;
       end
       A_FACTOR: begin
-        operand_a_re <= factor_re[a_pair];
-        operand_a_im <= factor_im[a_pair];
+        operand_a_re <= factor_re[candidate.a_pair];
+        operand_a_im <= factor_im[candidate.a_pair];
       end
       A_RECIPROCAL: begin
-        operand_a_re <= {1'b0, reciprocal[a_slot]};
+        operand_a_re <= {1'b0, reciprocal[candidate.a_slot]};
         operand_a_im <= '0;
       end
       A_MANTISSA: begin
@@ -672,10 +760,10 @@ module gain_solver
         operand_a_im <= '0;
       end
     endcase
-    unique case (b_source)
+    unique case (candidate.b_source)
       B_PHASOR: begin
-        operand_b_re <= 24'(phasor_re[pair_column[2:0]]);
-        operand_b_im <= 24'(phasor_im[pair_column[2:0]]);
+        operand_b_re <= 24'(phasor_re[candidate.b_slot]);
+        operand_b_im <= 24'(phasor_im[candidate.b_slot]);
       end
       B_PILOT: begin
         operand_b_re <= 24'(pilot_re);
@@ -692,12 +780,12 @@ module gain_solver
         operand_b_im <= 24'(ring_right_im[0] >>> 14);
       end
       B_FACTOR: begin
-        operand_b_re <= 24'(eliminated_re[b_pair]);
-        operand_b_im <= 24'(eliminated_im[b_pair]);
+        operand_b_re <= 24'(eliminated_re[candidate.b_pair]);
+        operand_b_im <= 24'(eliminated_im[candidate.b_pair]);
       end
       B_VECTOR: begin
-        operand_b_re <= vector_re[b_slot];
-        operand_b_im <= vector_im[b_slot];
+        operand_b_re <= vector_re[candidate.b_slot];
+        operand_b_im <= vector_im[candidate.b_slot];
       end
     endcase
   end
@@ -725,11 +813,16 @@ module gain_solver
   // An entry adds in two halves and keeps the low half's carry beside it until its
   // next turn. After the last product, DRAIN turns both rings once more with a zero
   // product to fold every kept carry in, because the solve reads the totals.
+  // The step and add controls are registered a cycle ahead from the tags and the
+  // issue, so the enables of the rings start at flip-flops.
   logic        sum_step;
   logic        right_step;
+  logic        ring_first;
+  logic        ring_add;
   logic        fold;
+  logic        fold_request;
   logic [4:0]  fold_count;
-  logic        sum_add;
+  logic        landing;
   logic [31:0] sum_addend_re;
   logic [31:0] sum_addend_im;
   logic [36:0] right_addend_re;
@@ -751,16 +844,30 @@ module gain_solver
   logic        right_carry_in_re;
   logic        right_carry_in_im;
 
-  assign fold = phase == DRAIN && pipeline_empty;
-  assign sum_add = product_tag.valid && product_tag.normal_sum;
-  assign sum_step = (sum_add && !product_tag.right_side) || rotate_sums || fold;
-  assign right_step = (sum_add && product_tag.right_side) || rotate_right || (fold && fold_count < 5'd8);
+  assign fold_request = phase == DRAIN && pipeline_empty && fold_count != 5'd28;
+  assign landing = stage3_tag.valid && stage3_tag.normal_sum;
 
   always_ff @(posedge clk) begin
     if (phase == SETUP) begin
       fold_count <= '0;
-    end else if (fold) begin
+    end else if (fold_request) begin
       fold_count <= fold_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      sum_step <= 1'b0;
+      right_step <= 1'b0;
+      ring_first <= 1'b0;
+      ring_add <= 1'b0;
+      fold <= 1'b0;
+    end else begin
+      sum_step <= (landing && !stage3_tag.right_side) || (issue && candidate.rotate_sums) || fold_request;
+      right_step <= (landing && stage3_tag.right_side) || (issue && candidate.rotate_right) || (fold_request && fold_count < 5'd8);
+      ring_first <= landing && stage3_tag.first_pilot;
+      ring_add <= landing || fold_request;
+      fold <= fold_request;
     end
   end
 
@@ -782,7 +889,7 @@ module gain_solver
     sum_carry_in_im = ring_sum_carry_im[0];
     right_carry_in_re = ring_right_carry_re[0];
     right_carry_in_im = ring_right_carry_im[0];
-    if (sum_add && product_tag.first_pilot) begin
+    if (ring_first) begin
       sum_in_re = product_re[31:0];
       sum_in_im = product_im[31:0];
       right_in_re = product_re[36:0];
@@ -791,7 +898,7 @@ module gain_solver
       sum_carry_in_im = 1'b0;
       right_carry_in_re = 1'b0;
       right_carry_in_im = 1'b0;
-    end else if (sum_add || fold) begin
+    end else if (ring_add) begin
       sum_in_re = {ring_sum_re[0][31:16] + sum_addend_re[31:16] + 16'(ring_sum_carry_re[0]), sum_low_re[15:0]};
       sum_in_im = {ring_sum_im[0][31:16] + sum_addend_im[31:16] + 16'(ring_sum_carry_im[0]), sum_low_im[15:0]};
       right_in_re = {ring_right_re[0][36:19] + right_addend_re[36:19] + 18'(ring_right_carry_re[0]), right_low_re[18:0]};
@@ -836,7 +943,7 @@ module gain_solver
   // later term is a plain add, so the loop has no subtract and the result step
   // inverts once more. The loop adds in two 23-bit halves, and the low half's carry
   // reaches the high half one cycle later, so the flush cycle after the last term
-  // folds the last carry in before the result step reads the total.
+  // folds the last carry in before the total is shifted.
   logic [45:0]        product_wide_re;
   logic [45:0]        product_wide_im;
   logic [23:0]        low_sum_re;
@@ -847,8 +954,8 @@ module gain_solver
   logic [22:0]        accumulator_high_im;
   logic               accumulator_carry_re;
   logic               accumulator_carry_im;
-  logic signed [45:0] accumulator_re;
-  logic signed [45:0] accumulator_im;
+  logic signed [45:0] total_re;
+  logic signed [45:0] total_im;
 
   assign product_wide_re = 46'(product_re);
   assign product_wide_im = 46'(product_im);
@@ -856,8 +963,8 @@ module gain_solver
   assign low_sum_im = 24'(accumulator_low_im) + 24'(product_wide_im[22:0]);
 
   always_ff @(posedge datapath_clk) begin
-    if (product_tag.valid && !product_tag.normal_sum) begin
-      if (product_tag.first) begin
+    if (landed_valid && !landed_normal_sum) begin
+      if (landed_first) begin
         accumulator_low_re <= ~product_wide_re[22:0];
         accumulator_low_im <= ~product_wide_im[22:0];
         accumulator_high_re <= ~product_wide_re[45:23];
@@ -873,35 +980,42 @@ module gain_solver
         accumulator_carry_im <= low_sum_im[23];
       end
     end
-    if (flush_valid) begin
-      accumulator_re <= {accumulator_high_re + 23'(accumulator_carry_re), accumulator_low_re};
-      accumulator_im <= {accumulator_high_im + 23'(accumulator_carry_im), accumulator_low_im};
-    end
   end
 
-  // Result shift and saturation
+  assign total_re = {accumulator_high_re + 23'(accumulator_carry_re), accumulator_low_re};
+  assign total_im = {accumulator_high_im + 23'(accumulator_carry_im), accumulator_low_im};
+
+  // Result shift
 
   logic [4:0]         result_shift;
   logic signed [45:0] result_re;
   logic signed [45:0] result_im;
+
+  always_comb begin
+    result_shift = 5'd14;
+    if (flush_target == TO_SCALED) begin
+      result_shift = 5'd12;
+    end
+    if (flush_target == TO_CANCEL) begin
+      result_shift = shift;
+    end
+  end
+
+  always_ff @(posedge datapath_clk) begin
+    if (flush_valid) begin
+      result_re <= ~(total_re >>> result_shift);
+      result_im <= ~(total_im >>> result_shift);
+    end
+  end
+
+  // Result write
+
   logic               pivot_small;
   logic               divider_start;
   logic               divider_done;
   logic [16:0]        divider_quotient;
   logic [2:0]         divider_column;
 
-  always_comb begin
-    result_shift = 5'd14;
-    if (finish_target == TO_SCALED) begin
-      result_shift = 5'd12;
-    end
-    if (finish_target == TO_CANCEL) begin
-      result_shift = shift;
-    end
-  end
-
-  assign result_re = ~(accumulator_re >>> result_shift);
-  assign result_im = ~(accumulator_im >>> result_shift);
   assign pivot_small = result_re < 46'sd4096;
   assign divider_start = finish_valid && finish_target == TO_PIVOT && !pivot_small;
 
@@ -952,20 +1066,53 @@ module gain_solver
     end
   end
 
+  // Scoreboard
+
+  // Reciprocals need no lookup, because PIVOT_WAIT holds a column until its divide ends.
+  logic [27:0] eliminated_done;
+  logic [27:0] factor_done;
+  logic [7:0]  vector_done;
+  logic [7:0]  reciprocal_done;
+
+  always_comb begin
+    for (int k = 0; k < 28; k++) begin
+      eliminated_done[k] = finish_valid && finish_target == TO_ELIMINATED && finish_index == 5'(k);
+      factor_done[k] = finish_valid && finish_target == TO_FACTOR && finish_index == 5'(k);
+    end
+    for (int k = 0; k < 8; k++) begin
+      vector_done[k] = finish_valid && (finish_target == TO_SOLUTION || finish_target == TO_SCALED) && finish_index == 5'(k);
+      reciprocal_done[k] = (finish_valid && finish_target == TO_PIVOT && pivot_small && finish_index == 5'(k))
+                        || (divider_done && divider_column == 3'(k));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      pending_eliminated <= '0;
+      pending_factor <= '0;
+      pending_vector <= '0;
+      pending_reciprocal <= '0;
+    end else begin
+      pending_eliminated <= (pending_eliminated & ~eliminated_done) | (issue ? candidate.claim_eliminated : '0);
+      pending_factor <= (pending_factor & ~factor_done) | (issue ? candidate.claim_factor : '0);
+      pending_vector <= (pending_vector & ~vector_done) | (issue ? candidate.claim_vector : '0);
+      pending_reciprocal <= (pending_reciprocal & ~reciprocal_done) | (issue ? candidate.claim_reciprocal : '0);
+    end
+  end
+
   // Sequencer
 
   logic [3:0] excluded_count;
+  logic       commit;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       phase <= IDLE;
       solve_busy <= 1'b0;
       op_open <= 1'b0;
-      pending_eliminated <= '0;
-      pending_factor <= '0;
-      pending_vector <= '0;
-      pending_reciprocal <= '0;
+      commit <= 1'b0;
     end else begin
+      commit <= phase == FINISH && pipeline_empty && !commit;
       unique case (phase)
         IDLE: begin
           if (solve_start) begin
@@ -977,7 +1124,7 @@ module gain_solver
         end
         SETUP: begin
           setup_count <= setup_count + 4'd1;
-          if (setup_count == 4'd9) begin
+          if (setup_count == 4'd10) begin
             phase <= ACCUMULATE;
             active <= snap_valid;
             excluded_count <= '0;
@@ -989,7 +1136,7 @@ module gain_solver
           end
         end
         DRAIN: begin
-          if (fold && fold_count == 5'd27) begin
+          if (fold && fold_count == 5'd28) begin
             phase <= DIAGONAL;
             column <= 3'd0;
           end
@@ -1009,11 +1156,12 @@ module gain_solver
             row <= row + 3'd1;
           end
         end
+        // the pivot's claim is made at its issue, so the candidate must be gone first
         PIVOT_WAIT: begin
-          if (!pending_reciprocal[column] && column == 3'd7) begin
+          if (!candidate_valid && !pending_reciprocal[column] && column == 3'd7) begin
             phase <= FORWARD;
             row <= 3'd0;
-          end else if (!pending_reciprocal[column]) begin
+          end else if (!candidate_valid && !pending_reciprocal[column]) begin
             phase <= LOWER;
             row <= column + 3'd1;
           end
@@ -1057,7 +1205,7 @@ module gain_solver
           end
         end
         FINISH: begin
-          if (pipeline_empty) begin
+          if (commit) begin
             phase <= IDLE;
             solve_busy <= 1'b0;
           end
@@ -1067,10 +1215,10 @@ module gain_solver
       // term walk
       if (op_done) begin
         op_open <= 1'b0;
-      end else if (issue && !op_open) begin
+      end else if (emit && !op_open) begin
         op_open <= 1'b1;
         term_mask <= term_range;
-      end else if (issue) begin
+      end else if (emit) begin
         term_mask <= term_mask & ~term_pick;
       end
 
@@ -1079,47 +1227,10 @@ module gain_solver
         active[finish_index[2:0]] <= 1'b0;
         excluded_count <= excluded_count + 4'd1;
       end
-
-      // scoreboard
-      for (int k = 0; k < 28; k++) begin
-        if (finish_valid && finish_target == TO_ELIMINATED && finish_index == 5'(k)) begin
-          pending_eliminated[k] <= 1'b0;
-        end
-        if (issue && !op_open && target == TO_ELIMINATED && target_index == 5'(k)) begin
-          pending_eliminated[k] <= 1'b1;
-        end
-        if (finish_valid && finish_target == TO_FACTOR && finish_index == 5'(k)) begin
-          pending_factor[k] <= 1'b0;
-        end
-        if (issue && !op_open && target == TO_FACTOR && target_index == 5'(k)) begin
-          pending_factor[k] <= 1'b1;
-        end
-      end
-      for (int k = 0; k < 8; k++) begin
-        if (finish_valid && (finish_target == TO_SOLUTION || finish_target == TO_SCALED) && finish_index == 5'(k)) begin
-          pending_vector[k] <= 1'b0;
-        end
-        if (issue && !op_open && (target == TO_SOLUTION || target == TO_SCALED) && target_index == 5'(k)) begin
-          pending_vector[k] <= 1'b1;
-        end
-        if (finish_valid && finish_target == TO_PIVOT && pivot_small && finish_index == 5'(k)) begin
-          pending_reciprocal[k] <= 1'b0;
-        end
-        if (divider_done && divider_column == 3'(k)) begin
-          pending_reciprocal[k] <= 1'b0;
-        end
-        if (issue && !op_open && target == TO_PIVOT && target_index == 5'(k)) begin
-          pending_reciprocal[k] <= 1'b1;
-        end
-      end
     end
   end
 
   // Handover
-
-  logic commit;
-
-  assign commit = phase == FINISH && pipeline_empty;
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -1144,7 +1255,8 @@ module gain_solver
   // Gain table
 
   // A publication zeroes new slots first, and a solve ending in the same cycle then
-  // writes over the slots whose path still matches its snapshot.
+  // writes over the slots whose path still matches its snapshot. A slot excluded for
+  // its pivot keeps the entry it had.
   always_ff @(posedge datapath_clk) begin
     if (reset_q) begin
       cancel_gain <= '0;
@@ -1152,8 +1264,8 @@ module gain_solver
       response_gain <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
-        if (commit && snap_valid[i] && slot_valid[i] && slot_delay[8*i +: 8] == snap_delay[i]) begin
-          cancel_gain[32*i +: 32] <= active[i] ? {eliminated_im[i][15:0], eliminated_re[i][15:0]} : 32'd0;
+        if (commit && active[i] && slot_valid[i] && slot_delay[8*i +: 8] == snap_delay[i]) begin
+          cancel_gain[32*i +: 32] <= {eliminated_im[i][15:0], eliminated_re[i][15:0]};
         end else if (publish && slot_new[i]) begin
           cancel_gain[32*i +: 32] <= 32'd0;
         end
