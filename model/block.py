@@ -11,7 +11,7 @@ RESET_GATE_CYCLES = 3
 
 
 class Stimulus:
-    def __init__(self, samples, words, resets=(), ready_percent=100, gap_percent=100, lanes=16):
+    def __init__(self, samples, words, resets=(), ready_percent=100, gap_percent=100, lanes=10):
         self.samples = samples
         self.words = words
         self.resets = list(resets)
@@ -20,14 +20,22 @@ class Stimulus:
         self.lanes = lanes
 
 
+def publication_cycles(lanes):
+    """Cycles from an accepted frame mark to the tracker's publication."""
+    # The window is full at sample 511. The correlator then runs groups of lanes + 254 steps, reads
+    # the lanes of the last group out every other cycle, and the tracker walks its slots.
+    groups = math.ceil(ar.LAGS / lanes)
+    last_group = ar.LAGS - (groups - 1) * lanes
+    return 10 * (ar.WINDOW_SAMPLES - 1) + (groups - 1) * (lanes + 254) + 254 + 2 * last_group + 26
+
+
 class Timing:
     """Durations the model assumes for the block's internal events."""
 
     def __init__(self, name, stimulus, publication_offset, solve, response_margin, reply_margin, gap_factor,
                  reset_ready, slow_response):
-        lanes = stimulus.lanes
         self.name = name
-        self.publication = 5120 + math.ceil(ar.LAGS / lanes) * (lanes + 255 + 8) + 400 + publication_offset
+        self.publication = publication_cycles(stimulus.lanes) + publication_offset
         self.solve_start = 4
         self.solve = solve
         stall = 100.0 / stimulus.ready_percent

@@ -13,7 +13,10 @@ from . import channel as ch
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SEPARATION = 1500
-LANES = 16
+LANES = 10
+
+# Frame cycle of the publication, which most pilot frames and status reads follow
+PUBLICATION = block.publication_cycles(LANES)
 
 HEADER_AMPLITUDE = 600
 PILOT_SCALE = 1 << 13
@@ -129,7 +132,7 @@ def echoes():
     case.pilots(1000, [], 2000)
     case.sample_stream(2600, 0, 4 * ar.FRAME_SAMPLES, lambda f: paths[min(max(f, 0), 3)])
     for frame in range(4):
-        case.pilots(case.frame_cycle(frame, 11500), paths[frame], 2001 + frame)
+        case.pilots(case.frame_cycle(frame, PUBLICATION + 1500), paths[frame], 2001 + frame)
     case.expected_slots = {f: {p.delay for p in paths[f]} for f in range(4)}
     case.notes.append('the first pilot frame is solved before any publication (no valid slot)')
     case.notes.append('pilots of frame f follow its publication, '
@@ -144,9 +147,9 @@ def full_table():
     case.sync()
     case.configure(4, threshold=THRESHOLD, average_shift=1, margin_shift=1)
     case.sample_stream(2600, 0, 2 * ar.FRAME_SAMPLES + 720, lambda f: eight if f < 1 else nine)
-    case.pilots(case.frame_cycle(0, 11500), eight, 3000)
-    case.pilots(case.frame_cycle(1, 11500), nine, 3001)
-    case.add(ch.status_read(case.frame_cycle(2, 12000)))
+    case.pilots(case.frame_cycle(0, PUBLICATION + 1500), eight, 3000)
+    case.pilots(case.frame_cycle(1, PUBLICATION + 1500), nine, 3001)
+    case.add(ch.status_read(case.frame_cycle(2, PUBLICATION + 2000)))
     delays = {d for d, _ in TABLE_EIGHT}
     case.expected_slots = {0: delays, 1: (delays - {181}) | {200}, 2: (delays - {181}) | {200}}
     case.residual_limits = {2: 10.0}
@@ -161,8 +164,8 @@ def gain_scale():
     case.sync()
     case.configure(4, threshold=THRESHOLD, average_shift=2, margin_shift=1)
     case.sample_stream(2600, 0, ar.FRAME_SAMPLES + 720, static(paths))
-    case.pilots(case.frame_cycle(0, 11500), paths, 4000)
-    case.add(ch.status_read(case.frame_cycle(1, 12000)))
+    case.pilots(case.frame_cycle(0, PUBLICATION + 1500), paths, 4000)
+    case.add(ch.status_read(case.frame_cycle(1, PUBLICATION + 2000)))
     case.expected_slots = {0: {9, 74, 190}, 1: {9, 74, 190}}
     case.residual_limits = {1: 20.0}
     case.notes.append('the last frame stops after body sample 299, so it ends with a cadence error')
@@ -178,7 +181,7 @@ def late_solve():
     case.sync()
     case.configure(4, threshold=THRESHOLD, average_shift=2, margin_shift=1)
     case.sample_stream(2600, 0, 2 * ar.FRAME_SAMPLES, lambda f: ch.rotated(base, step * f))
-    case.pilots(case.frame_cycle(0, 11500), ch.rotated(base, -step), 5000)
+    case.pilots(case.frame_cycle(0, PUBLICATION + 1500), ch.rotated(base, -step), 5000)
     case.pilots(case.frame_cycle(0, 52231), ch.rotated(base, 0.0), 5001)
     case.expected_slots = {0: {15, 120, 235}, 1: {15, 120, 235}}
     case.notes.append('the second pilot frame starts the cycle after the last body word of frame 0 leaves')
@@ -194,8 +197,8 @@ def backpressure():
     case.sync()
     case.configure(4, threshold=THRESHOLD, average_shift=2, margin_shift=1)
     case.sample_stream(6000, 0, ar.FRAME_SAMPLES, static(WORKLOAD_PATHS))
-    case.pilots(case.frame_cycle(0, 11500), WORKLOAD_PATHS, 6000)
-    case.add(ch.status_read(case.frame_cycle(0, 30000)))
+    case.pilots(case.frame_cycle(0, PUBLICATION + 1500), WORKLOAD_PATHS, 6000)
+    case.add(ch.status_read(case.frame_cycle(0, PUBLICATION + 20000)))
     case.expected_slots = {0: {12, 57, 143}}
     return case
 
@@ -233,12 +236,12 @@ def config():
     case.sample_stream(first, 0, 2 * ar.FRAME_SAMPLES, static(paths))
     case.add(ch.register_packet(case.frame_cycle(0, 5000), threshold=1 << 24, average_shift=3,
                                 margin_shift=2, gain_scale=(38000, 23)))
-    case.pilots(case.frame_cycle(0, 11500), paths, 7001)
-    case.add(ch.status_read(case.frame_cycle(0, 14000)))
+    case.pilots(case.frame_cycle(0, PUBLICATION + 1500), paths, 7001)
+    case.add(ch.status_read(case.frame_cycle(0, PUBLICATION + 3000)))
     case.add(ch.status_read(case.frame_cycle(1, 2000)))
     case.add(ch.table_packet(case.frame_cycle(1, 2500), overdriven_table()))
-    case.pilots(case.frame_cycle(1, 11500), paths, 7002)
-    case.add(ch.status_read(case.frame_cycle(1, 49000)))
+    case.pilots(case.frame_cycle(1, PUBLICATION + 1500), paths, 7002)
+    case.add(ch.status_read(case.frame_cycle(1, PUBLICATION + 39000)))
     case.expected_slots = {0: {40, 170, 95}, 1: {40, 170}}
     case.notes.append('the rewritten table is overdriven, so the 130-lag pair gives a negative pivot '
                       'and slot 1 is excluded')
@@ -293,18 +296,18 @@ def reset_mid():
     case.add(ch.status_read(case.frame_cycle(0, 14700)))
     case.add(ch.register_packet(case.frame_cycle(0, 14800), **registers))
 
-    case.pilots(case.frame_cycle(1, 11500), paths, 8001)
+    case.pilots(case.frame_cycle(1, PUBLICATION + 1500), paths, 8001)
 
     # Third reset in the middle of that solve, which must leave no response behind
-    reset_three, length_three = case.frame_cycle(1, 14500), 8
+    reset_three, length_three = case.frame_cycle(1, PUBLICATION + 4500), 8
     release_three = reset_three + length_three + 3
     case.resets.append((reset_three, length_three))
     case.sync(release_three)
     case.add(ch.register_packet(release_three + 100, **registers))
-    case.add(ch.status_read(case.frame_cycle(1, 20000)))
+    case.add(ch.status_read(reset_three + 5500))
 
-    case.pilots(case.frame_cycle(2, 11500), paths, 8002)
-    case.add(ch.status_read(case.frame_cycle(2, 49000)))
+    case.pilots(case.frame_cycle(2, PUBLICATION + 1500), paths, 8002)
+    case.add(ch.status_read(case.frame_cycle(2, PUBLICATION + 39000)))
     case.expected_slots = {1: {25, 110}, 2: {25, 110}}
     case.notes.append('frame 0 uses the register defaults, because the first reset clears the registers')
     case.notes.append('a third reset cuts the solve of frame 1, and frame 2 is solved after it')
@@ -336,12 +339,12 @@ def replacement():
     # The second solve waits for the first response and so ends after the publication of
     # frame 1, which keeps the solver clocked while slot_new still marks the whole table. The
     # third pilot frame finds both banks held and waits for the end of the first solve.
-    case.pilots(case.frame_cycle(0, 13084), steady, 9000)
-    case.pilots(case.frame_cycle(0, 14500), steady, 9001)
-    case.pilots(case.frame_cycle(0, 15000), steady, 9002)
-    case.add(ch.status_read(case.frame_cycle(0, 24000)))
-    case.add(ch.packet(case.frame_cycle(0, 26000), 5, 0, [1, 2]))
-    case.add(ch.status_read(case.frame_cycle(3, 12000)))
+    case.pilots(case.frame_cycle(0, PUBLICATION + 3100), steady, 9000)
+    case.pilots(case.frame_cycle(0, PUBLICATION + 4500), steady, 9001)
+    case.pilots(case.frame_cycle(0, PUBLICATION + 5000), steady, 9002)
+    case.add(ch.status_read(case.frame_cycle(0, PUBLICATION + 14000)))
+    case.add(ch.packet(case.frame_cycle(0, PUBLICATION + 16000), 5, 0, [1, 2]))
+    case.add(ch.status_read(case.frame_cycle(3, PUBLICATION + 2000)))
 
     delays = {d for d, _ in SWAP_EIGHT}
     case.expected_slots = {0: delays, 1: delays, 2: (delays - {80}) | {100},
@@ -363,10 +366,10 @@ def exclusion():
     case.sync()
     case.configure(4, threshold=THRESHOLD, average_shift=1, margin_shift=1)
     case.sample_stream(4500, 0, 2 * ar.FRAME_SAMPLES + 720, static(paths))
-    case.pilots(case.frame_cycle(0, 11500), paths, 10000)
-    case.add(ch.table_packet(case.frame_cycle(1, 6000), overdriven_table()))
-    case.pilots(case.frame_cycle(1, 11500), paths, 10001)
-    case.add(ch.status_read(case.frame_cycle(2, 12000)))
+    case.pilots(case.frame_cycle(0, PUBLICATION + 1500), paths, 10000)
+    case.add(ch.table_packet(case.frame_cycle(1, PUBLICATION - 3000), overdriven_table()))
+    case.pilots(case.frame_cycle(1, PUBLICATION + 1500), paths, 10001)
+    case.add(ch.status_read(case.frame_cycle(2, PUBLICATION + 2000)))
     case.expected_slots = {0: {40, 170}, 1: {40, 170}, 2: {40, 170}}
     case.notes.append('the second solve runs on the overdriven table, which excludes slot 1, and the '
                       'last frame stops after body sample 299')
@@ -634,12 +637,13 @@ Timing
 
 Case cycle 0 is the first cycle with ``rst_n`` high after the initial reset. Body output is exact,
 since a body sample leaves 10,240 cycles after it enters. For the block's internal events the model
-takes the publication 9,984 cycles after the frame mark, the end of a solve 5,300 cycles after its
-pilot bank fills, and 30,300 cycles for a response frame. The generator keeps publications, solve
-ends, status reads and resets at least 1,500 cycles apart (a solve start too, unless the
-publication leaves every slot as it was). It also reruns each case with those events 600 to 1,000
-cycles earlier and later, and with responses stalled for every cycle in which
-``response_out_ready`` is low, and it writes a case only if the expected output stays the same.
+takes the publication {publication:,} cycles after the frame mark ({lanes} correlator lanes), the end
+of a solve 5,300 cycles after its pilot bank fills, and 30,300 cycles for a response frame. The
+generator keeps publications, solve ends, status reads and resets at least 1,500 cycles apart (a
+solve start too, unless the publication leaves every slot as it was). It also reruns each case with
+those events 600 to 1,000 cycles earlier and later, and with responses stalled for every cycle in
+which ``response_out_ready`` is low, and it writes a case only if the expected output stays the
+same.
 
 Every case opens with one idle word (tag 1, last 1), because the decoder discards words up to the
 first ``last`` after every reset, the initial one included. Status word 6 counts cycles between
@@ -657,7 +661,8 @@ def write_readme(root, cases):
         rows.append('   * - %s\n     - %s\n%s' % (case.name, '{:,}'.format(case.end_cycle), text))
     total = sum(case.end_cycle for case in cases)
     with open(os.path.join(root, 'README.rst'), 'w') as handle:
-        handle.write(README.format(rows='\n'.join(rows), total=total))
+        handle.write(README.format(rows='\n'.join(rows), total=total, publication=PUBLICATION,
+                                    lanes=LANES))
 
 
 def main(argv=None):

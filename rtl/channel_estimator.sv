@@ -1,7 +1,7 @@
 // Channel estimator and header canceller, top level
 
 module channel_estimator #(
-  parameter int LANES = 16
+  parameter int LANES = 10
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

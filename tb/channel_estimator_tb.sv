@@ -12,7 +12,7 @@ module channel_estimator_tb;
   localparam int STATUS_WORDS = 8;
   localparam int RESPONSE_LIMIT = 42000;
   localparam int DELAYS_READY_LIMIT = 10240;
-  localparam int DELAYS_READY_CYCLES = 5272;
+  localparam int DELAYS_READY_CYCLES = 7802;
   localparam int INITIAL_RESET = 16;
   localparam int MESSAGE_LIMIT = 40;
 
