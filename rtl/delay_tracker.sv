@@ -131,8 +131,9 @@ module delay_tracker
     average_lag <= increment_lag;
   end
 
-  // Profile port. The correlator spaces results two cycles apart, so a read (one cycle after
-  // its result) never meets a write (six cycles after its result).
+  // Profile port. Reads go out one cycle after their result and writes six cycles after, so
+  // they could only meet for results five cycles apart, and the correlator sends results two
+  // cycles apart in bursts that are hundreds of cycles apart.
   assign pr_write_data = average;
 
   always_ff @(posedge clk) begin

@@ -40,7 +40,7 @@ module header_correlator
     reset_q <= reset_in;
   end
 
-  // A frame mark during a run aborts it.
+  // a frame mark aborts a run
   assign flush = reset_q || frame_start;
 
   clock_gate u_clock_gate (
@@ -178,7 +178,7 @@ module header_correlator
     );
   end
 
-  // Readout, one lane every other cycle from the cycle after lane 0 ends
+  // Readout, one lane every other cycle
   logic reading;
   logic readout_wait;
   logic readout_take;
@@ -219,7 +219,7 @@ module header_correlator
     end
   end
 
-  // Squarer, split at 10 bits so each stage is one partial-product slice
+  // Shared squarer, split at bit 10
   logic selected_valid;
   logic square_valid;
   logic signed [19:0] selected_i;
@@ -234,9 +234,6 @@ module header_correlator
   logic signed [20:0] cross_q;
   logic signed [21:0] low_square_i;
   logic signed [21:0] low_square_q;
-  logic signed [39:0] high_term;
-  logic signed [39:0] cross_term;
-  logic signed [39:0] low_term;
   logic signed [39:0] total;
 
   always_ff @(posedge gated_clk) begin
@@ -249,6 +246,7 @@ module header_correlator
   assign low_i = {1'b0, selected_i[9:0]};
   assign low_q = {1'b0, selected_q[9:0]};
 
+  // x^2 = h^2 * 2^20 + 2 * h * l * 2^10 + l^2, for x = h * 2^10 + l
   always_ff @(posedge gated_clk) begin
     high_square_i <= high_i * high_i;
     high_square_q <= high_q * high_q;
@@ -258,11 +256,12 @@ module header_correlator
     low_square_q <= low_q * low_q;
   end
 
-  // x^2 = h^2 * 2^20 + 2 * h * l * 2^10 + l^2, for x = h * 2^10 + l
-  assign high_term = (40'(high_square_i) + 40'(high_square_q)) <<< 20;
-  assign cross_term = (40'(cross_i) + 40'(cross_q)) <<< 11;
-  assign low_term = 40'(low_square_i) + 40'(low_square_q);
-  assign total = high_term + cross_term + low_term;
+  assign total = (40'(high_square_i) <<< 20)
+               + (40'(high_square_q) <<< 20)
+               + (40'(cross_i) <<< 11)
+               + (40'(cross_q) <<< 11)
+               + 40'(low_square_i)
+               + 40'(low_square_q);
 
   always_ff @(posedge gated_clk) begin
     result_power <= 32'(total >>> 8);
