@@ -1,0 +1,85 @@
+# ORFS design configuration of channel_estimator, by stage of the flow
+
+# Setup
+export DESIGN_NAME = channel_estimator
+export DESIGN_NICKNAME = channel_estimator
+export PLATFORM = sky130hd
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+MACRO_DIR ?= $(PROJECT_DIR)/build/flow/macros
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SC_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(DESIGN_FILES))
+export SDC_FILE = $(PROJECT_DIR)/constraints/channel_estimator.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# The SRAM views are run-time copies: the LEF pins carry an antenna gate area and the
+# Liberty drops the 0.04 ns slew limit that the SDC replaces.
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(MACRO_DIR)/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(MACRO_DIR)/$(macro).lib)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(macro).gds)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(SC_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+export OR_SEED = 1
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+LANES ?= 16
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+export SYNTH_HIERARCHICAL ?= 0
+export SYNTH_ARGS ?= -noabc
+export ABC_AREA ?= 0
+
+# The SDC sets its period through a variable, so the mapping target is given here. It is the
+# functional period scaled from ss to the typical Liberty that synthesis maps against.
+export ABC_CLOCK_PERIOD_IN_PS = 6800
+
+# Only flops with a scan twin are mapped, so that the scan swap covers every register.
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__dfxbp_1 \
+  sky130_fd_sc_hd__dfxbp_2 sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__dfrtp_4 \
+  sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__dfrbp_1 \
+  sky130_fd_sc_hd__dfrbp_2 sky130_fd_sc_hd__dfsbp_1 sky130_fd_sc_hd__dfsbp_2 sky130_fd_sc_hd__dfbbp_1 \
+  sky130_fd_sc_hd__dfbbn_1 sky130_fd_sc_hd__dfbbn_2 sky130_fd_sc_hd__dfrtn_1
+
+# Floorplan
+export DIE_AREA = 0 0 1545.14 2398.0
+export CORE_AREA = 10.12 8.16 1535.02 2388.16
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO = 4 4
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export TIE_SEPARATION = 0
+
+# Placement
+export PLACE_DENSITY ?= 0.55
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# Clock tree
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN ?= 0.15
+export SETUP_SLACK_MARGIN ?= 0.05
+
+# Routing
+export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
+export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
+
+# Finishing
+export USE_FILL = 1
+export SKIP_REPORT_METRICS ?= 0
