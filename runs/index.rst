@@ -1,0 +1,72 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at ss_100C_1v60 in the
+func mode unless the record says otherwise, with an ideal clock before the
+clock tree. Hold is the worst over the flow's two corners (ss_100C_1v60 and
+ff_n40C_1v95). A dash
+means the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+   * - :doc:`01 <01_synthesis_lanes16>`
+     - d2027ee, 16 lanes
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 66,758
+     - 634,700
+   * - :doc:`02 <02_placement_scan_enable>`
+     - as 01
+     - global placement (stopped)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 66,754
+     - -
+   * - :doc:`03 <03_placement_lanes16_timing>`
+     - as 01
+     - detailed placement
+     - -2.24
+     - -59.76
+     - +0.09
+     - 163
+     - -
+     - 96,190
+     - 829,300
+   * - :doc:`04 <04_synthesis_area_script>`
+     - 639ebdb, 10 lanes
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 105,875
+     - 678,500
+   * - :doc:`05 <05_placement_lanes10>`
+     - 639ebdb, 10 lanes
+     - global placement
+     - -0.83
+     - -9.00
+     - +0.11
+     - -
+     - -
+     - 86,235
+     - 785,928
