@@ -460,7 +460,12 @@ module gain_solver
       ACCUMULATE: begin
         a_source = A_PHASOR;
         a_slot = pair_row;
-        b_source = (pair_column == 4'd8) ? B_PILOT : B_PHASOR;
+        if (pair_column == 4'd8) begin
+          b_source = B_PILOT;
+        end
+        else begin
+          b_source = B_PHASOR;
+        end
         b_slot = pair_column[2:0];
         a_conjugate = 1'b1;
         op_needed = window_issue;
