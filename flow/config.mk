@@ -30,7 +30,7 @@ export OR_SEED = 1
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
-LANES ?= 16
+LANES ?= 10
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SYNTH_HIERARCHICAL ?= 0
 export SYNTH_ARGS ?= -noabc
@@ -48,8 +48,8 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky
   sky130_fd_sc_hd__dfbbn_1 sky130_fd_sc_hd__dfbbn_2 sky130_fd_sc_hd__dfrtn_1
 
 # Floorplan
-export DIE_AREA = 0 0 1545.14 2398.0
-export CORE_AREA = 10.12 8.16 1535.02 2388.16
+export DIE_AREA = 0 0 1583.32 2487.76
+export CORE_AREA = 10.12 8.16 1573.2 2477.92
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 4 4
@@ -59,15 +59,17 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export TIE_SEPARATION = 0
 
 # Placement
-export PLACE_DENSITY ?= 0.55
-export GPL_ROUTABILITY_DRIVEN = 1
+# The placer's own congestion loop only raised its estimate (31% to 36% of tiles over
+# capacity) and cost minutes, so it is off and global routing judges congestion instead.
+export PLACE_DENSITY ?= 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # Clock tree
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN ?= 0.15
@@ -80,6 +82,13 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 
+# Each antenna repair after detailed routing costs another detailed route, so only one is
+# allowed. The repair after global routing keeps a 30% margin and should leave none.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
 # Finishing
 export USE_FILL = 1
-export SKIP_REPORT_METRICS ?= 0
+
+# The stock metrics took over two minutes a stage at this size. The hooks after the tree
+# and after global routing print slack and area instead.
+export SKIP_REPORT_METRICS ?= 1

@@ -67,3 +67,17 @@ foreach {left right} [list $x0 $x1 $x1 $x2] {
     $blockage setSoft
   }
 }
+
+# So do the east channels, up to the macros' west edges. Logic that the placer left deep in
+# them was wired across PR, and global routing overflowed at the west corners of PR and PI.
+# Their mouths stay open for the capture registers.
+set window_left [expr {$core_right - $window_width}]
+set pilot_left [expr {$core_right - $pilot_width}]
+foreach {left bottom top} [list \
+  $window_left $south_top [expr {$window_top - $window_height}] \
+  $pilot_left $window_top [expr {$profile_top - $pilot_height}] \
+  $pilot_left $profile_top [expr {$pilot_top - $pilot_height}] \
+  $pilot_left $pilot_top $north_y] {
+  set blockage [odb::dbBlockage_create $block [dbu $left] [dbu $bottom] [dbu $core_right] [dbu $top]]
+  $blockage setSoft
+}

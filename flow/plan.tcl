@@ -14,6 +14,12 @@ set ::sram_plan {
   HW sky130_sram_2kbyte_1rw1r_32x512_8 u_header_window?u_macro R0
 }
 
+# Core outline in um, long edge west. CORE_AREA in flow/config.mk gives the same box, with
+# its east edge on the 6.9 um global-routing grid so that the strip east of the SRAMs is a
+# whole gcell column.
+set ::core_width 1563.08
+set ::core_height 2469.76
+
 # Spacing in um
 set ::row_channel 40.0
 set ::east_channel {PI 60.0 PR 60.0 HW 100.0}

@@ -2,6 +2,14 @@
 
 source $::env(FLOW_DIR)/padding.tcl
 
+# The tree's non-default rules are taken off its nets, because repair after global routing
+# can stop with GRT-0183 (heap underflow) on a clock net that carries one.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Lower layers are derated harder, to spare detailed routing around the SRAM pins.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35

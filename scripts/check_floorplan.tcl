@@ -30,6 +30,14 @@ proc inside {point box} {
 lassign [core_box] core_left core_bottom core_right core_top
 set core [core_box]
 
+# Outline: the plan's size, long edge west, near 3:2
+set width [expr {$core_right - $core_left}]
+set height [expr {$core_top - $core_bottom}]
+verdict [expr {abs($width - $::core_width) < 0.01 && abs($height - $::core_height) < 0.01}] \
+  [format "core %.2f x %.2f um, plan %.2f x %.2f" $width $height $::core_width $::core_height]
+verdict [expr {$height / $width >= 1.4 && $height / $width <= 1.7}] \
+  [format "core height over width %.3f, long edge west" [expr {$height / $width}]]
+
 # Macros: orientation, status, flush edges and the routing-grid offset of their top edges
 set srams [sram_instances]
 set keepouts {}
@@ -71,8 +79,8 @@ foreach {upper lower} {PI PR PR HW HW DL2} {
 set gap [expr {[lindex [dict get $boxes PH2] 1] - [lindex [dict get $boxes PI] 3]}]
 verdict [expr {$gap >= $::north_channel_minimum}] [format "channel above PI %.2f um" $gap]
 
-# Soft blockages over the row channels, holding only buffers and inverters, and the
-# tie cells of the idle port-1 pins that face a channel
+# Soft blockages over the row and east channels, holding only buffers and inverters, and
+# the tie cells of the idle port-1 pins that face a channel
 set channels {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
@@ -80,7 +88,7 @@ foreach blockage [$block getBlockages] {
     lappend channels [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
 }
-verdict [expr {[llength $channels] == 4}] "[llength $channels] soft blockages over the row channels"
+verdict [expr {[llength $channels] == 8}] "[llength $channels] soft blockages over the row and east channels"
 set intruders 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -93,12 +101,12 @@ foreach inst [$block getInsts] {
   set centre [list [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
   foreach channel $channels {
     if {[inside $centre $channel] && ![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|tapvpwrvgnd|conb)} [$master getName]]} {
-      puts "  [$inst getName] ([$master getName]) in a row channel"
+      puts "  [$inst getName] ([$master getName]) in a channel"
       incr intruders
     }
   }
 }
-verdict [expr {$intruders == 0}] "$intruders logic cells in the row channels"
+verdict [expr {$intruders == 0}] "$intruders logic cells in the channels"
 # The keep-out has no rows, so legalized cells stay out of it.
 set rows_in_keepout 0
 foreach row [$block getRows] {
@@ -272,9 +280,10 @@ verdict [expr {[dict size $stitched] == [llength $flops]}] "[dict size $stitched
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 verdict [expr {$longest - $shortest <= 1}] "chain lengths $lengths"
-# The port that drives a net, looking back through buffers
+# The port that drives a net, looking back through buffers. Placement repair strings up to ten
+# buffers on the scan enable's long port net, so the depth limit only stops a loop.
 proc source_port {net} {
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }

@@ -1,0 +1,173 @@
+# channel_estimator: synthesis to GDS through ORFS, hand-off views and sign-off
+
+SHELL := /bin/bash
+VARIANT ?= base
+LANES ?= 10
+NUM_CORES := 10
+
+WORK := $(CURDIR)/build/flow
+RESULTS := $(WORK)/results/sky130hd/channel_estimator/$(VARIANT)
+LOGS := $(WORK)/logs/sky130hd/channel_estimator/$(VARIANT)
+MACROS := $(WORK)/macros
+VIEWS := $(WORK)/views
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES) MACRO_DIR=$(MACROS)
+OPENROAD := openroad -no_init -no_splash -exit
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+RTL := $(wildcard rtl/*.sv) design.json
+SDC := constraints/channel_estimator.sdc
+FLOORPLAN_SCRIPTS := flow/plan.tcl flow/objects.tcl flow/pins.tcl flow/floorplan.tcl flow/tapcell.tcl \
+  flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/padding.tcl
+
+.PHONY: all macros synth floorplan place cts grt route final views signoff early check power-sources pictures ci clean
+
+all: final
+
+# Run-time SRAM views
+# The LEF pins get an antenna gate area so that the router protects the nets into them,
+# and the Liberty loses the 0.04 ns slew limit that the SDC replaces with its own.
+macros: $(foreach macro,$(SRAM_MACROS),$(MACROS)/$(macro).lef $(MACROS)/$(macro).lib)
+
+$(MACROS)/%.lef: $(SRAM_DIR)/lef/%.lef
+	mkdir -p $(MACROS)
+	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+$(MACROS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	mkdir -p $(MACROS)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Stage inputs by content
+# A stage is redone when the content of its inputs changes. Dates are not used, because a
+# new checkout dates every file anew while build/ can be kept. A stamp seen for the first
+# time beside existing results is dated 1970, so it starts nothing by itself.
+STAMPS := $(WORK)/stamps/$(VARIANT)
+
+define content_stamp
+$(STAMPS)/$(1): FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo LANES=$(LANES); cat $(2); } | sha1sum > $$@.new
+	@if [ ! -e $$@ ]; then mv $$@.new $$@; touch -d @0 $$@; \
+	  elif cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(RTL) $(SDC) flow/config.mk))
+$(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS)))
+$(eval $(call content_stamp,place,$(PLACE_SCRIPTS)))
+$(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/cts.tcl flow/padding.tcl))
+$(eval $(call content_stamp,grt,flow/route.tcl flow/antenna.tcl))
+
+FORCE:
+
+# Stages
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth | macros
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-synth-report
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
+	$(ORFS) do-floorplan
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
+	$(ORFS) do-place
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
+	$(ORFS) do-cts
+
+# Global and detailed routing are separate targets, so that overflow and timing are
+# judged before the long detailed route starts.
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
+	$(ORFS) do-5_1_grt
+
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# Layout pictures of the placed and the final design
+PICTURES := $(WORK)/pictures
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+PICTURE_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach macro,$(SRAM_MACROS),$(MACROS)/$(macro).lef)
+KLAYOUT_PICTURE := klayout -zz -r scripts/layout_picture.py -rd layer_properties=$(PLATFORM_DIR)/sky130hd.lyp
+
+pictures: $(PICTURES)/placed.png $(PICTURES)/final.png
+
+$(PICTURES)/placed.png: $(RESULTS)/3_place.odb scripts/layout_picture.py
+	mkdir -p $(PICTURES)
+	printf 'read_db %s\nwrite_def %s\n' $< $(PICTURES)/placed.def > $(PICTURES)/placed_def.tcl
+	$(OPENROAD) $(PICTURES)/placed_def.tcl
+	$(KLAYOUT_PICTURE) -rd layout=$(PICTURES)/placed.def -rd lefs="$(PICTURE_LEFS)" -rd picture=$@
+
+$(PICTURES)/final.png: $(RESULTS)/6_final.gds scripts/layout_picture.py
+	mkdir -p $(PICTURES)
+	$(KLAYOUT_PICTURE) -rd layout=$< -rd picture=$@
+
+# Hand-off views, one timing view per corner session
+views: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) CORNERS=$$corner do-generate_abstract && \
+	  cp $(RESULTS)/channel_estimator_$$corner.lib $(VIEWS)/; \
+	done
+	cp $(RESULTS)/channel_estimator.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(VIEWS)/
+	cp $(RESULTS)/6_final.spef $(VIEWS)/ 2>/dev/null || true
+
+# Floorplan and scan targets on the placed database, and the macro input report
+check: $(RESULTS)/3_place.odb
+	DATABASE=$< FLOW_DIR=$(CURDIR)/flow CONFIG=$(CURDIR)/flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$< FLOW_DIR=$(CURDIR)/flow REPORT=$(WORK)/macro_inputs.txt $(OPENROAD) scripts/macro_inputs.tcl
+
+# Sign-off feeds the met5 straps at their ends: the list in the configuration is written
+# from the floorplan database.
+power-sources: $(RESULTS)/2_floorplan.odb
+	DATABASE=$< CONFIG=$(CURDIR)/signoff/channel_estimator.toml $(OPENROAD) scripts/power_sources.tcl
+
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/channel_estimator.toml --early $<
+
+# The whole sign-off, then the project's own checks on the same build
+signoff: $(RESULTS)/6_final.gds
+	signoff run signoff/channel_estimator.toml
+	$(MAKE) check-kept check check-reset-x check-scan
+
+# The test command: sign-off of the sources, then the flow through placement and its checks
+ci:
+	signoff run signoff/channel_estimator.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) check-kept check check-reset-x early
+
+clean:
+	rm -rf $(WORK)/results/sky130hd/channel_estimator/$(VARIANT) $(WORK)/logs/sky130hd/channel_estimator/$(VARIANT) \
+	  $(WORK)/objects/sky130hd/channel_estimator/$(VARIANT) $(WORK)/reports/sky130hd/channel_estimator/$(VARIANT)
+
+# Own checks that the sign-off command does not make
+SCAN_DATABASE ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,$(RESULTS)/$(stage).odb)) \
+  $(RESULTS)/3_place.odb)
+
+.PHONY: check-kept check-reset-x check-scan
+
+check-kept: $(RESULTS)/1_synth.odb
+	scripts/check_kept_nets $(RESULTS)/1_2_yosys.v
+
+check-reset-x:
+	scripts/reset_xsim
+
+check-scan:
+	scripts/scan_shift_sim $(SCAN_DATABASE)
+
