@@ -3,8 +3,14 @@ Design review
 
 The specification was reviewed against the requirements before design work
 began. Each finding was shown with a concrete failing case, and the
-specification was fixed as the table says. A covering run marked planned has not been run yet. The
-run names are those of the testbench.
+specification was fixed as the table says. The run names are those of the
+testbench and of the run records. All twelve testbench runs (the ten cases
+and the directed tests framing_errors and reset_alone) pass on the RTL at 10
+lanes. With them, line coverage is 99.9% and branch coverage 99.5%, and the
+last mutant run of sign-off killed 29 of 30 mutants in its full set and 18 of
+20 in its control set. A covering run marked planned has not been run yet,
+which is the case for every gate-level simulation and every check on the
+routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +29,8 @@ run names are those of the testbench.
      - The read runs one slot ahead of the exit, the eight corrections are
        summed in the slot before, and the specification gives the pipeline
        cycle by cycle.
-     - workload, ``body_latency_cycles`` on RTL and both netlists (planned)
+     - every testbench run holds ``body_latency_cycles`` to 10,240 and passes
+       on RTL; both netlists planned
    * - R2
      - Paths in slots 0 and 1 only leave slots 2 to 7 invalid at delay 0,
        with columns equal to slot 0's, so the third pivot is 0 and the
@@ -32,8 +39,9 @@ run names are those of the testbench.
      - An invalid slot gets a unit row and column with a zero right-hand
        side. A valid slot whose pivot falls below 1/16 of its diagonal is
        excluded from that solve and counted.
-     - echoes, with 0, 1, 2, 7 and 8 valid slots and two paths 128 lags
-       apart, and an assertion that the divisor is never zero (planned)
+     - echoes (0, 1, 2, 7 and 8 valid slots, two paths 130 lags apart),
+       config and exclusion (a slot excluded for its pivot), with an
+       assertion that the divisor is at least 4,096, pass on RTL
    * - R3
      - The profile RAM powers up at any value. With an average shift of 3, a
        lag at ``FFFF_FFFF`` stays above a 2^20 threshold for about 62
@@ -43,8 +51,8 @@ run names are those of the testbench.
      - A flag cleared by reset makes the first complete pass write each
        lag's power without a read. Every other memory is written before it
        is read.
-     - gate-level simulation from random and all-ones starts, reset_mid
-       (planned)
+     - reset_mid passes on RTL. Gate-level simulation from random and
+       all-ones starts is planned
    * - R4
      - With eight steady paths above threshold, a new path 10 dB stronger
        never gets a slot, and its tail stays in body samples 0 to 199.
@@ -52,7 +60,7 @@ run names are those of the testbench.
      - With a full table, the strongest lag outside it replaces the weakest
        slot when it exceeds it by the configured margin, starting at gain
        zero.
-     - full_table (planned)
+     - full_table and replacement pass on RTL
    * - R5
      - The solver fits gains in the FFT block's scale. With a scale of half
        the header amplitude, half the tail remains and cancellation is about
@@ -60,8 +68,8 @@ run names are those of the testbench.
      - medium
      - The ``gain_scale`` register scales the canceller's copy of each gain.
        The integration notes derive its value.
-     - gain_scale, with an FFT model scaling by a power of two other than
-       one (planned)
+     - gain_scale, with pilots at K = 2^11 and the matching gain scale,
+       passes on RTL
    * - R6
      - An upstream block that is not reset holds its word through our reset.
        A reset at word 300 of a table packet makes word 301 a header, and a
@@ -71,8 +79,8 @@ run names are those of the testbench.
        ``last``, and discards and counts a pilot frame without 128 pilots or
        a packet whose length does not match its header. A reset cuts a
        response frame short without ``last``.
-     - reset_mid, with an access in the first cycle after reset, and config
-       (planned)
+     - reset_mid and reset_alone, with an access in the first cycle after
+       reset, and config pass on RTL
    * - R7
      - Change a with ``sdfxtp`` spares needs 32 cells or more. Flat
        synthesis keeps no net names, and an ECO would copy whole fan-in
@@ -81,33 +89,38 @@ run names are those of the testbench.
      - The spare flop is ``sedfxtp_1``, the tapped nets are kept by name,
        the selection reads only the drop term, and each change is counted on
        paper (25 and 5 cells).
-     - CI netlist check of kept nets (planned), the count in the
-       specification, section Respin
+     - the count in the specification, section Respin. The CI check of kept
+       nets on the netlist has no recorded run yet (planned)
    * - R8
      - A solve ending at frame cycle 15,000 gives body samples 0 to 55 the
        old gains and 56 to 255 the new ones.
      - medium
      - The canceller takes the gains with the delay set at publication and
        holds both through sample 255.
-     - late_solve (planned)
+     - late_solve passes on RTL
    * - R9
      - The idle port-1 inputs (``addr1``, ``clk1``, ``csb1``) face the
        block edge, reachable only from outside the macro, and about 41 tie
        inputs have no room. Routing leaves opens.
      - high
-     - The core is inset 10 um from the die, and the tie nets run in that
-       strip.
-     - macro-input report, floorplan check script and the routed opens
-       check (planned)
+     - The core is inset 8.16 to 10.12 um from the die, and the tie
+       nets run in that strip.
+     - the macro-input report on the first floorplan, placed at 16 lanes as
+       in run 03, found 377 macro input pins, none unconnected, the closest
+       face about 9.7 um from the die edge. The core has since been enlarged,
+       and the report and the routed opens check on the new floorplan are
+       planned
    * - R10
      - Forming the equations one entry at a time with a stall per term
        gives about 14,400 cycles for the solve, so ``response_cycles`` is
        about 44,700 and grows every frame.
      - medium
      - The equations are formed pilot by pilot into 36 independent sums, so
-       the multiplier issues every cycle. The solve budget is 6,000 cycles.
-     - workload, ``response_cycles`` (planned), backpressure for the
-       stalled case (planned)
+       the multiplier issues every cycle. The solve budget is 6,000 cycles,
+       and the solver's unit simulation took 5,093.
+     - ``response_cycles`` is at most 35,346 (echoes, full_table,
+       replacement) and 35,138 in workload, and backpressure passes, all on
+       RTL
    * - R11
      - Each east macro has about 70 pins on its south face, and the channel
        under the header window also takes DL2's, about 102 nets. A 40 um
@@ -115,12 +128,17 @@ run names are those of the testbench.
      - medium
      - 60 um channels under the pilot and profile RAMs and 100 um under the
        header window, with rows for the capture flops at their mouths.
-     - floorplan check script and global-route overflow at the channel
-       mouths (planned)
+     - the global route after run 03's placement overflowed by 163, with 32
+       at the mouth of the channel below the pilot RAM and 33 on two tie nets
+       of DL2's east face. The floorplan now sets the macro top edges on the
+       routing grid, and the global route on it is planned
    * - R12
      - The size check allows 1.5 times the cell ceiling of 76,000, so a
        netlist of 100,000 cells passes.
      - medium
      - None. The 38,000 figure is an estimate, and the ceiling only guards
-       against gross error. ``LANES`` holds the planned size.
-     - first synthesis cell count against 38,000 (planned)
+       against gross error. ``LANES`` was to hold the planned size, but the
+       gain solver alone is about 38,000 cells, so no lane count reaches it.
+       ``LANES`` is 10, the nearest, and the planned size is not met.
+     - run 01, 66,758 cells at 16 lanes with 38,485 in the gain solver, and
+       run 05, 60,431 cells at 10 lanes, both within the ceiling of 76,000

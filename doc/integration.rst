@@ -1,11 +1,12 @@
 Channel estimator integration notes
 ===================================
 
-The channel estimator is a hard block of 1,545 by 2,400 um with its long edge
-to the west. The FFT and equalizer block abuts that edge, and all four wide
-buses cross the boundary there, the sample bus included. Clock, reset and
-scan enter on the south edge. The block uses li1 to met4 for signals and
-leaves met5 to the chip grid.
+The channel estimator is a hard block of 1,583.32 by 2,487.76 um with its
+long edge to the west. The FFT and equalizer block abuts that edge, and all
+four wide buses cross the boundary there, the sample bus included. Clock,
+reset and scan enter on the south edge. The block uses li1 to met4 for
+signals and leaves met5 to the chip grid. The specification, section
+Floorplan, derives the outline and places the macros.
 
 
 West edge
@@ -15,18 +16,17 @@ The 124 west pins lie on met3 at a pitch of 8.16 um (12 met3 tracks) in the
 band between the north and south macro rows. They form four groups, from
 south to north: samples in, body out, pilots in and response out. Within a
 group the handshake pins come first and the data bits follow from bit 0
-upward. The FFT and equalizer block places its east-edge pins at the same
-heights, and each net crosses the boundary straight. The floorplan script
-spreads the groups over the band with equal gaps and writes the pin heights
-into the tables below, measured from the bottom of the die.
-
-.. The floorplan script fills the y column of the four tables below.
+upward. The groups are 40.8 um apart and centred in the band. The flow's pin
+script puts each pin on a met3 track, and the pin heights it produces are in
+the block's LEF. The FFT and equalizer block places its east-edge pins at
+the same heights, and each net crosses the boundary straight. The tables
+below give the order.
 
 .. table:: Samples in, slots 1 to 26
 
-   ====  ======================  ===  ======
-   Slot  Pin                     Dir  y (um)
-   ====  ======================  ===  ======
+   ====  ======================  ===
+   Slot  Pin                     Dir
+   ====  ======================  ===
    1     ``sample_in_valid``     in
    2     ``sample_in_frame``     in
    3     ``sample_in_data[0]``   in
@@ -53,13 +53,13 @@ into the tables below, measured from the bottom of the die.
    24    ``sample_in_data[21]``  in
    25    ``sample_in_data[22]``  in
    26    ``sample_in_data[23]``  in
-   ====  ======================  ===  ======
+   ====  ======================  ===
 
 .. table:: Body out, slots 27 to 52
 
-   ====  =====================  ===  ======
-   Slot  Pin                    Dir  y (um)
-   ====  =====================  ===  ======
+   ====  =====================  ===
+   Slot  Pin                    Dir
+   ====  =====================  ===
    27    ``body_out_valid``     out
    28    ``body_out_frame``     out
    29    ``body_out_data[0]``   out
@@ -86,13 +86,13 @@ into the tables below, measured from the bottom of the die.
    50    ``body_out_data[21]``  out
    51    ``body_out_data[22]``  out
    52    ``body_out_data[23]``  out
-   ====  =====================  ===  ======
+   ====  =====================  ===
 
 .. table:: Pilots in, slots 53 to 88
 
-   ====  =====================  ===  ======
-   Slot  Pin                    Dir  y (um)
-   ====  =====================  ===  ======
+   ====  =====================  ===
+   Slot  Pin                    Dir
+   ====  =====================  ===
    53    ``pilot_in_valid``     in
    54    ``pilot_in_ready``     out
    55    ``pilot_in_tag``       in
@@ -129,13 +129,13 @@ into the tables below, measured from the bottom of the die.
    86    ``pilot_in_data[29]``  in
    87    ``pilot_in_data[30]``  in
    88    ``pilot_in_data[31]``  in
-   ====  =====================  ===  ======
+   ====  =====================  ===
 
 .. table:: Response out, slots 89 to 124
 
-   ====  =========================  ===  ======
-   Slot  Pin                        Dir  y (um)
-   ====  =========================  ===  ======
+   ====  =========================  ===
+   Slot  Pin                        Dir
+   ====  =========================  ===
    89    ``response_out_valid``     out
    90    ``response_out_ready``     in
    91    ``response_out_tag``       out
@@ -172,23 +172,22 @@ into the tables below, measured from the bottom of the die.
    122   ``response_out_data[29]``  out
    123   ``response_out_data[30]``  out
    124   ``response_out_data[31]``  out
-   ====  =========================  ===  ======
+   ====  =========================  ===
 
 South edge
 ----------
 
-The 19 south pins lie on met2 at a pitch of 3.68 um (eight met2 tracks) in
-the corridor west of the first delay-line macro. ``clk_core`` sits in the
+The 19 south pins lie on met2 at a pitch of 2.76 um (six met2 tracks),
+centred in the corridor west of the first delay-line macro. Their positions
+come from the same pin script and are in the block's LEF. ``clk_core`` sits in the
 middle of the group, and the reset and scan port registers are placed beside
 their pins.
 
-.. The floorplan script fills the x column below, measured from the die's west edge.
-
 .. table:: South edge, west to east
 
-   ====  ===============  ===  ======
-   Slot  Pin              Dir  x (um)
-   ====  ===============  ===  ======
+   ====  ===============  ===
+   Slot  Pin              Dir
+   ====  ===============  ===
    1     ``scan_in[0]``   in
    2     ``scan_in[1]``   in
    3     ``scan_in[2]``   in
@@ -208,7 +207,7 @@ their pins.
    17    ``scan_out[5]``  out
    18    ``scan_out[6]``  out
    19    ``scan_out[7]``  out
-   ====  ===============  ===  ======
+   ====  ===============  ===
 
 
 Timing at the boundary
@@ -263,8 +262,8 @@ Scan at the boundary
 
 The block has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``, with
 ``scan_en`` high for shift at 25 MHz. The chains are balanced to within one
-flop, and the chain length is recorded with the scan shift run. Capture runs
-at the functional period.
+flop, with 1,656 or 1,657 flops each at the global placement of run 05.
+Capture runs at the functional period.
 
 
 Gain scale

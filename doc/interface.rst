@@ -56,23 +56,23 @@ A frame is 4,200 samples, and ``sample_in_frame`` marks sample 0. The first
 frame mark accepted after reset starts a free-running ten-cycle grid, whose
 phase 0 is the cycle of that mark. After that the input follows these rules:
 
-* A frame mark on phase 0 starts a new frame. If the frame before it did not
-  deliver 4,200 samples, a framing error is counted.
-* A frame mark off the grid counts a cadence error, restarts the grid at the
-  mark and starts a new frame there. Every body sample still in flight is
-  discarded, so ``body_out`` stops at once.
+* A frame mark on phase 0 starts a new frame. If the frame before it is still
+  open and short of 4,200 samples, a framing error is counted.
+* A frame mark off the grid counts one cadence error and no framing error. It
+  restarts the grid at the mark and starts a new frame there, and every body
+  sample still in flight is discarded.
 * While a frame is open (samples 1 to 4,199), a sample off the grid or a
   missing sample on phase 0 counts a cadence error and closes the frame. The
-  input then waits for a frame mark.
-* After sample 4,199 the next sample on phase 0 must carry the mark.
-  Otherwise a framing error is counted, the sample is dropped and the input
-  waits for a mark. A pause with no samples is normal.
+  input then waits for a frame mark, and that mark counts no framing error.
+* After sample 4,199 the next sample must carry the mark. An unmarked sample
+  on phase 0 counts a framing error, and one off the grid a cadence error.
+  The sample is dropped and the input waits for a mark. A pause with no
+  samples is normal.
 * While the input waits for a mark, samples without one are dropped and not
   counted.
 
-Note that a frame closed early is counted again as a framing error when the
-next mark arrives on the grid. An off-grid mark counts only as a cadence
-error.
+Every error is counted once. A frame closed early still publishes its delays
+if its samples 0 to 511 arrived, since the correlation needs only those.
 
 
 Body out
@@ -83,7 +83,9 @@ which it was at the input port, with ``body_out_valid`` high for one cycle.
 ``body_out_frame`` marks body sample 0. Samples 0 to 255 are cleaned of the
 header tail, and samples 256 to 3,779 pass unchanged. A closed frame's body
 ends with its last accepted sample. An off-grid frame mark or a reset
-discards the samples in flight. The receiver cannot hold the output back.
+discards the samples in flight. For an off-grid mark at the port in cycle
+*m*, a body sample due in cycle *m* + 2 or earlier still leaves, and none
+leaves after that. The receiver cannot hold the output back.
 
 
 Valid and ready
@@ -110,8 +112,10 @@ Pilots and configuration in
 The pilot interface carries pilot frames (tag 0) and configuration packets
 (tag 1). A frame or packet is the run of accepted words from the word after a
 ``last`` up to the next word with ``last`` high, and the tag of its first word
-gives its type. A word with the other tag inside it makes it invalid, and it
-is discarded and counted (``pilot_frame_errors`` or ``packet_errors``).
+gives its type. A word with the other tag inside it makes it invalid. The
+counter of the type given by the first word (``pilot_frame_errors`` or
+``packet_errors``) counts one error, and the rest is discarded up to its last
+word. Every bad frame or packet is counted once.
 
 A pilot frame holds exactly 128 words, ``y_0`` to ``y_127``, with ``last`` on
 ``y_127``. Pilot *n* belongs to carrier 29 *n*. A frame of any other length is
@@ -119,10 +123,16 @@ discarded and counted in ``pilot_frame_errors``. The host must write the
 phasor table after power-up, before the first pilot frame. A reset leaves the
 table as it is.
 
+After every reset, the power-on reset included, the decoder discards words up
+to and including the next word with ``last`` high and counts none of them. A
+host therefore begins with one word that has ``last`` high, for example tag
+1 and data 0.
+
 The decoder takes words into a four-word buffer and handles them from its
 head. Outside reset ``pilot_in_ready`` is low only in the first cycle after
 reset and when that buffer is full. The buffer fills when the word at its
-head has to wait, which happens in these cases:
+head has to wait, so up to four words, the head word included, are accepted
+before ``pilot_in_ready`` drops. The head word waits in these cases:
 
 * A pilot word waits for the pilot RAM while the solver reads it. This lasts
   a cycle or two.
@@ -149,14 +159,14 @@ Opcode  Packet          Data words
 3       status read     none, ``count`` must be 0
 ======  ==============  ==================================================
 
-Every other opcode discards the packet and counts a packet error. A packet
-whose number of data words differs from ``count`` is also a packet error.
-Its register writes are dropped, because the decoder stages them and commits
-them only when the packet ends correctly. Table entries already written stay
-written, data words beyond ``count`` are not written, and a status read is
-not answered. A register address with no register is ignored and is not an
-error. A register write with ``count`` 0 is a valid packet that changes
-nothing.
+Every other opcode discards the packet and counts a packet error, and so
+does a status read with a ``count`` other than 0, which gets no reply. A
+packet whose number of data words differs from ``count`` is also a packet
+error. Its register writes are dropped, because the decoder stages them and
+commits them only when the packet ends correctly. Table entries already
+written stay written, and data words beyond ``count`` are not written. A
+register address other than 0 to 3 is ignored and is not an error. A
+register write with ``count`` 0 is a valid packet that changes nothing.
 
 Table words are written as they arrive. A table entry ``t(r)`` holds the
 cosine in bits 23:12 and the sine in bits 11:0 (the specification, section
@@ -181,7 +191,11 @@ Registers
 Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
 A write goes to a shadow register, and the shadow registers are copied to the
 active registers at the next accepted frame mark. The frame that mark starts
-uses the new values throughout.
+uses the new values throughout. The commit to the shadow registers and the
+copy at a mark are internal steps a few cycles after the packet's last word
+and after the mark, so a packet that ends within a few cycles of a mark may
+take effect at that mark or at the next one (the specification, section
+Packet decoder). Test cases keep the two apart.
 
 =======  =================  =====================================  =============
 Address  Register           Bits                                   Reset
@@ -202,12 +216,14 @@ Response and status out
 A response frame is 3,780 words with tag 0, for carriers 0 to 3,779 in
 order, with ``last`` on carrier 3,779. The frame for a pilot frame ends
 within 42,000 cycles of that pilot frame's last word when
-``response_out_ready`` stays high. The arithmetic is in the specification,
-section Response generator.
+``response_out_ready`` stays high and no earlier response is still due. A
+frame whose pilots arrive while an earlier response is due waits for it. The
+arithmetic is in the specification, section Response generator.
 
 A status reply is eight words with tag 1 and ``last`` on word 7. It reports
-the state in the cycle in which the decoder handles the status read, a few
-cycles after its acceptance.
+the state at the status read, taken in the cycle after the decoder takes the
+read from its buffer. If the previous reply is still being copied out, the
+state is taken when that copy ends, at most seven cycles later.
 
 ====  ========================================================================
 Word  Content
@@ -224,9 +240,14 @@ Word  Content
       shift, 31:16 gain mantissa, others zero
 ====  ========================================================================
 
-Word 6 counts the cycles from the acceptance of body sample 0 to the
-publication, saturates at 65,535 and is 0 before the first publication. It
-depends on internal timing, and test cases do not compare it.
+Word 6 counts the cycles from ``body_start``, two cycles after body sample 0
+is at the port, to the publication of the same frame's delays. The correlator
+and the tracker run fixed schedules, so at 10 lanes every publication comes
+exactly 7,802 cycles after its ``body_start`` and word 6 reads 7,802 after
+any publication (the specification, section Cycle budgets). The figure
+follows ``LANES``. Word 6 reads 0 before the first publication after reset,
+saturates at 65,535, and reads 65,535 if a publication comes with no
+``body_start`` since reset.
 
 =======================  =====  ============================================
 Counter                  Width  Counts
@@ -242,36 +263,47 @@ Counter                  Width  Counts
 
 Counters saturate at their maximum and only a reset clears them. In the B
 stepping, bit 31 of word 1 is set when the first word of a pilot frame is
-accepted while a solve is running, and it is cleared by the status read that
-reports it.
+taken by the decoder while a solve is running, and it is cleared by the next
+status read, whose reply normally reports it (the specification, section
+Change b, late pilot flag).
 
 
 Reset at each interface
 -----------------------
 
-The cycle numbers of reset are in the specification, section Reset. The
-block has one clock and one reset, and a reset of the block alone, with its
-neighbours running, behaves as below.
+The block has one clock and one reset, and a reset of the block alone, with
+its neighbours running, behaves as below. With ``rst_n`` first low in cycle
+*c* and first high again in cycle *d*, the block is in reset from *c* + 3 to
+*d* + 2 (the specification, section Reset).
 
-=================  ==========================  ================================
-Interface          During reset                After reset
-=================  ==========================  ================================
-Samples in         samples are dropped         samples are dropped up to the
-                                               next frame mark, which starts
-                                               the grid without an error
-Body out           ``body_out_valid`` low,     resumes 10,240 cycles after the
-                   samples in flight are       first body sample accepted
-                   discarded
-Pilots and         ``pilot_in_ready`` low,     words are discarded up to and
-configuration      nothing is accepted         including the next word with
-                                               ``last`` high, and the next
-                                               word starts a frame or packet
-Response and       ``response_out_valid``      a frame or reply in progress is
-status             low                         cut off without ``last``, and
-                                               the next word starts a new one
-Registers,         return to their reset       shadow values written before
-counters           values                      the reset are lost
-=================  ==========================  ================================
+=================  ==================================  ============================
+Interface          From *c* to *d* + 2                 After reset
+=================  ==================================  ============================
+Samples in         samples presented in these cycles   a sample can be accepted
+                   are dropped                         from *d* + 3, and samples
+                                                       without a mark are dropped
+                                                       up to the first frame mark,
+                                                       which starts the grid
+                                                       without an error
+Body out           samples due up to *c* + 2 still     resumes 10,240 cycles after
+                   leave. ``body_out_valid`` is low    the first body sample
+                   from *c* + 3 and                    accepted
+                   ``body_out_frame`` from *c* + 4,
+                   and no sample that entered before
+                   the reset leaves
+Pilots and         ``pilot_in_ready`` is low from      ``pilot_in_ready`` is high
+configuration      *c* + 3, and words still in the     from *d* + 4. Words are
+                   buffer are discarded                discarded up to and
+                                                       including the next word
+                                                       with ``last`` high
+Response and       ``response_out_valid`` is low from  a frame or reply in
+status             *c* + 3, and ``response_out_tag``   progress is cut off without
+                   and ``response_out_last`` from      ``last``, and a word held
+                   *c* + 4                             at the reset is never
+                                                       transferred
+Registers,         return to their reset values by     shadow values written
+counters           *c* + 4                             before the reset are lost
+=================  ==================================  ============================
 
 The sender on the pilot interface need not be reset with us. A word it holds
 through our reset is accepted once ready rises and counts as part of the
@@ -286,36 +318,41 @@ Where requests meet
 ========================  =====================================================
 Case                      Outcome
 ========================  =====================================================
-Phasor table write        A data word is written only when neither a solve nor
-against solve or          a response holds the table. The decoder holds the
-response reads            word back meanwhile. A solve does not start while a
-                          table packet is in progress, and the solver keeps
-                          the table until its response has taken it. A solve
-                          and its response see the same table.
+Phasor table write        A data word is written only in a cycle in which
+against solve or          neither a solve nor a response reads the table, and
+response reads            the decoder holds it back meanwhile. A solve does
+                          not start while a table packet is in progress. In
+                          the one cycle between the end of a solve and the
+                          start of its response, one word of a table packet
+                          that began during the solve can be written. The
+                          response then reads the new entry, while the solve
+                          used the old one.
 Pilot banks while solve   Frame *n* + 1 fills the other bank during solve
 *n* runs                  *n*. The first word of frame *n* + 2 waits until
                           solve *n* has released its bank at its end.
-Thresholds and weights    They take effect at the next accepted frame mark.
-written mid-frame         A packet that completes in the same cycle as the
-                          mark takes effect at the mark after. A correlation never sees
-                          a change, because a mark aborts it.
-Gain scale written        A solve uses the active value when it scales the
-mid-frame                 canceller gains at its end. Gains already in the
-                          table are not rescaled.
-Status reply against      A reply waits for the last word of the response
-response words            frame in progress, and a response frame waits while
-                          a reply is sent. If both are waiting when the
-                          generator is idle, the reply goes first. Words of
-                          the two are never interleaved.
+Thresholds and weights    They take effect at the next accepted frame mark, or
+written mid-frame         at the one after (section `Registers`_). A
+                          correlation never sees a change, because a mark
+                          aborts it, and the tracker keeps the values of the
+                          frame's last result.
+Gain scale written        A solve uses the active value at its start for the
+mid-frame                 canceller gains. Gains already in the table are not
+                          rescaled.
+Status reply against      A reply starts only when the output buffer is empty
+response words            and no response frame is running, so it waits for
+                          the last word of a frame in progress. If a reply and
+                          a frame are both waiting, the reply goes first.
+                          Words of the two are never interleaved.
 Single SRAM port of each  In the header window the write wins, which matters
 memory                    only when a frame mark aborts a correlation. In the
                           delay line, writes and reads fall in different
                           cycles of a slot. In the pilot RAM the solver wins
-                          and the decoder buffers its write. Only the tracker
-                          uses the profile RAM. The phasor table is shared as
-                          in the first row.
-New frame mark during a   The correlation is aborted and nothing is published.
-correlation               The slots, the canceller's set and the gain table
+                          and the decoder buffers its write. The tracker's
+                          profile reads and writes never meet. The phasor
+                          table is shared as in the first row.
+New frame mark during a   The correlation is aborted and nothing is published,
+correlation               also for a mark in the cycle of lag 255's result.
+                          The slots, the canceller's set and the gain table
                           stay as they were, and profile lags already written
                           stay written.
 Publication and solve     The publication is applied first, then the solve

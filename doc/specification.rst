@@ -14,10 +14,13 @@ The block is one flat module, ``channel_estimator``, built in sky130 with the
 ``sky130_fd_sc_hd`` library and nine SRAM macros. It runs on a single clock,
 ``clk_core`` at 75.6 MHz (13.227 ns), which gives ten cycles per sample of the
 7.56 Msample/s input. The parameter ``LANES`` sets the number of
-correlator lanes and with it most of the size. It is planned at 16, and any
-value from 10 to 24 is acceptable. After the first synthesis at 16 lanes we
-set it to the value that comes nearest 38,000 instances. All units have their
-full function at any value of ``LANES``.
+correlator lanes. The plan put it at 16 and allowed any value from 10 to 24.
+Trial synthesis at 16 lanes gave 66,758 cells (run 01), of which a lane costs
+about 369 and the gain solver alone about 38,000. No lane count reaches the
+planned 38,000 instances, so we set ``LANES`` to 10, the nearest, which gives
+60,431 cells (run 05). All units have their full function at any value of
+``LANES``, and the cycle figures below are for 10 lanes unless a table says
+otherwise.
 
 The ports, packets, registers and status words are specified in the
 interface specification. The chip-level view (pin order, boundary timing,
@@ -31,24 +34,29 @@ A frame is 4,200 samples: a 420-sample header and a 3,780-sample body. At one
 sample every ten cycles a frame lasts 42,000 cycles. We count cycles from the
 frame mark. Frame sample *i* is at the input port in cycle 10 *i*, and body
 sample *b* is frame sample 420 + *b*. The table follows one frame at
-``LANES`` = 16.
+``LANES`` = 10. Every cycle in it is exact.
 
-.. table:: Events of one frame at 16 lanes
+.. table:: Events of one frame at 10 lanes
 
-   =================================================================  ===========
-   Event                                                              Cycle
-   =================================================================  ===========
-   Frame mark, header sample 0 at the port                            0
-   Body sample 0 at the port                                          4,200
-   Frame sample 511 written, ``window_full``                          5,112
-   Last correlation result (16 groups of about 278 cycles)            about 9,560
-   Publication of the delay set, canceller takes its gains            about 9,960
-   Body sample 0 on ``body_out``                                      14,440
-   Body sample 255 on ``body_out``, last cancelled sample             16,990
-   Last body sample at the port                                       41,990
-   Next frame mark                                                    42,000
-   Last body sample on ``body_out``                                   52,230
-   =================================================================  ===========
+   ===========================================================  ======
+   Event                                                        Cycle
+   ===========================================================  ======
+   Frame mark, header sample 0 at the port                      0
+   ``frame_start``                                              2
+   Body sample 0 at the port                                    4,200
+   ``body_start``                                               4,202
+   Frame sample 511 at the port                                 5,110
+   ``window_full``                                              5,113
+   Last correlation result, lag 255                             11,985
+   ``tracker_update`` writes the slots                          12,003
+   ``publish``                                                  12,004
+   Canceller takes the set and its gains                        12,005
+   Body sample 0 on ``body_out``                                14,440
+   Body sample 255 on ``body_out``, last cancelled sample       16,990
+   Last body sample at the port                                 41,990
+   Next frame mark                                              42,000
+   Last body sample on ``body_out``                             52,230
+   ===========================================================  ======
 
 The FFT block can return a frame's pilots only after the whole body has left
 us, so the pilots of frame *n* arrive while frame *n* + 1 comes in, and the
@@ -58,10 +66,11 @@ solve and the response of frame *n* run alongside the correlation of frame
 per frame time.
 
 The body latency follows from the slowest correlator. At 10 lanes the delay
-set is published about 8,400 cycles after body sample 0 enters, and the
-canceller must have it before that sample leaves. We round the wait up to a
-ring of 1,024 slots, which is one macro depth. A body sample therefore leaves
-10,240 cycles after it enters. The section `Cycle budgets`_ gives the margins.
+set is published 7,802 cycles after ``body_start``, and the canceller must
+have it before body sample 0 leaves. We round the wait up to a ring of 1,024
+slots, which is one macro depth. A body sample therefore leaves 10,240 cycles
+after it enters. The section `Cycle budgets`_ derives the publication time
+and the margins.
 
 
 Units
@@ -72,8 +81,9 @@ Module                  Job                                                 Cloc
 ======================  ==================================================  ==========
 ``sample_input``        Registers the samples, keeps the ten-cycle grid,    none
                         writes the header window, runs the delay line
-``header_correlator``   ``LANES`` complex correlators over 256 lags, then   per lane
-                        the power of each lag                               group
+``header_correlator``   ``LANES`` complex correlators over 256 lags, then   one per
+                        the power of each lag                               lane, one
+                                                                            shared
 ``delay_tracker``       Averages the lag powers over frames, keeps eight    one
                         path slots
 ``gain_solver``         Least-squares fit of eight complex gains to the     one
@@ -115,9 +125,13 @@ Sample input
 The sample input keeps the ten-cycle grid, checks the cadence and framing
 rules of the interface specification, and counts their errors. It writes
 frame samples 0 to 511 to the header window at address *i* (the upper eight
-bits as zero) and raises ``window_full`` after sample 511. All body samples
-go into the delay line, a ring of 1,024 entries with one entry per grid
-slot.
+bits as zero). The strobes ``frame_start``, ``body_start``,
+``cadence_error`` and ``framing_error`` come two cycles after their sample is
+at the port, and ``window_full`` three cycles after sample 511. All body
+samples go into the delay line, a ring of 1,024 entries with one entry per
+grid slot. A short queue of run starts and stops, stamped with their slot,
+tells the exit side which slots carry a body sample. An off-grid frame mark
+or a reset empties that queue, so no sample in flight leaves after it.
 
 The delay line must deliver a sample 10,240 cycles after it entered, and
 the read takes three cycles to reach the canceller. The read therefore runs
@@ -129,7 +143,7 @@ Cycle           Step
 *t*             Sample at the port
 *t* + 1         Input register holds it
 *t* + 2         Write to address *s* mod 1024
-*t* + 10,235    Exit decision for slot *s* + 1023
+*t* + 10,235    Exit decision, in slot *s* + 1023
 *t* + 10,236    Read of address *s* mod 1024
 *t* + 10,237    Macro drives ``dout0`` after the falling edge, and the
                 wrapper flop captures it
@@ -157,14 +171,18 @@ most 255 x 2,048 in magnitude, below 2^19, and ``P`` is below 2^31.
 The lanes work on ``LANES`` consecutive lags at a time. In a group starting at
 lag *L0*, step *m* reads ``r(L0 + m)`` and broadcasts it, and lane *j* adds it
 with chip ``h(m - j)`` while 0 <= *m* - *j* <= 254. A group takes
-255 + ``LANES`` - 1 steps, and there are ceil(256 / ``LANES``) groups. Each
-lane then passes its sum through the two-stage squarer, and the results go to
-the tracker in lag order. Lags of 256 and above are not computed. In the last
-group of 10 or 24 lanes the reads past sample 509 serve only such lanes, and
-the group may stop early.
+``LANES`` + 254 steps, one per cycle, and there are ceil(256 / ``LANES``)
+groups. The reads stop at window sample 509, the last one a lag below 256
+needs, so the last group of 10 lanes ends four steps early. A lane holds its
+sum until the next group reaches it. Meanwhile the lanes are read out every
+other cycle, starting when lane 0 has finished, through one shared squarer of
+two registered stages, and the results go to the tracker in lag order, two
+cycles apart. Lags of 256 and above are not computed, so at 10 lanes the last
+group reads out only its first six lanes (lags 250 to 255).
 
-A frame mark that arrives during a correlation aborts it. Nothing is
-published for that frame.
+``correlation_done`` follows lag 255's result by one cycle. A frame mark that
+arrives during a correlation aborts it, and nothing is published for that
+frame. This includes a mark in the cycle of lag 255's result.
 
 Delay tracker
 ~~~~~~~~~~~~~
@@ -177,48 +195,64 @@ it reads ``A(L)``, updates it and writes it back ::
    A(L) = A(L) + ((P(L) - A(L)) >>> w)     (difference 33-bit signed)
 
 The new value always lies between the old value and ``P(L)`` and fits 32
-bits. The RAM powers up with any content. After reset the flag ``primed`` is
-therefore clear, and the first pass writes ``A(L) = P(L)`` without a read.
-The flag is set at the first publication, which follows a complete pass, and
-a first pass that is aborted is simply repeated.
+bits. The read goes to the profile RAM one cycle after the result and the
+write six cycles after it. Results come two cycles apart in bursts of
+``LANES``, so a read and a write never fall in one cycle. The RAM powers up
+with any content. After reset the flag ``primed`` is therefore clear, and a
+pass writes ``A(L) = P(L)`` without a read. The flag is set at the first
+publication, so an aborted first pass leaves it clear and the next pass again
+writes without reading. The tracker takes ``T``, ``w`` and ``s_m`` with each
+result, so a frame mark after ``correlation_done``, which may change the
+active registers, does not change that frame's outcome.
 
 There are eight slots, each with ``valid``, an 8-bit ``delay`` and a 32-bit
-``level``, reset to invalid, 0 and 0. As the lags stream in order:
+``level``. Reset makes every slot invalid with delay 0. As the lags stream in order:
 
 * A valid slot whose delay is *L* takes ``level = A(L)`` and notes in
-  ``below`` whether ``A(L) < T``.
+  ``below`` whether ``A(L) < T``. The registered term
+  ``slot_drop = slot_valid & below`` follows a cycle later, long before the
+  publication.
 * Lag *L* is a candidate when ``A(L) >= T``, ``A(L) > A(L-1)`` and
   ``A(L) >= A(L+1)`` (with ``A(-1) = A(256) = 0``) and no valid slot holds
   delay *L*.
 * The eight strongest candidates are kept in order of ``A``, and on equal
   values the lower lag comes first.
 
-Publication follows lag 255:
+Publication follows lag 255. Once the last average is written, the tracker
+walks the eight slots for the weakest level in ten cycles and then updates
+the table in one cycle:
 
-1. ``slot_drop[i] = valid_i & below_i``. Dropped slots become invalid.
+1. Slots with ``slot_drop[i]`` set become invalid. A dropped slot keeps its
+   delay, which status words 2 and 3 still show.
 2. Slots that are now free take the candidates, slot 0 first and the
    strongest candidate first. A slot filled here is new, with
-   ``delay = lag`` and ``level = A(lag)``.
+   ``delay = lag``. Its level is not written, because every valid level is
+   rewritten as its lag streams past before it is used again.
 3. If step 1 left all eight slots valid and there is a candidate, let *k* be
    the valid slot with the lowest level (on equal levels, the highest index).
    If ``A(best) > level_k + (level_k >> s_m)``, compared at 33 bits, slot *k*
    takes the best candidate and is new. There is at most one replacement per
    frame.
-4. The one-cycle strobe ``publish`` (kept as ``tracker_update``) presents
-   ``slot_valid``, ``slot_delay`` and ``slot_new``.
+4. The one-cycle strobe ``tracker_update`` writes ``slot_valid``,
+   ``slot_delay`` and ``slot_new``, and the strobe ``publish`` follows one
+   cycle later with the new table on those outputs.
 
-``slot_drop`` is a registered two-input term per slot, and the selection in
-steps 2 and 3 reads the drop decision only through it. It is the insertion point of respin
-change a. An aborted frame publishes nothing and leaves the slots as they
-were, and the profile lags already written stay written.
+The selection in steps 2 and 3 reads the drop decision only through
+``slot_drop``, which is the insertion point of respin change a. An aborted
+frame publishes nothing and leaves the slots as they were. Results delivered
+before the abort have been written to the profile and stay written. A reset
+discards the results in flight.
 
 Gain solver
 ~~~~~~~~~~~
 
 A solve starts when a full pilot bank is waiting, the response generator is
-idle and no phasor table packet is in progress. It takes a snapshot of
-``valid_i`` and ``d_i`` for the eight slots and holds ``solve_busy`` from its
-start until the response generator has taken over the phasor table.
+not reading the phasor table (``response_busy`` low), no phasor table packet
+is in progress and the previous solve's response has started. Up to two full
+banks can wait, and they are solved in the order they filled. In the first
+cycle in which ``solve_busy`` is high, the solver takes a snapshot of
+``valid_i`` and ``d_i`` for the eight slots and of the ``gain_scale``
+register.
 
 Pilot *n* = 0 to 127 sits on carrier ``k_n = 29 n``, and its word ``y_n`` has
 16-bit I and Q. The phasor for pilot *n* and slot *i* is
@@ -260,11 +294,11 @@ the divisor at 4,096 or more. The divider never sees zero, and ``Dinv`` is
 at most 65,536. It also leaves out a path that the 128 pilots cannot tell
 apart from the paths before it. Two paths alone do not trigger it. The worst
 pair within 255 lags is 130 apart, because 29 x 130 = 3,770 is ten carriers
-short of a full turn, and its second pivot is still about 21,400. Four paths
-at 0, 1, 130 and 131 in slots 0 to 3 leave the fourth pivot near 2,300, so
-slot 3 is excluded. An invalid slot gets a unit row and column with a zero
-right-hand side. With paths in slots 0 and 1 only, the other six solve to zero
-and no pivot is singular.
+short of a full turn, and its second pivot is still 21,363 in the reference
+model. Four paths at 0, 1, 130 and 131 in slots 0 to 3 leave the fourth
+pivot at 2,500 there, so slot 3 is excluded. An invalid slot gets a unit row
+and column with a zero right-hand side. With paths in slots 0 and 1 only, the
+other six solve to zero and no pivot is singular.
 
 The substitutions follow ::
 
@@ -274,38 +308,54 @@ The substitutions follow ::
 
 The gain ``g_i`` is ``x_i`` for an active slot and 0 otherwise. It is 24-bit
 complex in pilot units with four fraction bits. A single path of gain *h*
-gives ``g = 16 K h`` to within 0.1%, where *K* is the pilot word of a unit
-path. The canceller needs the gain in input units, and its copy is scaled by
-the ``gain_scale`` register (mantissa *m*, 16-bit unsigned, and shift *e*,
-0 to 31) ::
+gives ``g = 16 K h``, where *K* is the pilot word of a unit path. The gain
+comes out 0.1% low, because the diagonal is fixed at 65,536 while 128 pilots
+at 2,047 give 65,472. The canceller needs the gain in input units, and its
+copy is scaled by the ``gain_scale`` register (mantissa *m*, 16-bit
+unsigned, and shift *e*, 0 to 31) ::
 
    gc_i = sat16((g_i * m) >>> e)
 
 The integration notes derive *m* and *e* from the FFT block's scaling.
 
 All products run on one complex multiplier with an 18-bit complex operand
-*a*, a 24-bit complex operand *b*, three pipeline stages and one issue per
-cycle. ``Dinv`` comes from one sequential divider. In the factorisation and
+*a*, a 24-bit complex operand *b*, four pipeline stages and one issue per
+cycle. The stages are twelve 18 by 8 partial products, a carry-save
+reduction, the low half of the sum with a registered carry, and the high
+half. ``Dinv`` comes from one sequential divider. In the factorisation and
 the substitutions a scoreboard holds back any operation whose operand is
 still in the multiplier. The loop from a result to the next operand is
 therefore never closed within one cycle.
 
-The solver keeps the gain table, eight entries of ``g_i`` (24-bit complex)
-and ``gc_i`` (16-bit complex), reset to zero. At a publication the entries
-with ``slot_new[i]`` set are cleared. At the end of a solve, each slot that was
-active in the snapshot and still has ``slot_valid[i]`` set and
-``slot_delay[i] = d_i`` gets ``g_i`` and ``gc_i``. The other entries are left
-as they are. When a publication and a solve end fall in one cycle, the
-publication is applied first. The response generator receives the snapshot
-delays and the gains ``g_i`` of the solve at its end.
+All 36 sums are formed whatever the number of valid slots, so the solve time
+hardly depends on it. In the solver's own unit simulation (run while the unit
+was written and not kept in the repository) a solve took 5,093 cycles from
+``bank_ready`` to ``solve_done`` with eight valid slots and 4,827 with one.
+
+The solver keeps the canceller's gain table, eight entries of ``gc_i``
+(16-bit complex), reset to zero. At a publication the entries with
+``slot_new[i]`` set are cleared. A solve ends in the cycle in which it writes
+the table. Each slot that is still active (valid in the snapshot and not
+excluded) and still has ``slot_valid[i]`` set and ``slot_delay[i] = d_i``
+gets ``gc_i``. The other entries are left as they are, including that of a
+slot the solve excluded, which keeps the gain of an earlier solve. When a
+publication and a solve end fall in one cycle, the publication is applied
+first, so the solve writes over a cleared entry whose delay still matches.
+
+In the cycle after the solve ends, ``solve_done``, ``bank_release`` and
+``response_start`` pulse together and ``solve_busy`` is low. The response
+generator takes the snapshot delays and the gains ``g_i`` of the solve, with
+0 for an excluded slot. A new solve does not start until ``response_busy``
+has been high.
 
 Header canceller
 ~~~~~~~~~~~~~~~~
 
 After a publication the canceller copies the published ``slot_valid`` and
 ``slot_delay`` and the ``gc`` entries of the gain table. It does so in the
-first cycle after the publication in which it is not summing a correction,
-so that each correction uses one set. It therefore sees the table after the
+first cycle after ``publish`` in which it is not summing a correction,
+normally the next cycle and at most nine cycles later, so that each
+correction uses one whole set. It therefore sees the table after the
 publication's clearing and after a solve that ended in the same cycle, and it
 holds that set until the next publication. For exiting body sample *b* from 0
 to 255 ::
@@ -319,11 +369,14 @@ so one subtraction follows the read. Note that ``sat12`` applies to all
 samples from 0 to 255. An input of -2048 leaves as -2047 there, even with no
 path.
 
-In normal operation the publication falls at least 1,800 cycles before body
-sample 0 leaves and the next one about 35,000 cycles after sample 255 has
-left. All cancelled samples of a frame use one set. Only a framing error can
-put a publication inside the window, and then the samples that leave after it
-use the new set.
+In normal operation the publication falls 2,436 cycles before body sample 0
+leaves (cycles 12,004 and 14,440) and the next one about 37,000 cycles after
+sample 255 has left. All cancelled samples of a frame use one set. Only a
+framing or cadence error can put a publication inside the window. The samples
+whose correction is summed after the canceller has taken the new set use it.
+Because the sum runs in the slot before the sample leaves, a publication
+within about ten cycles before a sample leaves takes effect from the
+following sample.
 
 Response generator
 ~~~~~~~~~~~~~~~~~~
@@ -334,11 +387,17 @@ For carriers *k* = 0 to 3,779 ::
    out(k) = sat16(H(k) >>> 15)
 
 Each word carries I in bits 31:16 and Q in bits 15:0. The generator has its
-own pipelined complex multiply-accumulate and handles one slot per cycle, so
-a frame takes 30,240 cycles plus the pipeline when ``response_out_ready``
-stays high. Invalid slots have zero gain and still take their cycle. Since
-``g = 16 K h`` and the phasor magnitude is 2,047, ``out(k)`` is close to
-``K H(k)``, the level at which the FFT block delivers the pilots.
+own pipelined complex multiply-accumulate, radix-4 Booth coded on the phasor,
+and handles one slot per cycle. The quadrant is applied as a swap and sign of
+the Booth digits, which is exact for any 12-bit table entry. A frame takes
+30,240 cycles, and with ``response_out_ready`` high its last word leaves
+30,250 cycles after ``response_start``. Invalid slots have zero gain and still
+take their cycle. A carrier starts only when its word has a place in the
+eight-word output buffer, so back-pressure holds the generator without losing
+a word. ``response_busy`` is high from the cycle after ``response_start`` to
+the last phasor read. Since ``g = 16 K h`` and the phasor magnitude is 2,047,
+``out(k)`` is close to ``K H(k)``, the level at which the FFT block delivers
+the pilots.
 
 The phasor of index *m* = 945 *q* + *r* comes from table entry ``t(r)``
 holding ``c`` in bits 23:12 and ``s`` in bits 11:0 ::
@@ -353,22 +412,45 @@ sine of entry 315 rounds to 1,024 and the cosine of entry 630 to 1,023, and
 the standard table holds those values. Entries 945 to 1,023 are unused. The
 host writes the table through configuration packets.
 
+A status reply is copied from its snapshot into the output buffer in eight
+cycles, and ``status_sent`` pulses in the first. A reply starts only when no
+word is waiting in the output buffer or its pipeline and no frame is running.
+A reply that waits goes ahead of a waiting response frame, and the words of
+the two never interleave.
+
 Packet decoder
 ~~~~~~~~~~~~~~
 
-The decoder takes all words of the pilot interface. Pilot frames go into the
-pilot RAM, which holds two banks of 128 words (bank *b* at address
-128 *b* + *n*). A complete frame hands its bank to the solver, and the decoder
-fills the other bank next. The solver reads the pilot RAM with priority, and
-the decoder buffers its writes. Configuration packets write the shadow
-registers and the phasor table and request status replies. The decoder keeps
-the status counters. Formats and rules are in the interface specification.
+The decoder takes all words of the pilot interface into a four-word buffer
+and parses them from its head, one word per cycle. Every hold stalls the
+parser on the head word, and the buffer goes on accepting until it is full.
+Pilot frames go into the pilot RAM, which holds two banks of 128 words (bank
+*b* at address 128 *b* + *n*). The solver reads the pilot RAM with priority,
+and the decoder keeps one pending write meanwhile. The strobe ``pilot_start``
+pulses one cycle after the parser takes the first word of a pilot frame,
+which may be some cycles after its acceptance. ``bank_ready`` hands a bank to
+the solver only once the 128th word is in the RAM, and ``bank_release``
+frees the banks in the order they were handed over. The decoder fills the
+other bank next.
 
-The decoder takes words into a four-word buffer and parses them from its
-head. When it handles a status read it raises the strobe ``status_read`` for
-one cycle, and the eight status words must be captured for the reply at the
-edge that ends that cycle. ``sticky_status_bit`` feeds bit 31 of word 1
-without a register between. Respin change b relies on both.
+Configuration packets write the shadow registers and the phasor table and
+request status replies. A register packet's words are staged, and the commit
+to the shadow registers lands one cycle after the parser takes the packet's
+last word. ``frame_start`` copies the shadow registers to the active ones, so
+a commit in the same cycle as ``frame_start`` takes effect at the following
+mark. A table word is held in a one-word buffer until the table is free.
+``table_write_enable`` is that buffer's request gated by ``solve_busy`` and
+``response_busy`` in the same cycle, and ``table_write_busy``, which holds
+off a solve, covers the table packet and its last buffered word. The decoder
+keeps the status counters. Formats and rules are in the interface
+specification.
+
+When the parser takes a status read it raises the strobe ``status_read`` one
+cycle later, for one cycle, and the response generator captures the eight
+status words at the edge that ends that cycle. If a reply is still being
+copied into the output buffer, the capture waits for the end of that copy, at
+most seven cycles. ``sticky_status_bit`` feeds bit 31 of word 1 without a
+register between. Respin change b relies on both.
 
 
 Memories
@@ -439,8 +521,8 @@ Access schedules
 One port is enough for each memory, for different reasons.
 
 *Header window.* The sample input writes frame samples 0 to 511, one per
-slot, up to cycle 5,112. The correlator reads one sample per cycle after that
-and finishes by about 12,200 even at 10 lanes. The next frame's writes start
+slot, up to cycle 5,112. The correlator reads one sample per cycle from cycle
+5,114 to 11,973 at 10 lanes. The next frame's writes start
 at cycle 42,002. The only overlap is a frame mark during a correlation, which
 aborts it, and the top-level multiplexer gives the write priority.
 
@@ -451,54 +533,69 @@ one read in its seventh, two accesses in ten cycles.
 every 36 cycles of multiplier work. The solver wins a conflict and the decoder
 buffers the write. ``pilot_in_ready`` drops only when that buffer is full.
 
-*Profile RAM.* The tracker makes a read and a write per lag, at least two
-cycles apart, which is 2 x ``LANES`` accesses in a group of more than 264
-cycles.
+*Profile RAM.* The tracker makes a read and a write per lag, one and six
+cycles after the result (section `Delay tracker`_).
 
 *Phasor table.* A solve reads eight phasors per pilot (1,024 in all), and a
 response reads one per cycle for 30,240 cycles. The multiplexer serves the
 solver while ``solve_busy`` is high, otherwise the response generator while
 ``response_busy`` is high, otherwise the decoder's writes. The decoder writes
-only when neither is busy, and ``solve_busy`` stays high until
-``response_busy`` has risen, so no write falls between a solve and its
-response. In steady state the table is busy for about 36,000 cycles of every
-42,000, and a full rewrite of 945 entries fits in the rest.
+only when neither is busy. In the cycle of ``response_start`` both are low,
+so one buffered table word can be written between a solve and its response.
+The response then reads the new entry, while the solve used the old one. In
+steady state the table is busy for about 36,000 cycles of every 42,000, and a
+full rewrite of 945 entries fits in the rest.
 
 
 Cycle budgets
 -------------
 
-The correlator does 256 x 255 = 65,280 lane steps, and the work per frame is
-65,280 / ``LANES`` cycles. With the group structure and about eight cycles per
-group to fill the read and squarer pipelines, we get the figures below. We
-budget 400 cycles from the last result to the publication, and the delays are
-counted from ``body_start`` in cycle 4,202.
+The correlator does 256 x 255 = 65,280 lane steps, so the work per frame is
+about 65,280 / ``LANES`` cycles. The correlator and the tracker run fixed
+schedules that no input changes, and the publication comes an exact number of
+cycles after ``body_start``. With *G* = ceil(256 / ``LANES``) groups and *n*
+lanes read out in the last group, that number is ::
 
-.. table:: Correlator and delay budget
+   910 + (G - 1) (LANES + 254) + 254 + 2 n + 26
 
-   =========  ======  ============  ===========  ============  ============  ============
-   ``LANES``  Groups  Cycles per    Correlation  Publication   Delays ready  Margin to
-                      group                      at about      after         10,240
-   =========  ======  ============  ===========  ============  ============  ============
-   10         26      272           7,072        12,586        8,384         1,856
-   16         16      278           4,448        9,962         5,760         4,480
-   24         11      286           3,146        8,660         4,458         5,782
-   =========  ======  ============  ===========  ============  ============  ============
+The 910 cycles are the 91 samples from body sample 0 to frame sample 511,
+which fills the window. Each group but the last takes ``LANES`` + 254 steps.
+Lane 0 of the last group finishes after 254 steps, and its *n* lanes are read
+out every other cycle. The pipelines add 26 cycles: one because
+``window_full`` follows its sample by three cycles and ``body_start`` by two,
+six for the window read, the lanes and the squarer, and 19 for the tracker's
+profile update, its ten-cycle slot walk and the strobes ``tracker_update``
+and ``publish``. At 10 lanes this is 910 + 25 x 264 + 254 + 12 + 26 = 7,802,
+and at 16 lanes 910 + 15 x 270 + 254 + 32 + 26 = 5,272.
 
-The solve and the response do not depend on ``LANES``. From the last pilot,
-the solve needs 128 x 36 = 4,608 products for the sums plus about 30 cycles of
-pipeline. The factorisation and substitutions add 184 products: 28 for ``D``,
-56 for ``E``, 28 for ``L``, 28 forward, 8 for the scaling, 28 back and 8 for
-the canceller gains. At worst each waits three cycles for its operand, which
-gives at most 736 cycles, and eight divisions of about 20 cycles add 160. The
-total is about 5,550 cycles against a budget of 6,000.
+.. table:: Publication after ``body_start``
 
-The response takes 30,240 cycles and about 10 of pipeline. From the last pilot
-to the last response word we need at most 6,000 + 30,250 = 36,250 cycles
-against the required 42,000, which leaves about 5,750 cycles. That margin
-also covers a status reply of eight words, which can hold a response frame
-back. Since a frame's solve and response end before the next frame's last
-pilot, a solve does not wait for the previous response in steady state.
+   =========  ======  ==========  ============  ==========
+   ``LANES``  Groups  Lanes read  Delays ready  Margin to
+                      out last                  10,240
+   =========  ======  ==========  ============  ==========
+   10         26      6           7,802         2,438
+   16         16      16          5,272         4,968
+   24         11      16          4,002         6,238
+   =========  ======  ==========  ============  ==========
+
+The 10-lane figure is the value of status word 6 that every testbench run
+checks. The 16 and 24 lane rows are derived from the same schedule and are
+kept as budgets.
+
+The solve and the response do not depend on ``LANES``. The solve forms
+128 x 36 = 4,608 products for the sums and 184 more for the factorisation,
+the substitutions and the canceller gains, with eight divisions. Operand
+waits and pipeline fill bring it to about 5,100 cycles from ``bank_ready``
+to ``solve_done`` with eight valid slots (5,093 in the solver's unit
+simulation). The last response word leaves 30,250
+cycles after ``response_start``. A frame's last response word therefore
+leaves at most 35,346 cycles after its last pilot (testbench runs echoes,
+full_table and replacement), against the required 42,000. The margin of
+about 6,650 cycles also covers a status reply of eight words, which can hold
+a response frame back. Since a frame's solve and response end before the
+next frame's last pilot, a solve does not wait for the previous response in
+steady state.
 
 
 Clocking
@@ -508,8 +605,8 @@ There is one clock, ``clk_core``, which enters on the south edge. There are
 no generated or divided clocks and nothing is asynchronous. The macros'
 ``clk0`` pins are leaves of the same tree as the flops.
 
-Bulk datapath registers sit behind clock gates, one per unit or per lane
-group, through the ``clock_gate`` wrapper on ``sky130_fd_sc_hd__sdlclkp_4``.
+Bulk datapath registers sit behind clock gates, one per unit and one per
+correlator lane (14 at 10 lanes), through the ``clock_gate`` wrapper on ``sky130_fd_sc_hd__sdlclkp_4``.
 The gate's enable is the unit's working term, and its test enable is
 ``scan_en``. Control state, counters, reset registers, port registers and the
 wrapper capture flops run on the ungated clock. The sample input and the
@@ -536,22 +633,18 @@ Cycle    State
 *c*      ``rst_n`` low at the pin, sampled at the end of the cycle
 *c* + 1  ``reset_pin_q`` is 1
 *c* + 2  ``reset_tree_q`` is 1
-*c* + 3  ``reset_q`` is 1 in all units. ``pilot_in_ready``,
-         ``body_out_valid`` and ``response_out_valid`` are forced low from
-         this cycle on
-*c* + 4  All registers hold their reset values
-*d* + 3  First cycle out of reset. A sample presented in this cycle can be
-         accepted, and so can a pilot word if ``pilot_in_ready`` is already
-         high
-*d* + 4  ``pilot_in_ready`` is high at the latest, unless an ordinary hold
-         applies
+*c* + 3  ``reset_q`` is 1 in all units, the first cycle of reset
+*c* + 4  Every register with a reset value holds it
+*d*      ``rst_n`` high at the pin
+*d* + 3  First cycle out of reset
 =======  ===================================================================
 
-The block is in reset from cycle *c* + 3 to cycle *d* + 2. The outputs are
-gated combinationally with ``reset_q``, and no transfer completes in the
-first reset cycle either. ``rst_n`` must stay low for at least three cycles.
-One cycle is enough for A0, and the miss flops of the B stepping need three
-(section `Respin`_).
+The block is in reset from cycle *c* + 3 to cycle *d* + 2. The gated outputs
+follow ``reset_q`` combinationally, so no transfer completes in the first
+reset cycle either. The interface specification, section Reset at each
+interface, gives what each port does in these cycles. ``rst_n`` must stay low
+for at least three cycles. One cycle is enough for A0, and the miss flops of
+the B stepping need three (section `Respin`_).
 
 Reset returns the slots to invalid, the gain table to zero, the registers to
 their defaults and the counters to zero, and clears ``primed``. It does not
@@ -591,9 +684,9 @@ that the shift paths also get hold repair.
 Floorplan
 ---------
 
-The macros fix the size of the block. They ring the north, east and south
-edges, and the logic fills the middle band, which is open to the west edge
-where the four buses enter.
+The macros and the utilization target set the size of the block. The macros
+ring the north, east and south edges, and the logic fills the middle band,
+which is open to the west edge where the four buses enter.
 
 ::
 
@@ -624,117 +717,135 @@ Core size
 ~~~~~~~~~
 
 The width is set by the south row. Three delay-line macros of 455.3 um and
-two 40 um channels between them take 1,445.9 um. At the west end we add a
-79.1 um corridor for the 19 south-edge pins at 3.68 um pitch (66 um) and the
-reset and scan port registers beside them. The core is 1,525.0 um wide.
+two 40 um channels between them take 1,445.9 um. At the west end a corridor of
+117.18 um takes the 19 south-edge pins and the reset and scan port
+registers beside them. The core is 1,563.08 um wide.
 
-The height is the two macro rows plus the east column and its channels.
+The height is the two macro rows plus the east column and its channels. Each
+macro's top edge sits 0.8 um above a line of the 6.9 um global-routing grid,
+because edges at other offsets left the top row of macro pins short of
+tracks. The channels are therefore a little wider than their minimum. The
+core's east edge also lies on that grid, so the strip between the macros and
+the die edge is a whole grid column.
 
-=======================================================  =======
-Part                                                     um
-=======================================================  =======
-South row (delay line)                                   446.46
-Channel under the header window, also taking DL2's pins  100
-Header window                                            416.54
-Channel under the profile RAM                            60
-Profile RAM                                              397.5
-Channel under the pilot RAM                              60
-Pilot RAM                                                397.5
-Channel under PH2, at least 40                           55.54
-North row (phasor table)                                 446.46
-Core height, 875 rows of 2.72 um                         2,380.0
-=======================================================  =======
+.. table:: Core height
 
-The sum with a 40 um channel under PH2 is 2,364.5 um. We round up to whole
-rows and give the 15.5 um left over to that channel. The core is 1,525 by
-2,380 um (3.63 mm²), with the long edge west and a ratio of 1.56. It is inset
-10 um from the die on all sides, which makes the die 1,545 by 2,400 um. The inset
-on the north, east and south matters because the idle port-1 inputs
-(``clk1``, ``csb1``, ``addr1``) lie on macro faces that point at the block
-edge and can only be reached from outside the macro. Their tie nets run in
-that strip.
+   ==============================================================  ========
+   Part                                                            um
+   ==============================================================  ========
+   South row raised off the core edge to the grid                  1.58
+   South row (delay line)                                          446.46
+   Channel under the header window, at least 100                   100.96
+   Header window                                                   416.54
+   Channel under the profile RAM, at least 60                      64.80
+   Profile RAM                                                     397.50
+   Channel under the pilot RAM, at least 60                        64.80
+   Pilot RAM                                                       397.50
+   Channel under PH2, at least 40                                  133.16
+   North row (phasor table)                                        446.46
+   Core height, 908 rows of 2.72 um                                2,469.76
+   ==============================================================  ========
+
+The first floorplan had a core of 1,525 by 2,380 um, on which run 03
+measured a utilization of 48.6%, above the 45% target. The core is now
+1,563.08 by 2,469.76 um (3.86 mm²), with the long edge west and a ratio of
+1.58. The extra width went into the west corridor and most of the extra
+height into the channel under PH2. The core is inset from the die by 10.12 um on the
+west and east, 8.16 um on the south and 9.84 um on the north, which makes the
+die 1,583.32 by 2,487.76 um. The inset on the north, east and south matters
+because the idle port-1 inputs (``clk1``, ``csb1``, ``addr1``) lie on macro
+faces that point at the block edge and can only be reached from outside the
+macro. Their tie nets run in that strip.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-The macros sit flush with the core edges to avoid short rows beside them.
-PH0 is mirrored and DL0 rotated so that the port-0 control pins of PH0 and
-PH1, and of DL0 and DL1, face one channel and share their address bus. The
-delay-line macros are flipped so that their data pins face north into the
-core.
+The east column and the east ends of both rows sit flush with the core's east
+edge, and the north row with its top edge, to avoid short rows beside them.
+The south row is raised off the bottom edge only as far as the routing grid
+needs. PH0 is mirrored and DL0 rotated so that the port-0 control pins of PH0
+and PH1, and of DL0 and DL1, face one channel and share their address bus.
+The delay-line macros are flipped so that their data pins face north into the
+core. The
+floorplan script places each macro by query from the core outline, and the
+table gives the lower-left corners that result.
 
-.. The floorplan script fills the origin column from the placed database.
+.. table:: Macro placement
 
-.. table:: Macro placement (origins filled in by the floorplan script)
-
-   ====  ============================  =======  ===================  ================
-   Name  Instance                      Orient.  Position             Origin x, y (um)
-   ====  ============================  =======  ===================  ================
-   PH0   ``u_phasor_table/u_macro_0``  MY       north row, west
-   PH1   ``u_phasor_table/u_macro_1``  R0       north row, middle
-   PH2   ``u_phasor_table/u_macro_2``  R0       north row, east
-   PI    ``u_pilot_ram/u_macro``       R0       east column, top
-   PR    ``u_profile_ram/u_macro``     R0       east column, middle
-   HW    ``u_header_window/u_macro``   R0       east column, bottom
-   DL0   ``u_delay_line/u_macro_0``    R180     south row, west
-   DL1   ``u_delay_line/u_macro_1``    MX       south row, middle
-   DL2   ``u_delay_line/u_macro_2``    MX       south row, east
-   ====  ============================  =======  ===================  ================
+   ====  ============================  =======  ===================  =================
+   Name  Instance                      Orient.  Position             Lower left (um)
+   ====  ============================  =======  ===================  =================
+   PH0   ``u_phasor_table/u_macro_0``  MY       north row, west      127.30, 2031.46
+   PH1   ``u_phasor_table/u_macro_1``  R0       north row, middle    622.60, 2031.46
+   PH2   ``u_phasor_table/u_macro_2``  R0       north row, east      1117.90, 2031.46
+   PI    ``u_pilot_ram/u_macro``       R0       east column, top     1093.42, 1500.80
+   PR    ``u_profile_ram/u_macro``     R0       east column, middle  1093.42, 1038.50
+   HW    ``u_header_window/u_macro``   R0       east column, bottom  890.10, 557.16
+   DL0   ``u_delay_line/u_macro_0``    R180     south row, west      127.30, 9.74
+   DL1   ``u_delay_line/u_macro_1``    MX       south row, middle    622.60, 9.74
+   DL2   ``u_delay_line/u_macro_2``    MX       south row, east      1117.90, 9.74
+   ====  ============================  =======  ===================  =================
 
 Channels
 ~~~~~~~~
 
-The 40 um channels between the macros of the north and south rows carry wires
-and repair buffers only. Each east macro has about 70 data and port-0 pins on
-its south face, and they leave westward through the channel below it. A
-channel of *w* um holds 1.47 *w* met3 tracks, and we keep met3 use at 80% or
-less. That gives 60 um (88 tracks) under PI and PR. The channel under HW also
-takes DL2's pins, about 102 nets in all, and is 100 um (147 tracks). Each
-channel mouth keeps rows for the capture flops.
+The 40 um channels between the macros of the north and south rows are
+covered by soft placement blockages and carry wires, buffers and the tie
+cells of the idle port-1 pins that face them. Each east macro has about 70
+data and port-0 pins on its south face, and they leave westward through the
+channel below it. A channel of *w* um holds 1.47 *w* met3 tracks, and we keep
+met3 use at 80% or less. That gives at least 60 um (88 tracks) under PI and
+PR. The channel under HW also takes DL2's pins, about 102 nets in all, and
+is at least 100 um (147 tracks). After rounding to the grid they are
+64.80 um (95 tracks) and 100.96 um (148 tracks).
+
+The east channels and the one above PI are covered by soft blockages from
+the core's east edge to the west edge of the east-column macro beside them
+(HW for its own channel, PR and PI for the others). Logic that the placer left deep in them
+was wired across PR, and global routing overflowed at the west corners of PR
+and PI. The mouth of each channel, west of that, stays open for the capture
+flops.
 
 Pins
 ~~~~
 
 The west edge carries 124 signal pins on met3 in the middle band, which runs
-from the top of the south row to the bottom of the north row (1,487 um). They
-are in four groups, from south to north: samples in (26), body out (26),
-pilots in (36) and response out (36). That is the pin order of the abutting
-FFT and equalizer block, and the integration notes list it pin by pin. The
-pitch is 8.16 um, which is 12 met3 tracks and three rows. Each pin has
-three rows beside it for its port register and buffer. The groups span
-979 um, and the floorplan script spreads them over the band with equal gaps
-of about 100 um.
+from the top of the south row to the bottom of the north row (1,576.84 um).
+They are in four groups, from south to north: samples in (26), body out
+(26), pilots in (36) and response out (36). That is the pin order of the
+abutting FFT and equalizer block, and the integration notes list it pin by
+pin. The pitch is 8.16 um, which is 12 met3 tracks and three rows, and each pin
+has three rows beside it for its port register and buffer. The groups are
+40.8 um apart and span 1,101.60 um, centred in the band.
 
-The south edge carries 19 pins on met2 at 3.68 um pitch in the corridor west
-of DL0: ``clk_core``, ``rst_n``, ``scan_en``, ``scan_in[7:0]`` and
-``scan_out[7:0]``. Signals and clocks use li1 to met4, and met5 belongs to the
-chip grid.
+The south edge carries 19 pins on met2 at 2.76 um pitch (six met2 tracks),
+centred in the corridor west of DL0: ``clk_core``, ``rst_n``, ``scan_en``,
+``scan_in[7:0]`` and ``scan_out[7:0]``. The pin script of the flow puts every
+pin on a routing track, and the pin coordinates it produces are in the
+block's LEF. Signals and clocks use li1 to met4, and met5 belongs to the chip
+grid.
 
 Utilization
 ~~~~~~~~~~~
 
 Utilization is the standard-cell area (logic, scan, clock tree, repair, tap
-and spare cells, without fill) over the core area that is not covered by the
-macros and their keep-out. The keep-out is a 5 um halo on each macro face
-toward the rows plus the four 40 um channels of the north and south rows.
-The target is 45%.
+and spare cells, without fill) over the core area less the macros, each
+grown by its 4 um keep-out. The target is 45%.
 
-======================  =====
-Area                    mm²
-======================  =====
-Core, 1,525 x 2,380 um  3.630
-Macros                  1.886
-Keep-out                0.112
-Rows available          1.632
-Standard cells at 45%   0.734
-======================  =====
+==================================  =====
+Area                                mm²
+==================================  =====
+Core, 1,563.08 x 2,469.76 um        3.860
+Macros                              1.886
+Keep-out rings of 4 um              0.049
+Available                           1.926
+Standard cells at 45%               0.867
+==================================  =====
 
-At 45% the rows hold 0.734 mm² of cells, or 19.3 um² for each of 38,000
-instances. Because the macro ring fixes the core, a smaller netlist cannot
-shrink the block and gives a lower figure. The floorplan check fails when the placed
-design exceeds 45%, and the measured figure is in the run records. Counting
-the macros as well would give a figure near 72%, which says nothing about
-routability.
+At 45% this core holds 0.867 mm² of cells. Run 05 placed about 0.81 mm²
+of cells at 10 lanes on the first core, which would be 42% here. The
+floorplan check computes the figure on the placed design. It has not been
+measured on this core yet.
 
 Power grid
 ~~~~~~~~~~
@@ -753,10 +864,11 @@ Spare cells
 After global placement each 100 um square of the grid that contains rows
 gets a cluster of ``nand2_1``, ``nor2_1``, ``inv_1``, ``mux2_1`` and
 ``sedfxtp_1``, with a ``conb_1`` tie cell beside them. A cluster is 62.6 um².
-213 squares contain rows, and one cluster each gives 13,300 um², or 1.8% of
-the 0.734 mm² budget. We add clusters to the squares with the most rows until
-spares are 3% of the cell area, which is about 140 more at that size. The
-limits are 2% and 4%, measured on the placed design.
+One cluster in each square gives about 1.6% of the cell area, so we add
+clusters to the squares with the most rows until spares are 3% of it. At the
+global placement of run 05 that came to 389 clusters, 186 of them extra, with
+24,336 um² or 3.00% of the cell area. The limits are 2% and 4%, measured on
+the placed design.
 
 The spare flop is ``sedfxtp_1``, a scan flop with a data enable. A new
 register that holds its value then needs no mux. The spare inputs are tied to the
@@ -855,8 +967,11 @@ word 1, which reads 0 in A0 ::
 
 Both strobes are registered one cycle after the decoder takes a word from
 its buffer, one word per cycle, and a set and a read do not meet. If they did, the mapping below
-would let the set win to avoid losing an event. The reply captures the flag
-at the same edge that clears it and reports the flag as it was.
+would let the set win to avoid losing an event. The reply normally captures
+the flag at the same edge that clears it and reports the flag as it was. A
+status read that the parser takes while the previous reply is still being
+copied is captured up to seven cycles after that edge (section `Packet
+decoder`_), and its reply then shows the flag already cleared.
 
 .. table:: Change b on paper
 
@@ -884,24 +999,32 @@ decoder's own.
 Verification figures
 --------------------
 
-The sustained workload of the testbench prints these figures, and sign-off
-holds them to the specification's goals. The gate-level runs repeat them on
-both netlists.
+Every testbench run prints these figures, and sign-off holds them to the
+specification's goals. The measured column gives the worst value over the
+twelve testbench runs on the RTL at 10 lanes. The gate-level runs, which will
+repeat them on both netlists, have not been made yet.
 
-=======================  ===================================  ==============
-Figure                   Measured from, to                    Goal
-=======================  ===================================  ==============
-``body_latency_cycles``  a body sample at the input port, to  exactly 10,240
-                         the same sample on ``body_out``
-``delays_ready_cycles``  ``body_start``, to the publication   at most 10,240
-                         for that frame
-``response_cycles``      acceptance of a frame's last pilot   at most 42,000
-                         word, to acceptance of its last
-                         response word, for frames without
-                         back-pressure
-=======================  ===================================  ==============
+=======================  ==============================  ==============  ========
+Figure                   Measured from, to               Goal            Measured
+=======================  ==============================  ==============  ========
+``body_latency_cycles``  a body sample at the input      exactly 10,240  10,240
+                         port, to the same sample on
+                         ``body_out``
+``delays_ready_cycles``  ``body_start``, to ``publish``  exactly 7,802   7,802
+                         for that frame (status word 6)  at 10 lanes,
+                                                         within 10,240
+``response_cycles``      acceptance of a frame's last    at most 42,000  35,346
+                         pilot word, to acceptance of
+                         its last response word
+=======================  ==============================  ==============  ========
+
+``response_cycles`` is held to its goal only for frames that meet no
+back-pressure on ``response_out`` and whose last pilot arrives while no
+earlier response is due. A frame queued behind an earlier response waits for
+it (in echoes, up to 55,027 cycles), and the testbench prints its time as a
+note.
 
 The project's scripts measure utilization, spare density, clock skew and
 insertion delay, the scan shift through all chains, the four-state reset
 simulation, the ECO's cell count and the A0-to-A1 GDS XOR through li1. Their
-results are in the run records.
+results go into the run records as the runs are made.
