@@ -70,3 +70,33 @@ means the stage did not produce the figure.
      - -
      - 86,235
      - 785,928
+   * - :doc:`06 <06_core_outline>`
+     - 639ebdb, 10 lanes
+     - detailed placement, new core
+     - +0.14
+     - 0
+     - +0.10
+     - 0
+     - -
+     - -
+     - 820,063
+   * - :doc:`07 <07_clock_tree>`
+     - as 06
+     - clock tree and repair
+     - +0.02
+     - 0
+     - +0.15
+     - -
+     - -
+     - -
+     - 887,044
+   * - :doc:`08 <08_antenna_diodes>`
+     - as 06
+     - global route (stopped in antenna repair)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - -
