@@ -171,3 +171,40 @@ check-reset-x:
 check-scan:
 	scripts/scan_shift_sim $(SCAN_DATABASE)
 
+
+# Spare cells, clock tree figures and the table of targets
+CHECK_REPORTS ?= $(CURDIR)/build/checks2
+SPARE_DATABASE ?= $(SCAN_DATABASE)
+CLOCK_DATABASE ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts,$(RESULTS)/$(stage).odb)) \
+  $(RESULTS)/4_cts.odb)
+CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
+SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SPEF ?=
+SIGNOFF_REPORT ?= build/signoff/channel_estimator/report.json
+
+.PHONY: check-spares clock-report floorplan-report targets
+
+check-spares:
+	mkdir -p $(CHECK_REPORTS)
+	set -o pipefail; DATABASE=$(SPARE_DATABASE) FLOW_DIR=$(CURDIR)/flow $(OPENROAD) scripts/check_spares.tcl \
+	  | tee $(CHECK_REPORTS)/check_spares.txt
+
+clock-report:
+	mkdir -p $(CHECK_REPORTS)
+	set -o pipefail; status=0; for corner in $(CLOCK_CORNERS); do \
+	  DATABASE=$(CLOCK_DATABASE) FLOW_DIR=$(CURDIR)/flow SDC=$(CURDIR)/$(SDC) SPEF=$(SPEF) CORNER=$$corner \
+	  LIBERTY="$(SC_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(foreach macro,$(SRAM_MACROS),$(MACROS)/$(macro).lib)" \
+	  $(OPENROAD) scripts/clock_report.tcl | tee $(CHECK_REPORTS)/clock_report_$$corner.txt || status=1; \
+	done; exit $$status
+
+floorplan-report:
+	mkdir -p $(CHECK_REPORTS)
+	set -o pipefail; DATABASE=$(SPARE_DATABASE) FLOW_DIR=$(CURDIR)/flow CONFIG=$(CURDIR)/flow/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(CHECK_REPORTS)/check_floorplan.txt
+
+# The checks are run afresh and judged by their own targets, so their failures do not stop the
+# table. It reads their reports and fails on any target left unmeasured or failing.
+targets:
+	-$(MAKE) --no-print-directory -k check-spares clock-report floorplan-report
+	python3 scripts/targets_table.py --reports $(CHECK_REPORTS) --config flow/config.mk \
+	  --signoff $(SIGNOFF_REPORT) --output build/targets.rst
