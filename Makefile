@@ -145,7 +145,7 @@ early: $(RESULTS)/3_place.odb
 # The whole sign-off, then the project's own checks on the same build
 signoff: $(RESULTS)/6_final.gds
 	signoff run signoff/channel_estimator.toml
-	$(MAKE) check-kept check check-reset-x check-scan
+	$(MAKE) -k check-kept check-reset-x check-scan targets
 
 # The test command: sign-off of the sources, then the flow through placement and its checks
 ci:
@@ -173,7 +173,7 @@ check-scan:
 
 
 # Spare cells, clock tree figures and the table of targets
-CHECK_REPORTS ?= $(CURDIR)/build/checks2
+CHECK_REPORTS ?= $(CURDIR)/build/checks
 SPARE_DATABASE ?= $(SCAN_DATABASE)
 CLOCK_DATABASE ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts,$(RESULTS)/$(stage).odb)) \
   $(RESULTS)/4_cts.odb)

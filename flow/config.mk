@@ -82,9 +82,15 @@ export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antenna.tcl
 
-# Each antenna repair after detailed routing costs another detailed route, so only one is
-# allowed. The repair after global routing keeps a 30% margin and should leave none.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Antennas are repaired once, after global routing and with a 30% margin (flow/antenna.tcl).
+# The stock repair there runs first without the margin, and the one after detailed routing
+# costs another detailed route and stops the stage if a diode can't be legalized.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Detailed routing stops after 30 passes. Markers still left then are judged by hand and by
+# sign-off, instead of running on through the stock 64.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Finishing
 export USE_FILL = 1
