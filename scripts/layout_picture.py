@@ -33,4 +33,7 @@ while not iterator.at_end():
     iterator.next()
 
 view.zoom_fit()
-view.save_image(picture, 1400, 2200)
+# Size in pixels, -rd width=W -rd height=H
+picture_width = int(globals().get("width", 1400))
+picture_height = int(globals().get("height", 2200))
+view.save_image(picture, picture_width, picture_height)
