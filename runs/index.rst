@@ -20,7 +20,7 @@ means the stage did not produce the figure.
      - DRC
      - Cells
      - Std-cell area (um2)
-   * - :doc:`01 <01_synthesis_lanes16>`
+   * - `01 <01_synthesis_lanes16.rst>`__
      - d2027ee, 16 lanes
      - synthesis
      - -
@@ -30,7 +30,7 @@ means the stage did not produce the figure.
      - -
      - 66,758
      - 634,700
-   * - :doc:`02 <02_placement_scan_enable>`
+   * - `02 <02_placement_scan_enable.rst>`__
      - as 01
      - global placement (stopped)
      - -
@@ -40,7 +40,7 @@ means the stage did not produce the figure.
      - -
      - 66,754
      - -
-   * - :doc:`03 <03_placement_lanes16_timing>`
+   * - `03 <03_placement_lanes16_timing.rst>`__
      - as 01
      - detailed placement
      - -2.24
@@ -50,7 +50,7 @@ means the stage did not produce the figure.
      - -
      - 96,190
      - 829,300
-   * - :doc:`04 <04_synthesis_area_script>`
+   * - `04 <04_synthesis_area_script.rst>`__
      - 639ebdb, 10 lanes
      - synthesis
      - -
@@ -60,7 +60,7 @@ means the stage did not produce the figure.
      - -
      - 105,875
      - 678,500
-   * - :doc:`05 <05_placement_lanes10>`
+   * - `05 <05_placement_lanes10.rst>`__
      - 639ebdb, 10 lanes
      - global placement
      - -0.83
@@ -70,7 +70,7 @@ means the stage did not produce the figure.
      - -
      - 86,235
      - 785,928
-   * - :doc:`06 <06_core_outline>`
+   * - `06 <06_core_outline.rst>`__
      - 639ebdb, 10 lanes
      - detailed placement, new core
      - +0.14
@@ -80,7 +80,7 @@ means the stage did not produce the figure.
      - -
      - -
      - 820,063
-   * - :doc:`07 <07_clock_tree>`
+   * - `07 <07_clock_tree.rst>`__
      - as 06
      - clock tree and repair
      - +0.02
@@ -90,7 +90,7 @@ means the stage did not produce the figure.
      - -
      - -
      - 887,044
-   * - :doc:`08 <08_antenna_diodes>`
+   * - `08 <08_antenna_diodes.rst>`__
      - as 06
      - global route (stopped in antenna repair)
      - -
@@ -100,3 +100,23 @@ means the stage did not produce the figure.
      - -
      - -
      - -
+   * - `09 <09_global_route.rst>`__
+     - as 06
+     - global route
+     - -0.15
+     - -0.15
+     - +0.13
+     - 0
+     - -
+     - -
+     - 901,886
+   * - `10 <10_detailed_route.rst>`__
+     - as 06
+     - GDS
+     - +0.45
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 100,523
+     - 901,882
