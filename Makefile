@@ -97,8 +97,9 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_supplies.tcl
 	$(ORFS) do-finish do-gds
+	DATABASE=$(RESULTS)/6_final.odb FLOW_DIR=$(CURDIR)/flow $(OPENROAD) flow/final_supplies.tcl
 
 # Layout pictures of the placed and the final design
 PICTURES := $(WORK)/pictures

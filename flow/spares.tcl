@@ -150,9 +150,20 @@ set cell_area [standard_cell_area]
 
 # Supply pins of the new cells
 # The grid's connection rules were applied before the spares existed, so they are applied
-# again here. Without it the spares' rails abut the row rails in the layout while the
-# database leaves their supply pins on no net.
+# again here, with the spares released from dont_touch, which global_connect skips. Without
+# it the spares' rails abut the row rails in the layout while the database leaves their
+# supply pins on no net.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 puts [format "spares: %d clusters (%d extra), %.0f um2, %.2f%% of %.0f um2 cell area" \
   $clusters $extra $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
