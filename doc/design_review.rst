@@ -30,7 +30,8 @@ routed layout.
        summed in the slot before, and the specification gives the pipeline
        cycle by cycle.
      - every testbench run holds ``body_latency_cycles`` to 10,240 and passes
-       on RTL; both netlists planned
+       on RTL, and on the synthesized and final netlists from three random
+       starts and all ones (run 11, gatesim)
    * - R2
      - Paths in slots 0 and 1 only leave slots 2 to 7 invalid at delay 0,
        with columns equal to slot 0's, so the third pivot is 0 and the
@@ -51,8 +52,8 @@ routed layout.
      - A flag cleared by reset makes the first complete pass write each
        lag's power without a read. Every other memory is written before it
        is read.
-     - reset_mid passes on RTL. Gate-level simulation from random and
-       all-ones starts is planned
+     - reset_mid passes on RTL, and every run passes in gate-level
+       simulation from three random starts and all ones (run 11, gatesim)
    * - R4
      - With eight steady paths above threshold, a new path 10 dB stronger
        never gets a slot, and its tail stays in body samples 0 to 199.
@@ -89,8 +90,9 @@ routed layout.
      - The spare flop is ``sedfxtp_1``, the tapped nets are kept by name,
        the selection reads only the drop term, and each change is counted on
        paper (25 and 5 cells).
-     - the count in the specification, section Respin. The CI check of kept
-       nets on the netlist has no recorded run yet (planned)
+     - the count in the specification, section Respin, and the CI check of
+       kept nets on the synthesized netlist (``make check-kept``). The
+       respin itself has not been tried
    * - R8
      - A solve ending at frame cycle 15,000 gives body samples 0 to 55 the
        old gains and 56 to 255 the new ones.
@@ -107,9 +109,8 @@ routed layout.
        nets run in that strip.
      - the macro-input report on the first floorplan, placed at 16 lanes as
        in run 03, found 377 macro input pins, none unconnected, the closest
-       face about 9.7 um from the die edge. The core has since been enlarged,
-       and the report and the routed opens check on the new floorplan are
-       planned
+       face about 9.7 um from the die edge. On the enlarged core the routed
+       layout has no open (run 11, routing)
    * - R10
      - Forming the equations one entry at a time with a stall per term
        gives about 14,400 cycles for the solve, so ``response_cycles`` is
@@ -130,8 +131,9 @@ routed layout.
        header window, with rows for the capture flops at their mouths.
      - the global route after run 03's placement overflowed by 163, with 32
        at the mouth of the channel below the pilot RAM and 33 on two tie nets
-       of DL2's east face. The floorplan now sets the macro top edges on the
-       routing grid, and the global route on it is planned
+       of DL2's east face. On the enlarged core, with soft blockages over the
+       east channels during placement, the global route had no overflow
+       (runs 06 and 09)
    * - R12
      - The size check allows 1.5 times the cell ceiling of 76,000, so a
        netlist of 100,000 cells passes.

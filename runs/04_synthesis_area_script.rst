@@ -2,7 +2,7 @@ Run 04: synthesis with the area script and Yosys adders
 =======================================================
 
 ``make synth VARIANT=l10a LANES=10 ABC_AREA=1 ADDER_MAP_FILE=`` on commit
-639ebdb, beside the stock variant ``l10`` of the same RTL.
+f4cdf5b, beside the stock variant ``l10`` of the same RTL.
 
 .. code-block:: text
 

@@ -1,8 +1,8 @@
 Run 05: global placement at 10 lanes
 ====================================
 
-``make synth floorplan place VARIANT=l10 LANES=10`` on commit 639ebdb (the
-retimed solver and correlator), then OpenSTA at ss_100C_1v60 with placement
+``make synth floorplan place VARIANT=l10 LANES=10`` on the RTL of commit
+f4cdf5b (the retimed solver and correlator), then OpenSTA at ss_100C_1v60 with placement
 parasitics and the func mode of the SDC.
 
 .. code-block:: text

@@ -1,7 +1,7 @@
 Run 06: core outline for 45% and the east channels
 ==================================================
 
-``make synth floorplan place`` in the base variant at 10 lanes (commit 639ebdb
+``make synth floorplan place`` in the base variant at 10 lanes (commit f4cdf5b
 RTL), NUM_CORES 10, on a core enlarged for the utilization target, then the
 floorplan check, a global route with the flow's layer adjustments and OpenSTA at
 ss_100C_1v60.

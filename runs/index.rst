@@ -51,7 +51,7 @@ means the stage did not produce the figure.
      - 96,190
      - 829,300
    * - `04 <04_synthesis_area_script.rst>`__
-     - 639ebdb, 10 lanes
+     - f4cdf5b, 10 lanes
      - synthesis
      - -
      - -
@@ -61,7 +61,7 @@ means the stage did not produce the figure.
      - 105,875
      - 678,500
    * - `05 <05_placement_lanes10.rst>`__
-     - 639ebdb, 10 lanes
+     - f4cdf5b, 10 lanes
      - global placement
      - -0.83
      - -9.00
@@ -71,7 +71,7 @@ means the stage did not produce the figure.
      - 86,235
      - 785,928
    * - `06 <06_core_outline.rst>`__
-     - 639ebdb, 10 lanes
+     - f4cdf5b, 10 lanes
      - detailed placement, new core
      - +0.14
      - 0

@@ -1,0 +1,56 @@
+Run 11: first whole sign-off
+============================
+
+``signoff run signoff/channel_estimator.toml --out build/signoff_full`` on the
+layout of run 10 (netlist from the RTL of commit f4cdf5b, flow of commit f68a543;
+the design, bench and equivalence checks read the RTL of commit 1715c45, whose only
+change rewrites one operand select of the solver as an if/else for Icarus), after the
+scripted final step that ties the spares' supply pins (commit 54e07bf). A first start of the same run was lost when the shell
+that had started it ended, after its grid check had failed:
+
+.. code-block:: text
+
+   FAIL  grid  6 of 7 items passed
+         fail pins: 7000 supply pins are on no net of their kind (global_connect ties cells
+         that were added late): spare_inv_5/VGND, spare_inv_5/VNB, ...
+
+``global_connect`` passes over ``dont_touch`` cells, so the spares' supply pins
+had stayed on no net although their rails abut the row rails. The spares are now
+released from ``dont_touch`` around it, in ``flow/spares.tcl`` for the next
+placement and in ``flow/final_supplies.tcl`` after the final stage for this
+database (``supply pins on no net: 0``). The run was then started again.
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, coverage, structure, crossings, grid, macros, equiv,
+         mutants, placement, parasitics, slack (36 of 36), corners, gatesim (24 of 24),
+         exceptions, constrained, sdc, routing, power, ir
+   FAIL  antenna      0 of 1 items passed
+         fail nets: 188 nets break an antenna rule: _00038_ on met3 at place16282/A
+         (ratio 931.07, at most 400.00), ...
+   FAIL  electrical   9 of 19 items passed
+         fail slew/func/ss_100C_1v60: 478 pins over; worst clkbuf_0_clk_core/A 1.497 ns (at most 0.75)
+         fail capacitance/func/ss_100C_1v60: 4 pins over; worst u_profile_ram.u_macro/dout0[11]
+         34.2 fF (at most 27.56)
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/tt_025C_1v80: 191.87 ps (at most 150), u_gain_solver.pilot_im[14]$_DFFE_PP_/CLK
+   FAIL  lvs          11 of 12 items passed
+         fail gds/wires: 5 shapes of the database are missing from the GDS: met1 fill, which
+         belongs on layer 36/28, ...
+
+Setup and hold close in both modes at every corner with sign-off's own
+extraction. Static IR drop, with the met5 straps fed at their west and east ends
+and each SRAM at 4 mW, is 0.12% on VDD and 0.11% on VSS; the SRAMs have typical
+views only, so power and drop are estimates.
+
+Of the 478 slew misses at ss_100C_1v60, 259 are antenna diodes and most others
+repair buffers on the same nets: the diodes came after the last repair. The
+clock's root wire from the south pin carries two diodes. The capacitance misses
+are the dout0 pins of the profile and pilot RAMs, whose capture flops sit at
+the channel mouths 30 to 40 um beyond the pin's limit. The fill layers are a
+known fault of the flow's stock layer map. Each of these has its planned fix in
+``signoff/pending``: an ECO stage on the routed database (antenna repair,
+``repair_design``, a clock buffer at the pin, an incremental route) and a
+run-time layer map for the fill.
+
+RUN11_TAIL
