@@ -58,6 +58,7 @@ $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS)))
 $(eval $(call content_stamp,place,$(PLACE_SCRIPTS)))
 $(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/cts.tcl flow/padding.tcl))
 $(eval $(call content_stamp,grt,flow/route.tcl flow/antenna.tcl))
+$(eval $(call content_stamp,final,flow/final_supplies.tcl))
 
 FORCE:
 
@@ -97,7 +98,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb flow/final_supplies.tcl
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
 	$(ORFS) do-finish do-gds
 	DATABASE=$(RESULTS)/6_final.odb FLOW_DIR=$(CURDIR)/flow $(OPENROAD) flow/final_supplies.tcl
 
