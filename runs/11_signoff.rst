@@ -53,4 +53,24 @@ known fault of the flow's stock layer map. Each of these has its planned fix in
 ``repair_design``, a clock buffer at the pin, an incremental route) and a
 run-time layer map for the fill.
 
-RUN11_TAIL
+DRC ran the kit's deck on the GDS for 50 minutes and found no marker; it fails
+only its GDS-against-database item, on the same fill layers as LVS. The
+comparison of the final netlist with the RTL (``rtl``) fails on 3 outputs, 7,886
+register next states and 4 macro inputs, while ``equiv`` (final against
+synthesized netlist) passes and every bench run passes on both netlists from
+three random starts and all ones. We have not found the cause. The three
+outputs are the ones gated with the unit reset, whose registers synthesis
+merges across units, which is where we look first.
+
+.. code-block:: text
+
+   FAIL  rtl    3 of 6 items passed
+         fail outputs: 3 of 62 outputs differ from the RTL: body_out_valid, pilot_in_ready,
+         response_out_valid
+   FAIL  drc    2 of 3 items passed
+         fail gds/wires: 5 shapes of the database are missing from the GDS: met1 fill, ...
+   PASS  goals  6 of 6 items passed
+
+The planted faults and the record check had not finished when this record was
+written (the faults copy the project and synthesize it again), so the run has
+no verdict here.

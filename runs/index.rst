@@ -120,3 +120,13 @@ means the stage did not produce the figure.
      - 0
      - 100,523
      - 901,882
+   * - `11 <11_signoff.rst>`__
+     - as 06, flow 54e07bf
+     - whole sign-off (faults and record unfinished)
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 100,523
+     - 901,882
