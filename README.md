@@ -28,7 +28,11 @@ its figure and cause:
 
 The next step is an ECO stage on the routed database (antenna repair,
 `repair_design`, a clock buffer at the pin, incremental route) and a core widened
-to about 1,595 um for 45%. The respin (A1) has not been started.
+to about 1,595 um for 45%. The respin (A1) has not been started, and one weakness
+stands in its way: the kept nets `pilot_start` and `sticky_status_bit` have no reader in
+this revision, so the floorplan's dead-logic pass removes them (found by the kept-net check's
+review of the placed database); the flow must hold their drivers before the respin can tap
+them. The test command takes about 21 minutes at 4 cores, against the 20 aimed at.
 
 RTL freeze: the RTL is frozen at commit 1715c45. A later RTL change needs a
 reason from a report, a review finding or a failing test.
