@@ -71,6 +71,24 @@ merges across units, which is where we look first.
          fail gds/wires: 5 shapes of the database are missing from the GDS: met1 fill, ...
    PASS  goals  6 of 6 items passed
 
-The planted faults and the record check had not finished when this record was
-written (the faults copy the project and synthesize it again), so the run has
-no verdict here.
+The run ended after 55 minutes:
+
+.. code-block:: text
+
+   FAIL  faults  2 of 5 items passed
+         error spare_mux_removed: the command fails without the fault
+         error scan_enable_miswired: the fault's build failed ... no scan flop found from scan_in[3]
+         fail kept_net_without_reader: the command exited with 0 and did not print
+         'FAIL u_delay_tracker.slot_drop[5]'
+         note: the project is over 3 GB, so its copies lack 177 built files of over 1 MB
+   ERROR record  runs/signoff.csv has no row for channel_estimator
+   figures: synth_cells=60422 power_mw=84.028 setup_slack_ns=0.35731 hold_slack_ns=0.11896
+   SIGNOFF FAIL channel_estimator (not signed off): 23 passed; failed: rtl, antenna, drc, lvs,
+   clocks, electrical, faults, record
+
+Three planted faults do not show yet. The spare fault cannot, while the clean
+design fails the spare kit. The scan fault's copy lacks the placed database,
+which it must name under ``needs``. The kept-net fault damages the netlist, but
+the copy's check synthesizes again first (its stage stamps differ), so the
+damage is gone when the check reads it. No ``runs/signoff.csv`` exists yet; it
+is recorded once the open items are closed.

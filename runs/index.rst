@@ -122,7 +122,7 @@ means the stage did not produce the figure.
      - 901,882
    * - `11 <11_signoff.rst>`__
      - as 06, flow 54e07bf
-     - whole sign-off (faults and record unfinished)
+     - whole sign-off, SIGNOFF FAIL
      - met
      - 0
      - met

@@ -13,17 +13,17 @@ the frequency response on all 3,780 carriers. It is one flat block in sky130
 ## Status
 
 The block is **not signed off**. The last full sign-off run (run 11, on the
-layout of run 10, whose netlist comes from the RTL of commit f4cdf5b) had run every check
-but the planted faults and the record when this was written, and its verdict is therefore
-not yet known.
-Timing closes in both modes at every corner, and function, equivalence, gate
-simulation, power and IR drop pass. What fails stands in `signoff/pending` with
+layout of run 10, whose netlist comes from the RTL of commit f4cdf5b) ended `SIGNOFF FAIL`:
+23 checks passed, and rtl, antenna, drc, lvs, clocks, electrical, faults and record failed.
+Timing closes in both modes at every corner (worst setup slack +0.357 ns, hold +0.119 ns),
+and function, equivalence, gate simulation, power (84.0 mW on the workload) and IR drop pass. What fails stands in `signoff/pending` with
 its figure and cause:
 
 - antenna: 188 nets over the ratio, because the repair after detailed routing was left out;
 - electrical and clocks: slew on the antenna diodes and the clock root wire, dout0 load on two SRAMs, one clock pin at 192 ps;
 - drc and lvs: the KLayout deck finds no marker and LVS no open, short or port fault, but the GDS holds the metal fill on the wrong layers (the flow's stock layer map), so both fail their GDS-against-database item;
 - rtl: sign-off's RTL-to-netlist comparison fails, while the netlist-to-netlist equivalence and every gate-level run pass; the cause is not found yet;
+- faults: three of the five planted faults of the project's own checks do not yet show (the spare fault while the spare kit fails, and two whose project copies lack built files or rebuild them), and record: no `runs/signoff.csv` yet;
 - the project's own targets: size (60,431 cells against about 38,000), utilization (46.8% against 45%) and the spare kit in 18 of 193 squares.
 
 The next step is an ECO stage on the routed database (antenna repair,
@@ -43,8 +43,8 @@ Figures come from the runs named in `runs/`: the netlist from the RTL of commit 
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| setup at ss_100C_1v60 | 13.227 ns, 0.40 ns uncertainty, 5% OCV | met in func and shift | run 11, slack |
-| hold at ff_n40C_1v95 and tt_025C_1v80 | 50 ps uncertainty | met in func and shift | run 11, slack |
+| setup at ss_100C_1v60 | 13.227 ns, 0.40 ns uncertainty, 5% OCV | +0.357 ns, func and shift | run 11, slack |
+| hold at ff_n40C_1v95 and tt_025C_1v80 | 50 ps uncertainty | +0.119 ns, func and shift | run 11, slack |
 | scan shift | 25 MHz | met (shift mode, 40 ns) | run 11, slack |
 | port budgets | samples 5.3, pilots 6.0, reset 7.3, body 5.3, response 6.6 ns | in the SDC, judged | run 11, sdc |
 | body latency | exactly 10,240 cycles | 10,240 | testbench, every run |
