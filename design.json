@@ -45,10 +45,10 @@
     "plusargs": [
       "+case=workload",
       "+case=echoes",
-      "+case=full_table",
+      "+case=full_table,direct_path",
       "+case=gain_scale",
       "+case=late_solve",
-      "+case=backpressure",
+      "+case=backpressure,long_stall",
       "+case=config",
       "+case=reset_mid",
       "+case=replacement",

@@ -4,13 +4,16 @@ Design review
 The specification was reviewed against the requirements before design work
 began. Each finding was shown with a concrete failing case, and the
 specification was fixed as the table says. The run names are those of the
-testbench and of the run records. All twelve testbench runs (the ten cases
-and the directed tests framing_errors and reset_alone) pass on the RTL at 10
-lanes. With them, line coverage is 99.9% and branch coverage 99.5%, and the
-last mutant run of sign-off killed 29 of 30 mutants in its full set and 18 of
-20 in its control set. A covering run marked planned has not been run yet,
-which is the case for every gate-level simulation and every check on the
-routed layout.
+testbench and of the run records. All twelve testbench runs pass on the RTL
+at 10 lanes. They play the twelve cases, two runs pairing full_table with
+direct_path and backpressure with long_stall, and the directed tests
+framing_errors and reset_alone. Line coverage of 99.9%, branch coverage of
+99.5% and the last mutant run of sign-off, which killed 29 of 30 mutants in
+its full set and 18 of 20 in its control set, were measured before
+direct_path and long_stall were added. A covering run marked planned has not
+been run yet, which is the case for every gate-level simulation and every
+check on the routed layout. Findings R13 to R16 came after the design work,
+on the specification as it then stood.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +147,48 @@ routed layout.
        ``LANES`` is 10, the nearest, and the planned size is not met.
      - run 01, 66,758 cells at 16 lanes with 38,485 in the gain solver, and
        run 05, 60,431 cells at 10 lanes, both within the ceiling of 76,000
+   * - R13
+     - The equalizer holds ``response_out_ready`` low for 8,000 cycles during
+       response *n*. The response then runs past the last pilot of frame
+       *n* + 1, whose solve would read the single-port phasor table while
+       the response still reads it.
+     - high
+     - Solve *n* + 1 starts only after the last phasor read of response *n*,
+       and while both pilot banks are held the decoder keeps the next pilot
+       frame's first word, so ``pilot_in_ready`` falls. The specification
+       states both and derives how much back-pressure a frame takes.
+     - long_stall, with 10,000 and 8,000 cycles of back-pressure in two
+       responses and every word checked, passes on RTL
+   * - R14
+     - A direct path at delay 0 leaves 165/255 of its amplitude at lag 255,
+       because the header repeats with period 255. With seven weaker echoes,
+       the alias takes a slot and shuts out the weakest real path.
+     - high
+     - Lag 255's sums are corrected by 10,603 / 2^14 of lag 0's, saturated
+       to 20 bits, before the squarer.
+     - direct_path passes on RTL. With the correlator and the model as they
+       were before the correction, lag 255 takes a slot and the case fails
+   * - R15
+     - After any reset the decoder discards words up to the next ``last``,
+       also when the sender was idle. A sender that does not know this loses
+       its first packet, such as the phasor table at power-up or a status
+       read that is never answered.
+     - high
+     - After every reset the sender opens with a one-word flush packet, a
+       register write of no registers with ``last`` high, which the decoder
+       drops and which is harmless if it arrives after the discard.
+     - reset_alone, with an idle reset followed by the flush and a status
+       read in the first cycles allowed, and a status read without the flush
+       that must go unanswered, and reset_mid for resets inside packets, pass
+       on RTL
+   * - R16
+     - In respin change a, a path that replaces another in step 3 inherits
+       its miss flop when the old path was in its first miss. The new path
+       is then dropped after a single frame below the threshold.
+     - medium
+     - The tracker keeps each slot's load strobe (``slot_load[7:0]``) by
+       name, and the miss flop takes ``slot_drop & ~slot_load``. Change a
+       stays at 25 spare cells.
+     - the count in the specification, section Respin, and the CI check of
+       kept nets. The planned test "replacement on a first miss" has not been
+       run, because A1 is not built

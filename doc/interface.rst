@@ -103,7 +103,9 @@ The pilot and the response interfaces use the same handshake:
 
 The receiver of the response interface may hold ``response_out_ready`` low as
 long as it likes. No word is lost or repeated, and the block goes on
-correlating and cancelling meanwhile.
+correlating and cancelling meanwhile. Later solves wait for the held
+response, and the specification, section Cycle budgets, gives how much
+back-pressure a frame can take before they do.
 
 
 Pilots and configuration in
@@ -124,9 +126,25 @@ phasor table after power-up, before the first pilot frame. A reset leaves the
 table as it is.
 
 After every reset, the power-on reset included, the decoder discards words up
-to and including the next word with ``last`` high and counts none of them. A
-host therefore begins with one word that has ``last`` high, for example tag
-1 and data 0.
+to and including the next word with ``last`` high and counts none of them,
+also when the sender was idle. The sender must therefore begin after every
+reset with a flush packet of one word:
+
+=====  ====  ===============  ==============================================
+Tag    Last  Data             Meaning
+=====  ====  ===============  ==============================================
+1      1     ``1000_0000``    register write of no registers
+=====  ====  ===============  ==============================================
+
+The decoder drops it as the end of the discard. The content matters when a
+sender that is not reset with us was in the middle of a packet. It finishes
+that packet, which is discarded, and its flush word then arrives after the
+discard has ended. As a register write with ``count`` 0 it is a valid packet
+that changes nothing and counts no error. Other contents are not safe
+there. A pilot word or a zero header would count an error, and a status read
+would send a reply. A sender that leaves out the flush loses its first
+packet without a trace. A status read sent first is never answered, and a
+phasor table packet sent first is dropped whole.
 
 The decoder takes words into a four-word buffer and handles them from its
 head. Outside reset ``pilot_in_ready`` is low only in the first cycle after
@@ -329,7 +347,15 @@ response reads            the decoder holds it back meanwhile. A solve does
                           used the old one.
 Pilot banks while solve   Frame *n* + 1 fills the other bank during solve
 *n* runs                  *n*. The first word of frame *n* + 2 waits until
-                          solve *n* has released its bank at its end.
+                          solve *n* has released its bank at its end, and
+                          ``pilot_in_ready`` is low once the buffer is full.
+Solve against a response  Solve *n* + 1 starts only after response *n* has
+on the phasor table       made its last phasor read, also when
+                          ``response_out_ready`` holds response *n* past the
+                          last pilot of frame *n* + 1. The two never read
+                          the table in one cycle, so every response word is
+                          exact. The wait only moves the start of solve
+                          *n* + 1, where it takes its snapshot of the slots.
 Thresholds and weights    They take effect at the next accepted frame mark, or
 written mid-frame         at the one after (section `Registers`_). A
                           correlation never sees a change, because a mark

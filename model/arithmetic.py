@@ -116,6 +116,15 @@ def phasor_arrays(table):
 
 # Correlator
 
+ALIAS_FACTOR = 10603
+ALIAS_SHIFT = 14
+CORRELATION_BITS = 20
+
+
+def alias_corrected(last, first):
+    return saturate(last - ((first * ALIAS_FACTOR) >> ALIAS_SHIFT), CORRELATION_BITS)
+
+
 def correlate(window):
     """Lag powers P(0..255) of a 512-sample header window of (I, Q) pairs."""
     chips = np.array(HEADER_CHIPS[:PN_LENGTH], dtype=np.int64)
@@ -125,6 +134,10 @@ def correlate(window):
     imaginary_rows = np.lib.stride_tricks.sliding_window_view(imaginary, PN_LENGTH)[:LAGS]
     sum_real = real_rows @ chips
     sum_imaginary = imaginary_rows @ chips
+
+    # Lag 255 sees 165 of lag 0's chips again, because the header repeats with period 255
+    sum_real[LAGS - 1] = alias_corrected(int(sum_real[LAGS - 1]), int(sum_real[0]))
+    sum_imaginary[LAGS - 1] = alias_corrected(int(sum_imaginary[LAGS - 1]), int(sum_imaginary[0]))
     power = (sum_real * sum_real + sum_imaginary * sum_imaginary) >> 8
     return [int(p) for p in power]
 

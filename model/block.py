@@ -11,13 +11,14 @@ RESET_GATE_CYCLES = 3
 
 
 class Stimulus:
-    def __init__(self, samples, words, resets=(), ready_percent=100, gap_percent=100, lanes=10):
+    def __init__(self, samples, words, resets=(), ready_percent=100, gap_percent=100, lanes=10, stalls=()):
         self.samples = samples
         self.words = words
         self.resets = list(resets)
         self.ready_percent = ready_percent
         self.gap_percent = gap_percent
         self.lanes = lanes
+        self.stalls = sorted(stalls)
 
 
 def publication_cycles(lanes):
@@ -33,8 +34,10 @@ class Timing:
     """Durations the model assumes for the block's internal events."""
 
     def __init__(self, name, stimulus, publication_offset, solve, response_margin, reply_margin, gap_factor,
-                 reset_ready, slow_response):
+                 reset_ready, slow_response, stall_lead):
         self.name = name
+        self.stalls = stimulus.stalls
+        self.stall_lead = stall_lead
         self.publication = publication_cycles(stimulus.lanes) + publication_offset
         self.solve_start = 4
         self.solve = solve
@@ -44,13 +47,24 @@ class Timing:
         self.gap = int(round(gap_factor * (100.0 / stimulus.gap_percent - 1)))
         self.reset_ready = reset_ready
 
+    def finish(self, start, cycles):
+        """Cycle at which work of the given length, begun at start, ends when ready stalls hold it."""
+        # The output buffer takes the first words of a stall, so the generator stops only after
+        # stall_lead cycles of it.
+        end = start + cycles
+        for first, length in self.stalls:
+            blocked = first + min(self.stall_lead, length)
+            if blocked < end and first + length > start:
+                end += first + length - max(blocked, start)
+        return end
+
 
 def timing_profiles(stimulus):
     """Nominal event times, and an early and a late bracket around them."""
     return [
-        Timing('nominal', stimulus, 0, 5300, 60, 2, 1.0, 1, False),
-        Timing('early', stimulus, -600, 4300, 0, 0, 0.0, 0, False),
-        Timing('late', stimulus, 600, 6100, 400, 40, 3.0, 2, True),
+        Timing('nominal', stimulus, 0, 5300, 60, 2, 1.0, 1, False, 32),
+        Timing('early', stimulus, -600, 4300, 0, 0, 0.0, 0, False, 64),
+        Timing('late', stimulus, 600, 6100, 400, 40, 3.0, 2, True, 0),
     ]
 
 
@@ -437,7 +451,7 @@ class BlockModel:
         data = [(int(k == len(words) - 1) << 33) | word for k, word in enumerate(words)]
         masks = [0x3_FFFF_FFFF] * len(words)
         self.result.responses.append(ResponseEntry('response', time, data, masks, 'solve %d' % number))
-        self.schedule(time + self.timing.response, RESPONSE_END, self.on_response_end, self.epoch)
+        self.schedule(self.timing.finish(time, self.timing.response), RESPONSE_END, self.on_response_end, self.epoch)
 
     def on_response_end(self, time, epoch):
         if epoch != self.epoch:
@@ -486,8 +500,9 @@ class BlockModel:
         masks[6] = 0x3_0000_0000
         label = 'status read at %d' % read_time
         self.result.responses.append(ResponseEntry('status', time, data, masks, label))
-        self.result.log('reply', time, read=read_time, end=time + self.timing.reply)
-        self.schedule(time + self.timing.reply, REPLY_END, self.on_reply_end, self.epoch)
+        end = self.timing.finish(time, self.timing.reply)
+        self.result.log('reply', time, read=read_time, end=end)
+        self.schedule(end, REPLY_END, self.on_reply_end, self.epoch)
         self.wake(time)
 
     def on_reply_end(self, time, epoch):

@@ -133,6 +133,11 @@ def status_read(start):
     return packet(start, OPCODE_STATUS, 0, [])
 
 
+def flush(start):
+    # A register write of no registers, dropped while the decoder discards and harmless after
+    return packet(start, OPCODE_REGISTERS, 0, [])
+
+
 def gain_scale_for(header_amplitude, pilot_scale, mantissa_bits=16):
     """Mantissa and shift with mantissa / 2^shift = A_h / (16 K), mantissa as large as fits."""
     ratio = header_amplitude / (16.0 * pilot_scale)

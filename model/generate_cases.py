@@ -36,11 +36,13 @@ class Case:
         self.resets = []
         self.samples = []
         self.ready = ('always',)
+        self.stalls = []
         self.gaps = None
         self.channel_of_frame = None
         self.first_index = 0
         self.expected_slots = {}
         self.residual_limits = {}
+        self.waiting_solves = 0
         self.notes = []
 
     # Stimulus pieces
@@ -50,7 +52,7 @@ class Case:
 
     def sync(self, cycle=0):
         # The decoder drops words up to the first last after every reset, the initial one too
-        self.add([(cycle, 1, 1, 0)])
+        self.add(ch.flush(cycle))
 
     def configure(self, start, gain_scale=None, table=None, **registers):
         table = ar.standard_phasor_table() if table is None else table
@@ -82,7 +84,7 @@ class Case:
         assert earliest == sorted(earliest), 'pilot words out of order in %s' % self.name
         ready = 100 if self.ready[0] == 'always' else self.ready[1]
         gaps = 100 if self.gaps is None else self.gaps[1]
-        return block.Stimulus(self.samples, self.words, self.resets, ready, gaps, LANES)
+        return block.Stimulus(self.samples, self.words, self.resets, ready, gaps, LANES, self.stalls)
 
 
 # Channels
@@ -376,8 +378,60 @@ def exclusion():
     return case
 
 
+DIRECT_EIGHT = [(0, 0.9 * np.exp(0.3j)), (19, 0.5 * np.exp(-1.6j)), (52, 0.46 * np.exp(2.4j)),
+                (87, 0.42 * np.exp(-0.7j)), (126, 0.4 * np.exp(1.3j)), (163, 0.38 * np.exp(-2.5j)),
+                (198, 0.36 * np.exp(0.8j)), (231, 0.33 * np.exp(-2.0j))]
+
+
+def direct_path():
+    about = ('a direct path at delay 0 and seven weaker echoes hold the eight slots, and lag 255, where '
+             'the header repeats 165 chips of lag 0, holds none')
+    case = Case('direct_path', about, 1111)
+    paths = ch.channel(*DIRECT_EIGHT)
+    case.sync()
+    case.configure(4, threshold=THRESHOLD, average_shift=1, margin_shift=1)
+    case.sample_stream(2600, 0, ar.FRAME_SAMPLES + 720, static(paths))
+    case.pilots(case.frame_cycle(0, PUBLICATION + 1500), paths, 11000)
+    case.add(ch.status_read(case.frame_cycle(1, PUBLICATION + 2000)))
+    delays = {d for d, _ in DIRECT_EIGHT}
+    case.expected_slots = {0: delays, 1: delays}
+    case.residual_limits = {1: 20.0}
+    case.notes.append('without the correction of lag 255, its alias of the direct path would take a slot '
+                      'and shut out the path at 231. The last frame stops after body sample 299')
+    return case
+
+
+STALL_PATHS = ch.channel((8, 0.85 * np.exp(0.5j)), (63, 0.5 * np.exp(-1.1j)), (131, 0.4 * np.exp(2.4j)),
+                         (207, 0.33 * np.exp(-2.9j)))
+
+
+def long_stall():
+    about = ('back-pressure with response_out_ready low for 10,000 cycles in four stretches during one '
+             'response and 8,000 during the next, so each runs past the next frame\'s last pilot')
+    case = Case('long_stall', about, 1212)
+    case.sync()
+    case.configure(4, threshold=THRESHOLD, average_shift=2, margin_shift=1)
+    case.sample_stream(2600, 0, ar.FRAME_SAMPLES, static(STALL_PATHS))
+    for frame in range(4):
+        case.pilots(case.frame_cycle(frame, PUBLICATION + 1500), STALL_PATHS, 12000 + frame)
+
+    # The first response starts about 5,431 cycles after its pilot frame begins, and the second
+    # after the first response with its stalls and then its own solve.
+    first_response = case.frame_cycle(0, PUBLICATION + 1500) + 5431
+    case.stalls += [(first_response + 3000 + 6000 * k, 2500) for k in range(4)]
+    second_response = first_response + 30300 + 10000 + 5304
+    case.stalls += [(second_response + 4000 + 5000 * k, 2000) for k in range(4)]
+
+    case.add(ch.status_read(case.frame_cycle(3, PUBLICATION + 1500 + 38000)))
+    case.expected_slots = {0: {8, 63, 131, 207}}
+    case.waiting_solves = 2
+    case.notes.append('the solves of the second and third pilot frames wait for the last phasor read of '
+                      'the response before, and the fourth pilot frame finds the response path idle again')
+    return case
+
+
 CASES = [workload, echoes, full_table, gain_scale, late_solve, backpressure, config, reset_mid, replacement,
-         exclusion]
+         exclusion, direct_path, long_stall]
 
 
 # Checks on the model's view of a case
@@ -462,6 +516,18 @@ def check_separation(case, result):
                 raise CaseError('%s: word accepted at %d as the reset at %d begins' % (case.name, t, cycle))
 
 
+def check_waits(case, timing, result):
+    """Solves whose bank filled while the previous response still held the phasor table."""
+    fills = [e['time'] for e in result.events if e['kind'] == 'pilot_frame']
+    starts = [e['time'] for e in result.events if e['kind'] == 'solve_start']
+    ends = {e['time'] for e in result.events if e['kind'] == 'response_end'}
+    waits = sum(1 for fill, start in zip(fills, starts)
+                if start - timing.solve_start in ends and fill < start - timing.solve_start)
+    if waits < case.waiting_solves:
+        raise CaseError('%s: %d solves wait for a response under the %s timing, %d wanted' % (
+            case.name, waits, timing.name, case.waiting_solves))
+
+
 def check_slots(case, result):
     published = {}
     for event in result.events:
@@ -502,6 +568,8 @@ def evaluate(case):
             raise CaseError('%s (%s timing): %s' % (case.name, timing.name, error))
     nominal = results[0][1]
     check_profiles(case, results)
+    for timing, result in results:
+        check_waits(case, timing, result)
     check_separation(case, nominal)
     check_slots(case, nominal)
     case.residuals = {}
@@ -553,6 +621,8 @@ def write_case(case, results, root):
         lines.append('response_ready always')
     else:
         lines.append('response_ready random %d %d' % (case.ready[1], case.ready[2]))
+    for cycle, length in case.stalls:
+        lines.append('response_stall %d %d' % (cycle, length))
     if case.gaps is not None:
         lines.append('pilot_gaps random %d %d' % (case.gaps[1], case.gaps[2]))
     lines.append('end_cycle %d' % case.end_cycle)
@@ -617,8 +687,8 @@ Files
    * - file
      - one line per entry
    * - ``case.txt``
-     - a key and its decimal value (``reset C N``, ``response_ready``, ``pilot_gaps``,
-       ``end_cycle``, ``about``)
+     - a key and its decimal value (``reset C N``, ``response_ready``, ``response_stall C N`` for
+       ``response_out_ready`` low in cycles C to C + N - 1, ``pilot_gaps``, ``end_cycle``, ``about``)
    * - ``samples.hex``
      - 7 hex digits, bit 24 the frame mark and bits 23:0 the sample, sample k driven in cycle
        ``sample_start`` + 10 k
@@ -645,9 +715,9 @@ those events 600 to 1,000 cycles earlier and later, and with responses stalled f
 which ``response_out_ready`` is low, and it writes a case only if the expected output stays the
 same.
 
-Every case opens with one idle word (tag 1, last 1), because the decoder discards words up to the
-first ``last`` after every reset, the initial one included. Status word 6 counts cycles between
-internal strobes, so only its tag and last bits are compared.
+Every case opens with the flush word (tag 1, last 1, data ``1000_0000``), because the decoder
+discards words up to the first ``last`` after every reset, the initial one included. Status word 6
+counts cycles between internal strobes, so only its tag and last bits are compared.
 """
 
 

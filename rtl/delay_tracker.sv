@@ -34,6 +34,7 @@ module delay_tracker
   (* keep *) logic tracker_reset;
   (* keep *) logic tracker_update;
   (* keep *) logic [SLOTS-1:0] slot_drop;
+  (* keep *) logic [SLOTS-1:0] slot_load;
 
   logic primed;
   logic tracker_busy;
@@ -252,6 +253,7 @@ module delay_tracker
   logic [2:0] weakest_slot;
   logic [32:0] limit;
   logic replace;
+  logic update_next;
 
   always_ff @(posedge clk) begin
     if (tracker_reset) begin
@@ -273,7 +275,7 @@ module delay_tracker
       end else if (tracker_update) begin
         publishing <= 1'b0;
       end
-      tracker_update <= publishing && publish_step == 4'd9;
+      tracker_update <= update_next;
     end
   end
 
@@ -285,6 +287,8 @@ module delay_tracker
     end
   end
 
+  assign update_next = publishing && publish_step == 4'd9;
+
   // weakest slot, ties to the higher index
   assign walk_slot = publish_step[2:0];
 
@@ -294,8 +298,9 @@ module delay_tracker
       weakest_slot <= walk_slot;
     end
     limit <= {1'b0, weakest_level} + 33'(weakest_level >> frame_margin_shift);
-    replace <= list_valid[0] && {1'b0, list_power[0]} > limit;
   end
+
+  assign replace = list_valid[0] && {1'b0, list_power[0]} > limit;
 
   // We register the drop term so that synthesis cannot fold it into the selection logic, which
   // must read this net alone.
@@ -312,6 +317,16 @@ module delay_tracker
 
   assign slot_free = ~slot_valid | slot_drop;
   assign table_full = slot_free == '0;
+
+  // We decide the load strobe one cycle before the update and register it, for the same reason
+  // as the drop term. Its inputs have settled by then and hold through the update.
+  always_ff @(posedge clk) begin
+    if (tracker_reset) begin
+      slot_load <= '0;
+    end else begin
+      slot_load <= {SLOTS{update_next}} & (slot_fill | slot_swap);
+    end
+  end
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_select
     if (i == 0) begin : g_first
@@ -330,11 +345,9 @@ module delay_tracker
         slot_new[i] <= 1'b0;
       end else if (tracker_update) begin
         slot_valid[i] <= !slot_free[i] || slot_fill[i];
-        slot_new[i] <= slot_fill[i] || slot_swap[i];
-        if (slot_fill[i]) begin
-          slot_delay[8*i +: 8] <= list_lag[rank[i]];
-        end else if (slot_swap[i]) begin
-          slot_delay[8*i +: 8] <= list_lag[0];
+        slot_new[i] <= slot_load[i];
+        if (slot_load[i]) begin
+          slot_delay[8*i +: 8] <= slot_fill[i] ? list_lag[rank[i]] : list_lag[0];
         end
       end
     end

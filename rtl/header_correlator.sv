@@ -219,6 +219,68 @@ module header_correlator
     end
   end
 
+  // Lag 255 alias
+  // The header repeats with period 255, so lag 255 correlates 165 of its 255 chips with the
+  // samples that lag 0 saw. We keep lag 0's sums and take 10603 / 2^14 (about 165 / 255) of
+  // them off lag 255's sums before the squarer. Lag 0 is read out long before lag 255 in
+  // every run, so these stages have settled by then and need no reset or valid flag.
+  logic signed [19:0] first_i;
+  logic signed [19:0] first_q;
+  logic signed [22:0] times5_i;
+  logic signed [22:0] times5_q;
+  logic signed [21:0] times3_i;
+  logic signed [21:0] times3_q;
+  logic signed [33:0] upper_i;
+  logic signed [33:0] upper_q;
+  logic signed [26:0] lower_i;
+  logic signed [26:0] lower_q;
+  logic signed [19:0] alias_i;
+  logic signed [19:0] alias_q;
+
+  always_ff @(posedge gated_clk) begin
+    if (readout_take && readout_lag == 8'd0) begin
+      first_i <= lane_sum_i[0];
+      first_q <= lane_sum_q[0];
+    end
+  end
+
+  // 10603 = 5 * (2^11 + 2^6 + 2^3) + 3, one add per stage
+  always_ff @(posedge gated_clk) begin
+    times5_i <= (23'(first_i) <<< 2) + 23'(first_i);
+    times5_q <= (23'(first_q) <<< 2) + 23'(first_q);
+    times3_i <= (22'(first_i) <<< 1) + 22'(first_i);
+    times3_q <= (22'(first_q) <<< 1) + 22'(first_q);
+    upper_i <= (34'(times5_i) <<< 11) + (34'(times5_i) <<< 6);
+    upper_q <= (34'(times5_q) <<< 11) + (34'(times5_q) <<< 6);
+    lower_i <= (27'(times5_i) <<< 3) + 27'(times3_i);
+    lower_q <= (27'(times5_q) <<< 3) + 27'(times3_q);
+    alias_i <= 20'((upper_i + 34'(lower_i)) >>> 14);
+    alias_q <= 20'((upper_q + 34'(lower_q)) >>> 14);
+  end
+
+  // Correction, saturated to +-(2^19 - 1)
+  // We subtract from lag 255's own lane rather than from the readout mux, which keeps the
+  // subtract and the clamp out of the mux path.
+  localparam int ALIAS_LANE = (LAGS - 1) % LANES;
+
+  logic alias_lag;
+  logic signed [20:0] corrected_i;
+  logic signed [20:0] corrected_q;
+
+  assign alias_lag = readout_lag == 8'(LAGS - 1);
+  assign corrected_i = 21'(lane_sum_i[ALIAS_LANE]) - 21'(alias_i);
+  assign corrected_q = 21'(lane_sum_q[ALIAS_LANE]) - 21'(alias_q);
+
+  function automatic logic signed [19:0] clamp(logic signed [20:0] value);
+    if (value > 21'sd524287) begin
+      return 20'sd524287;
+    end else if (value < -21'sd524287) begin
+      return -20'sd524287;
+    end else begin
+      return value[19:0];
+    end
+  endfunction
+
   // Shared squarer, split at bit 10
   logic selected_valid;
   logic square_valid;
@@ -237,8 +299,8 @@ module header_correlator
   logic signed [39:0] total;
 
   always_ff @(posedge gated_clk) begin
-    selected_i <= lane_sum_i[readout_lane];
-    selected_q <= lane_sum_q[readout_lane];
+    selected_i <= alias_lag ? clamp(corrected_i) : lane_sum_i[readout_lane];
+    selected_q <= alias_lag ? clamp(corrected_q) : lane_sum_q[readout_lane];
   end
 
   assign high_i = selected_i[19:10];

@@ -103,7 +103,25 @@ module channel_estimator_tb;
   int unsigned gap_state = 32'h1;
   int stall_after_words[$];
   int stall_until[$];
+  int response_stall_start[$];
+  int response_stall_length[$];
+  int quiet_from[$];
+  int quiet_until[$];
   logic [63:0] hex_lines[$];
+
+  // Cases played in one run, each from its own reset
+  string segment_name[$];
+  int segment_begin[$];
+  int segment_end[$];
+  int segment_body[$];
+  int segment_responses[$];
+  int segment_pilots[$];
+  bit segment_ready_random[$];
+  int segment_ready_percent[$];
+  int unsigned segment_ready_seed[$];
+  bit segment_gaps_random[$];
+  int segment_gap_percent[$];
+  int unsigned segment_gap_seed[$];
 
   // Clock
   real period_ns = 13.227;
@@ -163,7 +181,8 @@ module channel_estimator_tb;
     $fclose(fd);
   endtask
 
-  task automatic load_case(input string name);
+  // Case cycle 0 of this case falls in run cycle offset.
+  task automatic load_case(input string name, input int offset);
     string folder;
     string line;
     string key;
@@ -173,7 +192,18 @@ module channel_estimator_tb;
     int second;
     int seed;
     int sample_start = 0;
+    int samples_before;
+    int pilots_before;
+    int body_before;
+    int responses_before;
+    int masks_before;
     int counts[string];
+    bit ready_mode = 1'b0;
+    int ready_level = 100;
+    int unsigned ready_seed = 32'h1;
+    bit gaps_mode = 1'b0;
+    int gap_level = 100;
+    int unsigned gap_seed = 32'h1;
     folder = {"tests/cases/", name, "/"};
     from_files = 1'b1;
 
@@ -189,8 +219,13 @@ module channel_estimator_tb;
       if ($sscanf(line, "%s", key) != 1) continue;
       if (key == "reset") begin
         void'($sscanf(line, "%s %d %d", key, first, second));
-        reset_start.push_back(first);
+        reset_start.push_back(first + offset);
         reset_length.push_back(second);
+      end
+      else if (key == "response_stall") begin
+        void'($sscanf(line, "%s %d %d", key, first, second));
+        response_stall_start.push_back(first + offset);
+        response_stall_length.push_back(second);
       end
       else if (key == "response_ready" || key == "pilot_gaps") begin
         mode = "";
@@ -198,14 +233,14 @@ module channel_estimator_tb;
         seed = 1;
         void'($sscanf(line, "%s %s %d %d", key, mode, first, seed));
         if (key == "response_ready") begin
-          ready_random = (mode == "random");
-          ready_percent = first;
-          ready_state = 32'(seed) * 32'd2654435761 + 32'd1;
+          ready_mode = (mode == "random");
+          ready_level = first;
+          ready_seed = 32'(seed) * 32'd2654435761 + 32'd1;
         end
         else begin
-          gaps_random = (mode == "random");
-          gap_percent = first;
-          gap_state = 32'(seed) * 32'd2654435761 + 32'd7;
+          gaps_mode = (mode == "random");
+          gap_level = first;
+          gap_seed = 32'(seed) * 32'd2654435761 + 32'd7;
         end
       end
       else if (key != "about") begin
@@ -215,18 +250,24 @@ module channel_estimator_tb;
     $fclose(fd);
 
     if (counts.exists("sample_start")) sample_start = counts["sample_start"];
-    if (counts.exists("end_cycle")) end_cycle = counts["end_cycle"];
+    if (counts.exists("end_cycle")) end_cycle = counts["end_cycle"] + offset;
     else fail("case.txt has no end_cycle");
+
+    samples_before = samples.size();
+    pilots_before = pilot_words.size();
+    body_before = body_expected.size();
+    responses_before = response_expected.size();
+    masks_before = response_mask.size();
 
     // Samples on the ten-cycle grid
     load_hex({folder, "samples.hex"});
     foreach (hex_lines[k]) begin
-      samples.push_back('{sample_start + SLOT_CYCLES * k, hex_lines[k][24], hex_lines[k][23:0]});
+      samples.push_back('{offset + sample_start + SLOT_CYCLES * k, hex_lines[k][24], hex_lines[k][23:0]});
     end
 
     load_hex({folder, "pilots.hex"});
     foreach (hex_lines[k]) begin
-      pilot_words.push_back('{int'(hex_lines[k][63:40]), hex_lines[k][33], hex_lines[k][32], hex_lines[k][31:0]});
+      pilot_words.push_back('{offset + int'(hex_lines[k][63:40]), hex_lines[k][33], hex_lines[k][32], hex_lines[k][31:0]});
     end
 
     load_hex({folder, "body.hex"});
@@ -239,19 +280,68 @@ module channel_estimator_tb;
     foreach (hex_lines[k]) response_mask.push_back(hex_lines[k][33:0]);
 
     // Line counts against case.txt
-    if (counts.exists("sample_count") && counts["sample_count"] != samples.size())
-      fail($sformatf("samples.hex has %0d lines, case.txt says %0d", samples.size(), counts["sample_count"]));
-    if (counts.exists("pilot_word_count") && counts["pilot_word_count"] != pilot_words.size())
-      fail($sformatf("pilots.hex has %0d lines, case.txt says %0d", pilot_words.size(), counts["pilot_word_count"]));
-    if (counts.exists("body_count") && counts["body_count"] != body_expected.size())
-      fail($sformatf("body.hex has %0d lines, case.txt says %0d", body_expected.size(), counts["body_count"]));
+    if (counts.exists("sample_count") && counts["sample_count"] != samples.size() - samples_before)
+      fail($sformatf("%s samples.hex has %0d lines, case.txt says %0d", name, samples.size() - samples_before, counts["sample_count"]));
+    if (counts.exists("pilot_word_count") && counts["pilot_word_count"] != pilot_words.size() - pilots_before)
+      fail($sformatf("%s pilots.hex has %0d lines, case.txt says %0d", name, pilot_words.size() - pilots_before, counts["pilot_word_count"]));
+    if (counts.exists("body_count") && counts["body_count"] != body_expected.size() - body_before)
+      fail($sformatf("%s body.hex has %0d lines, case.txt says %0d", name, body_expected.size() - body_before, counts["body_count"]));
     if (counts.exists("response_word_count") && counts.exists("status_word_count")
-        && counts["response_word_count"] + counts["status_word_count"] != response_expected.size())
-      fail($sformatf("response.hex has %0d lines, case.txt says %0d response and %0d status words", response_expected.size(),
-                     counts["response_word_count"], counts["status_word_count"]));
-    if (response_mask.size() != response_expected.size())
-      fail($sformatf("response_mask.hex has %0d lines, response.hex %0d", response_mask.size(), response_expected.size()));
+        && counts["response_word_count"] + counts["status_word_count"] != response_expected.size() - responses_before)
+      fail($sformatf("%s response.hex has %0d lines, case.txt says %0d response and %0d status words", name,
+                     response_expected.size() - responses_before, counts["response_word_count"], counts["status_word_count"]));
+    if (response_mask.size() - masks_before != response_expected.size() - responses_before)
+      fail($sformatf("%s response_mask.hex has %0d lines, response.hex %0d", name, response_mask.size() - masks_before,
+                     response_expected.size() - responses_before));
+
+    segment_name.push_back(name);
+    segment_begin.push_back(offset - INITIAL_RESET);
+    segment_end.push_back(end_cycle);
+    segment_body.push_back(body_expected.size());
+    segment_responses.push_back(response_expected.size());
+    segment_pilots.push_back(pilot_words.size());
+    segment_ready_random.push_back(ready_mode);
+    segment_ready_percent.push_back(ready_level);
+    segment_ready_seed.push_back(ready_seed);
+    segment_gaps_random.push_back(gaps_mode);
+    segment_gap_percent.push_back(gap_level);
+    segment_gap_seed.push_back(gap_seed);
   endtask
+
+  // A list of cases plays them one after another, each after a reset as long
+  // as the initial one, so that each sees the block as it is after power-up.
+  task automatic load_cases(input string names);
+    string name;
+    int offset;
+    int from;
+    from = 0;
+    offset = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names.substr(i, i) != ",") continue;
+      name = names.substr(from, i - 1);
+      from = i + 1;
+      if (segment_name.size() > 0) begin
+        reset_start.push_back(end_cycle + 1);
+        reset_length.push_back(INITIAL_RESET);
+        offset = end_cycle + 1 + INITIAL_RESET;
+      end
+      load_case(name, offset);
+    end
+  endtask
+
+  int segment_next = 0;
+  int segment_checked = 0;
+
+  function automatic void apply_segment(int c);
+    if (segment_next >= segment_begin.size() || c != segment_begin[segment_next]) return;
+    ready_random = segment_ready_random[segment_next];
+    ready_percent = segment_ready_percent[segment_next];
+    ready_state = segment_ready_seed[segment_next];
+    gaps_random = segment_gaps_random[segment_next];
+    gap_percent = segment_gap_percent[segment_next];
+    gap_state = segment_gap_seed[segment_next];
+    segment_next++;
+  endfunction
 
   // Directed stimulus
   int unsigned stimulus_state = 32'h2545F491;
@@ -292,6 +382,9 @@ module channel_estimator_tb;
   endtask
 
   localparam logic [31:0] DEFAULT_REGISTERS = 32'h0100_0812;
+
+  // Register write of no registers, the word that opens traffic after a reset
+  localparam logic [31:0] FLUSH_WORD = 32'h1000_0000;
 
   // Word 6 is masked here, because the status checks hold it to its exact value.
   task automatic expect_reply(input int published, input logic [31:0] errors_word, input logic [31:0] registers, input int words);
@@ -401,14 +494,31 @@ module channel_estimator_tb;
     reset_start.push_back(reset_cycle);
     reset_length.push_back(reset_cycles);
     add_status_read(33000);
-    add_word(resume, 1'b1, 1'b1, 32'h0000_0000);
-    add_status_read(resume + 20);
+    add_word(resume, 1'b1, 1'b1, FLUSH_WORD);
+    add_status_read(resume);
     expect_reply(1, 32'h0100_0000, DEFAULT_REGISTERS, STATUS_WORDS - 1);
     expect_reply(0, 32'h0000_0000, DEFAULT_REGISTERS, STATUS_WORDS);
     stall_after_words.push_back(2 * STATUS_WORDS + 3 + STATUS_WORDS - 1);
     stall_until.push_back(resume - 1);
 
-    end_cycle = 33600;
+    // Third reset with the sender idle, which sends no flush word. Its status
+    // read ends the discard and must go unanswered, and the read after it is
+    // answered. A flush word that arrives outside the discard changes nothing.
+    reset_cycle = 33300;
+    reset_cycles = 4;
+    resume = reset_cycle + reset_cycles + 3;
+    reset_start.push_back(reset_cycle);
+    reset_length.push_back(reset_cycles);
+    add_status_read(resume);
+    quiet_from.push_back(resume);
+    quiet_until.push_back(resume + 200);
+    add_status_read(resume + 200);
+    expect_reply(0, 32'h0000_0000, DEFAULT_REGISTERS, STATUS_WORDS);
+    add_word(resume + 300, 1'b1, 1'b1, FLUSH_WORD);
+    add_status_read(resume + 300);
+    expect_reply(0, 32'h0000_0000, DEFAULT_REGISTERS, STATUS_WORDS);
+
+    end_cycle = 33800;
   endtask
 
   // Run state
@@ -597,6 +707,7 @@ module channel_estimator_tb;
   int last_accept = -1000000;
 
   task automatic drive_inputs(int c);
+    apply_segment(c);
     rst_n = !reset_driven(c);
 
     while (sample_next < samples.size() && samples[sample_next].cycle < c) sample_next++;
@@ -634,6 +745,9 @@ module channel_estimator_tb;
     foreach (stall_after_words[s]) begin
       if (response_seen >= stall_after_words[s] && c <= stall_until[s]) response_out_ready = 1'b0;
     end
+    foreach (response_stall_start[s]) begin
+      if (c >= response_stall_start[s] && c < response_stall_start[s] + response_stall_length[s]) response_out_ready = 1'b0;
+    end
   endtask
 
   // Checks
@@ -644,6 +758,7 @@ module channel_estimator_tb;
   int response_cycles_max = 0;
   bit response_cycles_seen = 1'b0;
   int queued_cycles_max = 0;
+  int queued_frames = 0;
   int frame_position = 0;
   int reply_position = 0;
   int last_stall = -1000000;
@@ -692,6 +807,11 @@ module channel_estimator_tb;
     bit queued;
 
     word = {response_out_last, response_out_tag, response_out_data};
+    foreach (quiet_from[q]) begin
+      if (response_out_valid && c >= quiet_from[q] && c <= quiet_until[q]) begin
+        fail($sformatf("response_out_valid in cycle %0d, where no word may be offered (cycles %0d to %0d)", c, quiet_from[q], quiet_until[q]));
+      end
+    end
     if (held && !reset_window(c)) begin
       if (!response_out_valid) fail("response_out_valid fell before the word was accepted");
       else if (word != held_word) fail($sformatf("response word changed while held: %09h to %09h", held_word, word));
@@ -732,6 +852,7 @@ module channel_estimator_tb;
           // The limit holds for frames that found the response path idle. A frame
           // whose pilots came while an earlier response was still due waits for it
           // by design, so we only report its time.
+          if (queued) queued_frames++;
           if (queued && c - start > queued_cycles_max) queued_cycles_max = c - start;
           if (last_stall < start && !queued) begin
             if (c - start > RESPONSE_LIMIT) fail($sformatf("response took %0d cycles from its last pilot", c - start));
@@ -824,6 +945,23 @@ module channel_estimator_tb;
     end
   endfunction
 
+  // End of each case but the last in a list
+  function automatic void check_segment(int c);
+    if (segment_checked >= segment_end.size() - 1 || c != segment_end[segment_checked]) return;
+    if (body_seen != segment_body[segment_checked]) begin
+      fail($sformatf("%s: %0d of %0d expected body words seen by its end", segment_name[segment_checked], body_seen, segment_body[segment_checked]));
+    end
+    if (response_seen != segment_responses[segment_checked]) begin
+      fail($sformatf("%s: %0d of %0d expected response words seen by its end", segment_name[segment_checked], response_seen,
+                     segment_responses[segment_checked]));
+    end
+    if (pilot_next != segment_pilots[segment_checked]) begin
+      fail($sformatf("%s: %0d of %0d pilot words accepted by its end", segment_name[segment_checked], pilot_next, segment_pilots[segment_checked]));
+    end
+    $display("case %s ends at cycle %0d with %0d errors so far", segment_name[segment_checked], c, errors);
+    segment_checked++;
+  endfunction
+
   // End of run
   task automatic finish_run();
     if (body_seen != body_expected.size() && from_files) begin
@@ -849,7 +987,7 @@ module channel_estimator_tb;
     if (latency_seen) $display("FIGURE body_latency_cycles %0d", latency_figure);
     if (delays_ready_seen) $display("FIGURE delays_ready_cycles %0d", delays_ready_max);
     if (response_cycles_seen) $display("FIGURE response_cycles %0d", response_cycles_max);
-    if (queued_cycles_max > 0) $display("frames queued behind an earlier response took up to %0d cycles", queued_cycles_max);
+    if (queued_frames > 0) $display("%0d frames queued behind an earlier response took up to %0d cycles", queued_frames, queued_cycles_max);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
@@ -860,7 +998,7 @@ module channel_estimator_tb;
 
   initial begin
     if ($value$plusargs("case=%s", run_name)) begin
-      load_case(run_name);
+      load_cases(run_name);
     end
     else if ($value$plusargs("test=%s", test_name)) begin
       run_name = test_name;
@@ -886,6 +1024,7 @@ module channel_estimator_tb;
         check_body(cycle);
       end
       track_input(cycle, sample_in_valid, sample_in_frame, sample_in_data);
+      check_segment(cycle);
       if (cycle == end_cycle) finish_run();
       cycle++;
     end
