@@ -11,29 +11,46 @@ LOGS := $(WORK)/logs/sky130hd/channel_estimator/$(VARIANT)
 MACROS := $(WORK)/macros
 VIEWS := $(WORK)/views
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES) MACRO_DIR=$(MACROS)
+  WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES) MACRO_DIR=$(MACROS) \
+  KLAYOUT_TECH_FILE=$(MACROS)/sky130hd.lyt FILL_CONFIG=$(MACROS)/fill.json
 OPENROAD := openroad -no_init -no_splash -exit
 SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
 RTL := $(wildcard rtl/*.sv) design.json
 SDC := constraints/channel_estimator.sdc
-FLOORPLAN_SCRIPTS := flow/plan.tcl flow/objects.tcl flow/pins.tcl flow/floorplan.tcl flow/tapcell.tcl \
+FLOORPLAN_SCRIPTS := flow/plan.tcl flow/objects.tcl flow/kept_nets.tcl flow/pins.tcl flow/floorplan.tcl flow/tapcell.tcl \
   flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/padding.tcl
 
-.PHONY: all macros synth floorplan place cts grt route final views signoff early check power-sources pictures ci clean
+.PHONY: all macros synth floorplan place cts grt route eco final views signoff early check power-sources pictures ci clean
 
 all: final
 
 # Run-time SRAM views
 # The LEF pins get an antenna gate area so that the router protects the nets into them,
 # and the Liberty loses the 0.04 ns slew limit that the SDC replaces with its own.
-macros: $(foreach macro,$(SRAM_MACROS),$(MACROS)/$(macro).lef $(MACROS)/$(macro).lib)
+macros: $(foreach macro,$(SRAM_MACROS),$(MACROS)/$(macro).lef $(MACROS)/$(macro).lib) \
+  $(MACROS)/sky130hd.lyt $(MACROS)/fill.json
 
 $(MACROS)/%.lef: $(SRAM_DIR)/lef/%.lef
 	mkdir -p $(MACROS)
 	sed -e 's/^VERSION 5.4 ;/VERSION 5.7 ;/' -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# The stock layer map has no entry for the fill of the metal layers, so KLayout put it on
+# layers of its own. The copy maps it to the kit's fill datatype 28 on each metal's mask
+# layer. Fill stops at met4, because met5 belongs to the chip grid.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+FILL_LAYERS := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+
+$(MACROS)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt
+	mkdir -p $(MACROS)
+	sed -e "s|<layer-map>layer_map('areaid.analog|<layer-map>layer_map($(FILL_LAYERS);'areaid.analog|" $< > $@
+	grep -q "met4.FILL : 51/28" $@
+
+$(MACROS)/fill.json: $(PLATFORM_DIR)/fill.json
+	mkdir -p $(MACROS)
+	python3 -c "import json, sys; rules = json.load(open(sys.argv[1])); del rules['layers']['met5']; json.dump(rules, open(sys.argv[2], 'w'), indent=1)" $< $@
 
 $(MACROS)/%.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(MACROS)
@@ -58,6 +75,7 @@ $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS)))
 $(eval $(call content_stamp,place,$(PLACE_SCRIPTS)))
 $(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/cts.tcl flow/padding.tcl))
 $(eval $(call content_stamp,grt,flow/route.tcl flow/antenna.tcl))
+$(eval $(call content_stamp,eco,flow/eco_repair.tcl flow/route.tcl))
 $(eval $(call content_stamp,final,flow/final_supplies.tcl))
 
 FORCE:
@@ -91,20 +109,27 @@ grt: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
 	$(ORFS) do-5_1_grt
 
-route: $(RESULTS)/5_route.odb
+route: $(RESULTS)/5_3_fillcell.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# Repair against the extracted routed wires: slew, load, the last timing misses and antennas
+eco: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(RESULTS)/5_4_eco.odb $@
+	$(ORFS) do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds
 
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final | macros
 	$(ORFS) do-finish do-gds
 	DATABASE=$(RESULTS)/6_final.odb FLOW_DIR=$(CURDIR)/flow $(OPENROAD) flow/final_supplies.tcl
 
 # Layout pictures of the placed and the final design
 PICTURES := $(WORK)/pictures
-PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 PICTURE_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   $(foreach macro,$(SRAM_MACROS),$(MACROS)/$(macro).lef)
 KLAYOUT_PICTURE := klayout -zz -r scripts/layout_picture.py -rd layer_properties=$(PLATFORM_DIR)/sky130hd.lyp
@@ -146,12 +171,13 @@ early: $(RESULTS)/3_place.odb
 
 # The whole sign-off, then the project's own checks on the same build
 signoff: $(RESULTS)/6_final.gds
-	signoff run signoff/channel_estimator.toml
-	$(MAKE) -k check-kept check-reset-x check-scan targets
+	status=0; signoff run signoff/channel_estimator.toml || status=1; \
+	$(MAKE) -k check-kept check-li1 check-reset-x check-scan targets || status=1; exit $$status
 
 # The test command: sign-off of the sources, then the flow through placement and its checks
 ci:
 	signoff run signoff/channel_estimator.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) synth
 	$(MAKE) check-kept check check-reset-x early
 
 clean:
@@ -162,10 +188,15 @@ clean:
 SCAN_DATABASE ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,$(RESULTS)/$(stage).odb)) \
   $(RESULTS)/3_place.odb)
 
-.PHONY: check-kept check-reset-x check-scan
+.PHONY: check-kept check-li1 check-reset-x check-scan
 
-check-kept: $(RESULTS)/1_synth.odb
+# The checks read what is built and build nothing themselves, so that a check of a damaged
+# file sees that file. A missing input fails the check.
+check-kept:
 	scripts/check_kept_nets $(RESULTS)/1_2_yosys.v
+
+check-li1:
+	scripts/check_li1 $(RESULTS)/6_final.def
 
 check-reset-x:
 	scripts/reset_xsim

@@ -1,7 +1,7 @@
 Channel estimator integration notes
 ===================================
 
-The channel estimator is a hard block of 1,583.32 by 2,487.76 um with its
+The channel estimator is a hard block of 1,617.82 by 2,487.76 um with its
 long edge to the west. The FFT and equalizer block abuts that edge, and all
 four wide buses cross the boundary there, the sample bus included. Clock,
 reset and scan enter on the south edge. The block uses li1 to met4 for
@@ -253,8 +253,21 @@ The chip may reset the block alone. The FFT and equalizer block then keeps
 running, and the interface specification gives what it sees. Note that a
 response frame in progress is cut off without ``last``. The equalizer must
 drop a partial frame, and the simplest way is to give both blocks the same
-reset. The host must also write the phasor table after power-up and before
-the first pilot frame.
+reset.
+
+After every reset of the block, the power-on reset included, the decoder
+discards words on the pilot interface up to and including the first one with
+``pilot_in_last`` high, even when nothing was in flight. The sender must
+therefore open with the one-word flush packet that the interface
+specification gives (section Pilots and configuration in), which the decoder
+drops. A sender that leaves it out is not told of the loss. Its first packet
+disappears without an error count or a reply, and at power-up that packet is
+usually the phasor table, so every solve would read a table that was never
+written. A sender that shares our reset sends the flush as its first word. A
+sender that does not must be told of our reset, and it sends the flush once
+the packet it has in progress is finished. The flush is harmless in that
+case too. The host then writes the phasor table, before the first pilot
+frame.
 
 
 Scan at the boundary

@@ -168,6 +168,26 @@ For each lag *L* = 0 to 255 the correlator forms ::
 where ``r(i)`` is header window sample *i* with 12-bit I and Q. The sum is at
 most 255 x 2,048 in magnitude, below 2^19, and ``P`` is below 2^31.
 
+Lag 255 is corrected before it is squared ::
+
+   C'(255) = sat20(C(255) - ((C(0) * 10603) >>> 14))     (I and Q alike)
+
+and ``P(255)`` is formed from ``C'(255)``. The reason is the header's
+period. Since ``h(n + 255) = h(n)`` for *n* up to 164, a path at delay 0
+lines up with 165 of the 255 chips at lag 255 as well as with all of them at
+lag 0. A direct path therefore leaves an alias of 165/255 of its amplitude,
+about 42% of its power, at lag 255, where there is no path. The alias of a
+path at any other delay *d* falls at *d* + 255, beyond the lags we compute.
+Uncorrected, the alias passes the threshold like a path, and with eight real
+paths it takes a slot and shuts out the weakest. In the testbench case
+direct_path, a direct path of gain 0.9 and seven echoes of 0.5 down to 0.33
+give lag 255 a power of 30.2 million against 11.4 million for the weakest
+echo, at a threshold of 4.2 million. Corrected, lag 255 falls to 0.09
+million. The factor
+10,603 / 2^14 is 0.6472, close to 165/255. The correlator keeps lag 0's sums
+from its readout and forms the product in the stages before lag 255 is read
+out, so the correction adds no cycle to the schedule.
+
 The lanes work on ``LANES`` consecutive lags at a time. In a group starting at
 lag *L0*, step *m* reads ``r(L0 + m)`` and broadcasts it, and lane *j* adds it
 with chip ``h(m - j)`` while 0 <= *m* - *j* <= 254. A group takes
@@ -246,10 +266,14 @@ discards the results in flight.
 Gain solver
 ~~~~~~~~~~~
 
-A solve starts when a full pilot bank is waiting, the response generator is
-not reading the phasor table (``response_busy`` low), no phasor table packet
-is in progress and the previous solve's response has started. Up to two full
-banks can wait, and they are solved in the order they filled. In the first
+A solve starts when a full pilot bank is waiting, no phasor table packet is
+in progress and the previous solve's response has made its last phasor read.
+The solve and the response both read the phasor table, which has one port.
+After a solve the solver therefore waits until it has seen ``response_busy``
+rise and then fall (section `Response generator`_). A response held back by
+``response_out_ready`` holds the next solve too, however long it takes
+(section `Cycle budgets`_). Up to two full banks can wait, and they are
+solved in the order they filled. In the first
 cycle in which ``solve_busy`` is high, the solver takes a snapshot of
 ``valid_i`` and ``d_i`` for the eight slots and of the ``gain_scale``
 register.
@@ -431,7 +455,11 @@ pulses one cycle after the parser takes the first word of a pilot frame,
 which may be some cycles after its acceptance. ``bank_ready`` hands a bank to
 the solver only once the 128th word is in the RAM, and ``bank_release``
 frees the banks in the order they were handed over. The decoder fills the
-other bank next.
+other bank next. While both banks hold frames that the solver has not
+released, the first word of the next pilot frame waits at the head of the
+buffer until ``bank_release``, so ``pilot_in_ready`` is low from the cycle
+after the buffer fills (the interface specification, section Pilots and
+configuration in).
 
 Configuration packets write the shadow registers and the phasor table and
 request status replies. A register packet's words are staged, and the commit
@@ -597,13 +625,34 @@ a response frame back. Since a frame's solve and response end before the
 next frame's last pilot, a solve does not wait for the previous response in
 steady state.
 
+Back-pressure on ``response_out`` stretches a response by the cycles in
+which ``response_out_ready`` is low, less the few that the eight-word output
+buffer absorbs. Because the next solve starts only at the response's last
+phasor read, the equalizer can hold a frame's response back for about 6,600
+cycles in all before the next frame's solve has to wait. Beyond that the
+delay passes on to the next response, and each frame without back-pressure
+wins back about 6,650 cycles. The pilots wait only when both banks are still
+held as a pilot frame begins. For frame *n* + 2, whose first pilot comes
+83,873 cycles after frame *n*'s last, solve *n* + 1 must still be running
+then. It ends about 35,346 + 5,093 cycles after frame *n*'s last pilot plus
+the back-pressure on response *n*, so the pilots wait only beyond about
+43,400 cycles of back-pressure in one response, or a backlog of that size
+built up over several frames. In the testbench case long_stall,
+``response_out_ready`` is low for 10,000 cycles in four stretches during one
+response and for 8,000 during the next. The two solves after them wait, their
+frames take up to 45,869 cycles from the last pilot to the last response
+word, and the fourth frame's response is back at 35,172 cycles.
+
 
 Clocking
 --------
 
 There is one clock, ``clk_core``, which enters on the south edge. There are
 no generated or divided clocks and nothing is asynchronous. The macros'
-``clk0`` pins are leaves of the same tree as the flops.
+``clk0`` pins are leaves of the same tree as the flops. A ``clkbuf_16``
+beside the pin drives the tree, because the wire from the south edge to the
+tree's first buffer near the middle of the block is about a millimetre long
+(its slew at ss was 1.5 ns on the port's own driver).
 
 Bulk datapath registers sit behind clock gates, one per unit and one per
 correlator lane (14 at 10 lanes), through the ``clock_gate`` wrapper on ``sky130_fd_sc_hd__sdlclkp_4``.
@@ -718,8 +767,10 @@ Core size
 
 The width is set by the south row. Three delay-line macros of 455.3 um and
 two 40 um channels between them take 1,445.9 um. At the west end a corridor of
-117.18 um takes the 19 south-edge pins and the reset and scan port
-registers beside them. The core is 1,563.08 um wide.
+151.68 um takes the 19 south-edge pins, the clock's root buffer and the reset
+and scan port registers beside them. The core is 1,597.58 um wide, which puts
+its east edge on the 6.9 um grid and sets the utilization at 45% (see
+Utilization).
 
 The height is the two macro rows plus the east column and its channels. Each
 macro's top edge sits 0.8 um above a line of the 6.9 um global-routing grid,
@@ -748,11 +799,13 @@ the die edge is a whole grid column.
 
 The first floorplan had a core of 1,525 by 2,380 um, on which run 03
 measured a utilization of 48.6%, above the 45% target. The core is now
-1,563.08 by 2,469.76 um (3.86 mm²), with the long edge west and a ratio of
-1.58. The extra width went into the west corridor and most of the extra
-height into the channel under PH2. The core is inset from the die by 10.12 um on the
+1,597.58 by 2,469.76 um (3.95 mm²), with the long edge west and a ratio of
+1.55. The extra width went into the west corridor and most of the extra
+height into the channel under PH2. The routed layout of run 10, on a core of
+1,563.08 um, measured 46.8%, so the core was widened by five grid columns
+(34.5 um). The core is inset from the die by 10.12 um on the
 west and east, 8.16 um on the south and 9.84 um on the north, which makes the
-die 1,583.32 by 2,487.76 um. The inset on the north, east and south matters
+die 1,617.82 by 2,487.76 um (4.025 mm²). The inset on the north, east and south matters
 because the idle port-1 inputs (``clk1``, ``csb1``, ``addr1``) lie on macro
 faces that point at the block edge and can only be reached from outside the
 macro. Their tie nets run in that strip.
@@ -775,23 +828,26 @@ table gives the lower-left corners that result.
    ====  ============================  =======  ===================  =================
    Name  Instance                      Orient.  Position             Lower left (um)
    ====  ============================  =======  ===================  =================
-   PH0   ``u_phasor_table/u_macro_0``  MY       north row, west      127.30, 2031.46
-   PH1   ``u_phasor_table/u_macro_1``  R0       north row, middle    622.60, 2031.46
-   PH2   ``u_phasor_table/u_macro_2``  R0       north row, east      1117.90, 2031.46
-   PI    ``u_pilot_ram/u_macro``       R0       east column, top     1093.42, 1500.80
-   PR    ``u_profile_ram/u_macro``     R0       east column, middle  1093.42, 1038.50
-   HW    ``u_header_window/u_macro``   R0       east column, bottom  890.10, 557.16
-   DL0   ``u_delay_line/u_macro_0``    R180     south row, west      127.30, 9.74
-   DL1   ``u_delay_line/u_macro_1``    MX       south row, middle    622.60, 9.74
-   DL2   ``u_delay_line/u_macro_2``    MX       south row, east      1117.90, 9.74
+   PH0   ``u_phasor_table/u_macro_0``  MY       north row, west      161.80, 2031.46
+   PH1   ``u_phasor_table/u_macro_1``  R0       north row, middle    657.10, 2031.46
+   PH2   ``u_phasor_table/u_macro_2``  R0       north row, east      1152.40, 2031.46
+   PI    ``u_pilot_ram/u_macro``       R0       east column, top     1127.92, 1500.80
+   PR    ``u_profile_ram/u_macro``     R0       east column, middle  1127.92, 1038.50
+   HW    ``u_header_window/u_macro``   R0       east column, bottom  924.60, 557.16
+   DL0   ``u_delay_line/u_macro_0``    R180     south row, west      161.80, 9.74
+   DL1   ``u_delay_line/u_macro_1``    MX       south row, middle    657.10, 9.74
+   DL2   ``u_delay_line/u_macro_2``    MX       south row, east      1152.40, 9.74
    ====  ============================  =======  ===================  =================
 
 Channels
 ~~~~~~~~
 
 The 40 um channels between the macros of the north and south rows are
-covered by soft placement blockages and carry wires, buffers and the tie
-cells of the idle port-1 pins that face them. Each east macro has about 70
+covered by soft placement blockages during global placement, so that they
+carry wires, buffers, spare cells and the tie cells of the idle port-1 pins
+that face them. The blockages are removed before legalization, which leaves
+the spares where they were put and gives later antenna diodes room near the
+SRAM pins. Each east macro has about 70
 data and port-0 pins on its south face, and they leave westward through the
 channel below it. A channel of *w* um holds 1.47 *w* met3 tracks, and we keep
 met3 use at 80% or less. That gives at least 60 um (88 tracks) under PI and
@@ -835,17 +891,17 @@ grown by its 4 um keep-out. The target is 45%.
 ==================================  =====
 Area                                mm²
 ==================================  =====
-Core, 1,563.08 x 2,469.76 um        3.860
+Core, 1,597.58 x 2,469.76 um        3.946
 Macros                              1.886
 Keep-out rings of 4 um              0.049
-Available                           1.926
-Standard cells at 45%               0.867
+Available                           2.011
+Standard cells at 45%               0.905
 ==================================  =====
 
-At 45% this core holds 0.867 mm² of cells. Run 05 placed about 0.81 mm²
-of cells at 10 lanes on the first core, which would be 42% here. The
-floorplan check computes the figure on the placed design. It has not been
-measured on this core yet.
+At 45% this core holds 0.905 mm² of cells. The routed layout of run 10 had
+0.902 mm² (46.8% of the narrower core's 1.927 mm²), which would be 44.8% here.
+The floorplan check computes the figure on the placed design, and the targets
+table gives it for the final layout.
 
 Power grid
 ~~~~~~~~~~
@@ -899,6 +955,7 @@ a driver and at least one load.
    ==================  =====================  =================================
    ``delay_tracker``   ``slot_drop[7:0]``     change a, drop term and miss
                                               input
+   ``delay_tracker``   ``slot_load[7:0]``     change a, miss clear
    ``delay_tracker``   ``tracker_update``     change a, miss enable
    ``delay_tracker``   ``tracker_reset``      changes a and b, clearing
    ``packet_decoder``  ``pilot_start``        change b, set term
@@ -918,12 +975,26 @@ publication at which it is below the threshold. Each slot gets a miss flop
 that is written only at a publication or in reset and holds in between ::
 
    confirmed_drop[i] = slot_drop[i] & miss[i]
-   miss[i] <= slot_drop[i] & ~miss[i]      when tracker_update | tracker_reset
+   miss[i] <= slot_drop[i] & ~slot_load[i]     when tracker_update | tracker_reset
 
 ``confirmed_drop[i]`` replaces ``slot_drop[i]`` at the selection logic, which
-reads nothing else. For a slot below the threshold in two frames, the first
-publication sets ``miss`` and keeps the slot, and the second drops it and
-clears ``miss``. A slot above the threshold, or invalid, clears ``miss``.
+reads nothing else. ``slot_load[i]`` is the strobe that loads slot *i* with a
+new path in step 2 or step 3 of the publication. It is high only in the
+``tracker_update`` cycle and follows the selection, so in A1 it already
+reflects ``confirmed_drop``.
+
+For a slot below the threshold in two frames, the first publication sets
+``miss`` and keeps the slot, and the second drops it. A slot above the
+threshold clears ``miss``. A slot that is loaded clears it too, whatever
+``slot_drop`` says, so a path never inherits the miss of the path it
+replaces. That matters in step 3, where the weakest slot is often one in the
+frame of its first miss. Without the clear, the new path would be dropped if
+its own first frame were also below the threshold. After the second miss the
+slot is either refilled, which clears ``miss``, or left invalid with ``miss``
+still set. That is harmless, because an invalid slot has ``slot_drop`` at 0,
+so its ``confirmed_drop`` is 0 and the next publication clears ``miss``.
+``miss_next`` therefore needs no ``~miss[i]`` term, and one mux per slot
+still forms it.
 
 .. table:: Change a on paper
 
@@ -935,23 +1006,19 @@ clears ``miss``. A slot above the threshold, or invalid, clears ``miss``.
    ``mux2_1``     8      ``confirmed_drop[i]``: A0 = 0, A1 = ``slot_drop[i]``,
                          S = ``miss[i]``
    ``mux2_1``     8      ``miss_next[i]``: A0 = ``slot_drop[i]``, A1 = 0, S =
-                         ``miss[i]``
+                         ``slot_load[i]``
    ``mux2_1``     1      ``miss_enable``: A0 = ``tracker_update``, A1 = 1, S =
                          ``tracker_reset``
    Total          25
    =============  =====  ======================================================
 
-The enable term is shared by all eight flops, and that is what keeps the
-change under 30. During reset the enable is high. The slots are invalid after
+The change takes 25 spare cells, 17 muxes and 8 flops, five under the limit
+of 30. The enable term is shared by all eight flops, and that is what keeps
+the count down. During reset the enable is high. The slots are invalid after
 the first reset cycle, the registered ``slot_drop`` is 0 after the second,
 and ``miss`` is 0 after the third, which is why ``rst_n`` must stay low for
-three cycles. Clearing ``miss`` also for a slot that is
-replaced in step 3 would take another gate per slot and ``slot_new`` as a
-kept net, 33 cells in all. We accept that a slot replaced in the frame of its
-first miss passes the miss to the new path, which is then dropped if its
-first frame is also below the threshold. The 17 muxes and 8 flops come from
-the clusters nearest the tracker, and the 5 by 5 squares around it hold at
-least 25 of each.
+three cycles. The 17 muxes and 8 flops come from the clusters nearest the
+tracker, and the 5 by 5 squares around it hold at least 25 of each.
 
 Change b, late pilot flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -994,6 +1061,31 @@ only on a set outside reset. The flag is cleared in the first reset cycle.
 The cells come from the clusters next to the decoder. ``tracker_reset`` is
 the tracker's kept reset register, which has the same timing as the
 decoder's own.
+
+Tests of the respin
+~~~~~~~~~~~~~~~~~~~
+
+A1 is not built yet, and none of these tests has been run. Each needs the
+reference model and the testbench to take the B stepping's rules as an
+option of the case.
+
+.. table:: Planned tests of the B stepping
+
+   ==============================  ==============================================
+   Test                            What it must show
+   ==============================  ==============================================
+   Drop after two misses           A path below the threshold in one frame keeps
+                                   its slot, and one below it in two consecutive
+                                   frames is dropped at the second publication.
+   Replacement on a first miss     Eight paths hold the slots, and the weakest
+                                   falls below the threshold in frame *n* while
+                                   a stronger new path replaces it there. The
+                                   new path falls below the threshold in frame
+                                   *n* + 1 and must keep its slot for that frame.
+   Late pilot flag                 A pilot frame that starts during a solve sets
+                                   bit 31 of status word 1, the next reply
+                                   reports it, and the reply after that reads 0.
+   ==============================  ==============================================
 
 
 Verification figures

@@ -62,6 +62,14 @@ if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
   }
   global_route -congestion_iterations 30 -verbose
 }
+
+# The diodes load nets that repair_design had already judged, so it runs once more, at the
+# flow's slew and load margins, and the nets it changed are routed again.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # Figures at global-route parasitics

@@ -48,8 +48,9 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky
   sky130_fd_sc_hd__dfbbn_1 sky130_fd_sc_hd__dfbbn_2 sky130_fd_sc_hd__dfrtn_1
 
 # Floorplan
-export DIE_AREA = 0 0 1583.32 2487.76
-export CORE_AREA = 10.12 8.16 1573.2 2477.92
+export DIE_AREA = 0 0 1617.82 2487.76
+export CORE_AREA = 10.12 8.16 1607.7 2477.92
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/kept_nets.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO = 4 4
@@ -73,6 +74,11 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN ?= 0.15
+
+# Every repair_design keeps 20% off the slew and load limits. The diodes of the antenna
+# repair and the routed wires came on top of the estimates and broke both by up to 30%.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN ?= 0.05
 
 # Routing

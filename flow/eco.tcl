@@ -58,6 +58,6 @@ proc eco_route {} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt
   global_connect
 }

@@ -2,15 +2,6 @@
 
 source $::env(FLOW_DIR)/padding.tcl
 
-# The channels' soft blockages have done their work in global placement. The legalizer keeps
-# everything but buffers out of them, so antenna diodes for the SRAM pins deep in the east
-# channels could not be placed (DPL-0036). From here on the channels take any cell.
-foreach blockage [[ord::get_db_block] getBlockages] {
-  if {[$blockage isSoft]} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
-
 # The tree's non-default rules are taken off its nets, because repair after global routing
 # can stop with GRT-0183 (heap underflow) on a clock net that carries one.
 foreach net [[ord::get_db_block] getNets] {

@@ -5,6 +5,14 @@ source $::env(FLOW_DIR)/objects.tcl
 set block [ord::get_db_block]
 set swapped 0
 
+# Held nets (see kept_nets.tcl) are released. Their registers are replaced here and join a
+# scan chain after placement, which gives them a reader, and the dead-logic removal has run.
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+  }
+}
+
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^sky130_fd_sc_hd__dfxtp_(\d)$} $master_name -> drive]} {
@@ -15,6 +23,8 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK Q} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  # A held register is released, and its scan twin is not held.
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 
   # The register keeps its name, so equivalence matches it to the RTL.

@@ -11,12 +11,12 @@ set ::spare_masters {
 set block [ord::get_db_block]
 set ::spare_clock_net [port_net clk_core]
 
-# Row area of each square, as a list of row pieces clipped to it
+# Rows whose lower edge lies in a square, clipped to it
 proc square_rows {left bottom right top} {
   set pieces {}
   foreach row [[ord::get_db_block] getRows] {
     lassign [row_box $row] row_left row_bottom row_right row_top
-    if {$row_bottom < $bottom || $row_top > $top || $row_right <= $left || $row_left >= $right} {
+    if {$row_bottom < $bottom || $row_bottom >= $top || $row_right <= $left || $row_left >= $right} {
       continue
     }
     lappend pieces [list [expr {max($left, $row_left)}] $row_bottom [expr {min($right, $row_right)}] $row_top]
@@ -29,47 +29,45 @@ proc row_box {row} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-# Soft blockages hold buffers only, so no spare goes there.
-proc in_soft_blockage {x y} {
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    if {![$blockage isSoft]} {
-      continue
-    }
-    set box [$blockage getBBox]
-    if {$x >= [um [$box xMin]] && $x <= [um [$box xMax]] && $y >= [um [$box yMin]] && $y <= [um [$box yMax]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Point on a row piece nearest the square's centre, or nothing if the square has too little row
-proc cluster_site {left bottom right top} {
+# Cell origins of one cluster in a square, nearest its centre first. A cluster runs on along
+# the row and wraps onto the next piece of row in the square, so that thin strips beside the
+# SRAM keep-outs get one too. Nothing is returned when the square's rows can't hold it.
+proc cluster_sites {left bottom right top widths} {
   set centre_x [expr {($left + $right) / 2}]
   set centre_y [expr {($bottom + $top) / 2}]
-  set row_area 0.0
-  set best {}
-  set best_distance 1e9
+  set margin 1.38
+  set ranked {}
   foreach piece [square_rows $left $bottom $right $top] {
     lassign $piece piece_left piece_bottom piece_right piece_top
-    if {$piece_right - $piece_left < 20.0 || [in_soft_blockage [expr {($piece_left + $piece_right) / 2}] $piece_bottom]} {
-      continue
+    set x [expr {min(max($centre_x, $piece_left), $piece_right)}]
+    lappend ranked [list [expr {abs($x - $centre_x) + abs($piece_bottom - $centre_y)}] $piece]
+  }
+  set sites {}
+  set next 0
+  foreach entry [lsort -real -index 0 $ranked] {
+    lassign [lindex $entry 1] piece_left piece_bottom piece_right piece_top
+    set usable_left [expr {$piece_left + $margin}]
+    set usable_right [expr {$piece_right - $margin}]
+    set length 0.0
+    for {set i $next} {$i < [llength $widths]} {incr i} {
+      set length [expr {$length + [lindex $widths $i]}]
     }
-    set row_area [expr {$row_area + ($piece_right - $piece_left) * ($piece_top - $piece_bottom)}]
-    set x [expr {min(max($centre_x, $piece_left + 10.0), $piece_right - 10.0)}]
-    set distance [expr {abs($x - $centre_x) + abs($piece_bottom - $centre_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best [list [expr {$x - 10.0}] $piece_bottom]
+    set x [expr {min(max($centre_x - $length / 2, $usable_left), $usable_right - $length)}]
+    set x [expr {max($x, $usable_left)}]
+    set x [expr {ceil($x / 0.46 - 1e-6) * 0.46}]
+    while {$next < [llength $widths] && $x + [lindex $widths $next] <= $usable_right} {
+      lappend sites [list $x $piece_bottom]
+      set x [expr {$x + [lindex $widths $next]}]
+      incr next
+    }
+    if {$next == [llength $widths]} {
+      return $sites
     }
   }
-  if {$row_area < 0.25 * ($right - $left) * ($top - $bottom)} {
-    return {}
-  }
-  return $best
+  return {}
 }
 
-proc add_spare_cluster {index x y} {
+proc add_spare_cluster {index sites} {
   set block [ord::get_db_block]
   set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] spare_tie_$index]
   set tie_net [odb::dbNet_create $block spare_tie_low_$index]
@@ -93,58 +91,61 @@ proc add_spare_cluster {index x y} {
   }
 
   # The gates and their tie are held, and the flop is left free for the tree builder.
-  foreach inst $cells {
-    $inst setLocation [dbu $x] [dbu $y]
+  foreach inst $cells site $sites {
+    $inst setLocation [dbu [lindex $site 0]] [dbu [lindex $site 1]]
     $inst setPlacementStatus PLACED
     if {![string match *sedfxtp* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
     }
-    set x [expr {$x + [um [[$inst getMaster] getWidth]]}]
   }
 }
 
 # One cluster a square
+set widths {}
+foreach master_name [list sky130_fd_sc_hd__conb_1 {*}$::spare_masters] {
+  lappend widths [lindex [master_size $master_name] 0]
+}
+set cluster_area 0.0
+foreach width $widths {
+  set cluster_area [expr {$cluster_area + $width * 2.72}]
+}
 lassign [core_box] core_left core_bottom core_right core_top
-set sites {}
+set squares {}
 for {set bottom $core_bottom} {$bottom < $core_top} {set bottom [expr {$bottom + $spare_square}]} {
   for {set left $core_left} {$left < $core_right} {set left [expr {$left + $spare_square}]} {
-    set site [cluster_site $left $bottom [expr {min($left + $spare_square, $core_right)}] \
+    set square [list $left $bottom [expr {min($left + $spare_square, $core_right)}] \
       [expr {min($bottom + $spare_square, $core_top)}]]
-    if {[llength $site]} {
-      lappend sites $site
+    set sites [cluster_sites {*}$square $widths]
+    if {[llength $sites]} {
+      add_spare_cluster [llength $squares] $sites
+      lappend squares $square
+    } elseif {[llength [square_rows {*}$square]]} {
+      puts "spares: square at [lrange $square 0 1] has rows but no room for a cluster"
     }
   }
 }
-set clusters 0
-foreach site $sites {
-  add_spare_cluster $clusters {*}$site
-  incr clusters
-}
+set clusters [llength $squares]
 
-# Further clusters, spread evenly a row above or below the first ones, until spares reach
-# the target share
-set cluster_area 0.0
-foreach inst [$block getInsts] {
-  if {[string match spare_*_0 [$inst getName]]} {
-    set master [$inst getMaster]
-    set cluster_area [expr {$cluster_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
-}
+# Further clusters, spread evenly over the squares, until spares reach the target share.
+# Each goes into the square's rows as if the first cluster's cells were a blockage.
 set cell_area [standard_cell_area]
 set spare_area [expr {$clusters * $cluster_area}]
 set missing [expr {$spare_target * $cell_area - $spare_area}]
 set extra [expr {max(0, int(ceil($missing / ($cluster_area * (1.0 - $spare_target)))))}]
-set extra [expr {min($extra, [llength $sites])}]
-set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set extra [expr {min($extra, $clusters)}]
+set placed_extra 0
 for {set i 0} {$i < $extra} {incr i} {
-  lassign [lindex $sites [expr {int($i * [llength $sites] / $extra)}]] x y
-  set y_above [expr {$y + $row_height}]
-  if {[in_soft_blockage $x $y_above] || [in_soft_blockage [expr {$x + 60.0}] $y_above]} {
-    set y_above [expr {$y - $row_height}]
+  lassign [lindex $squares [expr {int($i * [llength $squares] / $extra)}]] left bottom right top
+  set sites [cluster_sites $left [expr {$bottom + 2.72}] $right $top $widths]
+  if {![llength $sites]} {
+    set sites [cluster_sites $left $bottom $right [expr {$top - 2.72}] $widths]
   }
-  add_spare_cluster $clusters $x $y_above
-  incr clusters
-  set spare_area [expr {$spare_area + $cluster_area}]
+  if {[llength $sites]} {
+    add_spare_cluster $clusters $sites
+    incr clusters
+    incr placed_extra
+    set spare_area [expr {$spare_area + $cluster_area}]
+  }
 }
 set cell_area [standard_cell_area]
 
@@ -166,4 +167,4 @@ foreach inst $held {
 }
 
 puts [format "spares: %d clusters (%d extra), %.0f um2, %.2f%% of %.0f um2 cell area" \
-  $clusters $extra $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+  $clusters $placed_extra $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]

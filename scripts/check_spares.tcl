@@ -111,7 +111,7 @@ set share [expr {100.0 * $spare_area / $cell_area}]
 verdict [expr {$share >= 2.0 && $share <= 4.0}] [format "spare area %.0f um2 is %.2f%% of %.0f um2 standard cells, bounds 2 to 4%%" \
   $spare_area $share $cell_area]
 
-# Rows where a spare can stand: every row less the SRAM keep-outs and the channel blockages.
+# Rows where a spare can stand: every row less the SRAM keep-outs and any blockage.
 # A piece of row belongs to the square that holds its lower edge, as a spare belongs to the
 # square that holds its origin.
 set obstacles {}
@@ -157,17 +157,32 @@ foreach row [$block getRows] {
 # Squares of 100 um from the core's south-west corner. The squares cut short by the north
 # and east core edges are judged like whole ones, because they are the only squares over
 # those rows and joining them to a neighbour would let kits lie up to 163 um apart.
+# A square counts once it holds a piece of row long enough for the scan flop and a site on
+# either side (16.1 um). Slivers shorter than that, left by a keep-out just past a square's
+# edge, can't hold the kit and are counted apart.
 set square 100.0
+set shortest_piece 16.1
 lassign [core_box] core_left core_bottom core_right core_top
 set row_squares {}
+set sliver_squares {}
 foreach piece $pieces {
   lassign $piece left right bottom
   set row [expr {int(floor(($bottom - $core_bottom) / $square))}]
   for {set column [expr {int(floor(($left - $core_left) / $square))}]} \
       {$core_left + $column * $square < $right} {incr column} {
-    dict set row_squares "$column $row" 1
+    set square_left [expr {$core_left + $column * $square}]
+    set length [expr {min($right, $square_left + $square) - max($left, $square_left)}]
+    if {$length >= $shortest_piece} {
+      dict set row_squares "$column $row" 1
+    } else {
+      dict set sliver_squares "$column $row" 1
+    }
   }
 }
+foreach key [dict keys $row_squares] {
+  dict unset sliver_squares $key
+}
+puts "  [dict size $sliver_squares] squares hold only pieces of row under $shortest_piece um and are not judged"
 set held {}
 dict for {kind insts} $spares {
   foreach inst $insts {

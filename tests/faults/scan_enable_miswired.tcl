@@ -19,7 +19,7 @@ while {$flop eq "NULL"} {
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SCD"} {
       set flop [$iterm getInst]
-    } elseif {$pin eq "A" && [string match *buf* [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+)_} [[[$iterm getInst] getMaster] getName]]} {
       set next [[[$iterm getInst] findITerm X] getNet]
     }
   }

@@ -1,0 +1,143 @@
+# Repair on the routed database: slew, load, timing and antennas against extracted wires
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(FLOW_DIR)/route.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+
+proc extract_and_report {stage} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco_$stage.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco_$stage.spef
+  puts "eco figures $stage:"
+  report_tns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+}
+
+# Each net's pins, their places and cells, to find the nets whose wires no longer fit
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[[$inst getMaster] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc route_details {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
+}
+
+# Supply pins of cells added here, with the spares released, as global_connect skips them
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend held $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
+
+extract_and_report before
+
+# Repair with fillers out of the way
+set before {}
+foreach net [signal_nets] {
+  dict set before [$net getName] [net_signature $net]
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+repair_design_helper
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Only new and resized cells are legalized. The others are locked meanwhile, so that their
+# wires stay valid. Buffers from the placement's repair are FIRM, which the legalizer would
+# leave where they are, so a resized one is released.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set status [$inst getPlacementStatus]
+  set unchanged [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
+  if {$status eq "PLACED" && $unchanged} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {$status eq "FIRM" && !$unchanged && [[$inst getMaster] isCore]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco: [llength $locked] cells locked during legalization"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Old wires of every net whose pins changed or moved are removed, because the incremental
+# router keeps a wire whose pins moved.
+set rerouted 0
+foreach net [signal_nets] {
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [net_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+route_details
+
+# Antennas on the routed wires, a few rounds at most. A diode that can't be legalized
+# stops repair_antennas, which then leaves its net as it was.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log]
+  puts "eco: antenna round $round, $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  if {[catch {repair_antennas -iterations 1 -ratio_margin 10} message]} {
+    puts "eco: antenna repair stopped: $message"
+    break
+  }
+  route_details
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+connect_supplies
+check_placement -verbose
+
+extract_and_report after
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
