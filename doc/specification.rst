@@ -181,9 +181,11 @@ path at any other delay *d* falls at *d* + 255, beyond the lags we compute.
 Uncorrected, the alias passes the threshold like a path, and with eight real
 paths it takes a slot and shuts out the weakest. In the testbench case
 direct_path, a direct path of gain 0.9 and seven echoes of 0.5 down to 0.33
-give lag 255 a power of 30.2 million against 11.4 million for the weakest
-echo, at a threshold of 4.2 million. Corrected, lag 255 falls to 0.09
-million. The factor
+give lag 255 a power of 29.7 million against 11.0 million for the weakest
+echo, at a threshold of 4.2 million. Corrected, lag 255 falls to 0.11
+million. The direct path's phase of 46 degrees leaves a large alias in
+either part alone, so a correction lost from the real or the imaginary sum
+also fails the case. The factor
 10,603 / 2^14 is 0.6472, close to 165/255. The correlator keeps lag 0's sums
 from its readout and forms the product in the stages before lag 255 is read
 out, so the correction adds no cycle to the schedule.

@@ -378,7 +378,9 @@ def exclusion():
     return case
 
 
-DIRECT_EIGHT = [(0, 0.9 * np.exp(0.3j)), (19, 0.5 * np.exp(-1.6j)), (52, 0.46 * np.exp(2.4j)),
+# The direct path at 46 degrees splits its alias about evenly between I and Q, so a
+# correction missing from either one still leaves the alias above the path at 231.
+DIRECT_EIGHT = [(0, 0.9 * np.exp(0.8j)), (19, 0.5 * np.exp(-1.6j)), (52, 0.46 * np.exp(2.4j)),
                 (87, 0.42 * np.exp(-0.7j)), (126, 0.4 * np.exp(1.3j)), (163, 0.38 * np.exp(-2.5j)),
                 (198, 0.36 * np.exp(0.8j)), (231, 0.33 * np.exp(-2.0j))]
 
@@ -397,7 +399,9 @@ def direct_path():
     case.expected_slots = {0: delays, 1: delays}
     case.residual_limits = {1: 20.0}
     case.notes.append('without the correction of lag 255, its alias of the direct path would take a slot '
-                      'and shut out the path at 231. The last frame stops after body sample 299')
+                      'and shut out the path at 231. The direct path has a phase of 46 degrees, so the alias '
+                      'still takes that slot when only one of I and Q is corrected. The last frame stops '
+                      'after body sample 299')
     return case
 
 
