@@ -70,12 +70,12 @@ $(STAMPS)/$(1): FORCE
 	  elif cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call content_stamp,synth,$(RTL) $(SDC) flow/config.mk))
+$(eval $(call content_stamp,synth,$(RTL) $(SDC) flow/config.mk flow/canonicalize.tcl))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS)))
 $(eval $(call content_stamp,place,$(PLACE_SCRIPTS)))
 $(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/cts.tcl flow/padding.tcl))
 $(eval $(call content_stamp,grt,flow/route.tcl flow/antenna.tcl))
-$(eval $(call content_stamp,eco,flow/eco_repair.tcl flow/route.tcl))
+$(eval $(call content_stamp,eco,flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_antenna.tcl flow/route.tcl))
 $(eval $(call content_stamp,final,flow/final_supplies.tcl))
 
 FORCE:
@@ -118,7 +118,12 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 eco: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
+	  ECO_DATABASE=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef run
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_4_eco_antenna run
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
+	  ECO_DATABASE=5_4_eco.odb ECO_SPEF=5_4_eco_after.spef run
 	cp $(RESULTS)/5_4_eco.odb $@
 	$(ORFS) do-5_route.sdc
 

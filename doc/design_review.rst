@@ -192,3 +192,16 @@ on the specification as it then stood.
      - the count in the specification, section Respin, and the CI check of
        kept nets. The planned test "replacement on a first miss" has not been
        run, because A1 is not built
+   * - R17
+     - The respin cuts each slot's drop term from the selection logic. If A0
+       routes that net on li1 between two neighbouring cells, the wire stays
+       in A1, which keeps li1, and the new hold gate's output is shorted to
+       the old driver.
+     - high
+     - Signals are routed on met1 to met4 only (``MIN_ROUTING_LAYER`` is
+       met1), so li1 carries only the cells' own shapes and the via landings
+       on their pins. The project's li1 check reads the routed DEF and fails
+       on any li1 wire segment of a kept net or a net on a spare's pin.
+     - ``make check-li1``: run 10's routed layout has no li1 wire segment in
+       any of its 74,685 nets; a planted fault that moves solve_busy to li1
+       fails it

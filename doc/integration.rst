@@ -1,7 +1,7 @@
 Channel estimator integration notes
 ===================================
 
-The channel estimator is a hard block of 1,617.82 by 2,487.76 um with its
+The channel estimator is a hard block of 1,645.42 by 2,487.76 um with its
 long edge to the west. The FFT and equalizer block abuts that edge, and all
 four wide buses cross the boundary there, the sample bus included. Clock,
 reset and scan enter on the south edge. The block uses li1 to met4 for

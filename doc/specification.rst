@@ -769,9 +769,9 @@ Core size
 
 The width is set by the south row. Three delay-line macros of 455.3 um and
 two 40 um channels between them take 1,445.9 um. At the west end a corridor of
-151.68 um takes the 19 south-edge pins, the clock's root buffer and the reset
-and scan port registers beside them. The core is 1,597.58 um wide, which puts
-its east edge on the 6.9 um grid and sets the utilization at 45% (see
+179.28 um takes the 19 south-edge pins, the clock's root buffer and the reset
+and scan port registers beside them. The core is 1,625.18 um wide, which puts
+its east edge on the 6.9 um grid and sets the utilization near 45% (see
 Utilization).
 
 The height is the two macro rows plus the east column and its channels. Each
@@ -801,13 +801,14 @@ the die edge is a whole grid column.
 
 The first floorplan had a core of 1,525 by 2,380 um, on which run 03
 measured a utilization of 48.6%, above the 45% target. The core is now
-1,597.58 by 2,469.76 um (3.95 mm²), with the long edge west and a ratio of
-1.55. The extra width went into the west corridor and most of the extra
+1,625.18 by 2,469.76 um (4.01 mm²), with the long edge west and a ratio of
+1.52. The extra width went into the west corridor and most of the extra
 height into the channel under PH2. The routed layout of run 10, on a core of
-1,563.08 um, measured 46.8%, so the core was widened by five grid columns
-(34.5 um). The core is inset from the die by 10.12 um on the
+1,563.08 um, measured 46.8%, and the lag 255 correction, the full spare share
+and the synthesis that keeps the RTL's register names add about 30,000 um² of
+cells, so the core was widened by nine grid columns (62.1 um). The core is inset from the die by 10.12 um on the
 west and east, 8.16 um on the south and 9.84 um on the north, which makes the
-die 1,617.82 by 2,487.76 um (4.025 mm²). The inset on the north, east and south matters
+die 1,645.42 by 2,487.76 um (4.093 mm²). The inset on the north, east and south matters
 because the idle port-1 inputs (``clk1``, ``csb1``, ``addr1``) lie on macro
 faces that point at the block edge and can only be reached from outside the
 macro. Their tie nets run in that strip.
@@ -830,15 +831,15 @@ table gives the lower-left corners that result.
    ====  ============================  =======  ===================  =================
    Name  Instance                      Orient.  Position             Lower left (um)
    ====  ============================  =======  ===================  =================
-   PH0   ``u_phasor_table/u_macro_0``  MY       north row, west      161.80, 2031.46
-   PH1   ``u_phasor_table/u_macro_1``  R0       north row, middle    657.10, 2031.46
-   PH2   ``u_phasor_table/u_macro_2``  R0       north row, east      1152.40, 2031.46
-   PI    ``u_pilot_ram/u_macro``       R0       east column, top     1127.92, 1500.80
-   PR    ``u_profile_ram/u_macro``     R0       east column, middle  1127.92, 1038.50
-   HW    ``u_header_window/u_macro``   R0       east column, bottom  924.60, 557.16
-   DL0   ``u_delay_line/u_macro_0``    R180     south row, west      161.80, 9.74
-   DL1   ``u_delay_line/u_macro_1``    MX       south row, middle    657.10, 9.74
-   DL2   ``u_delay_line/u_macro_2``    MX       south row, east      1152.40, 9.74
+   PH0   ``u_phasor_table/u_macro_0``  MY       north row, west      189.40, 2031.46
+   PH1   ``u_phasor_table/u_macro_1``  R0       north row, middle    684.70, 2031.46
+   PH2   ``u_phasor_table/u_macro_2``  R0       north row, east      1180.00, 2031.46
+   PI    ``u_pilot_ram/u_macro``       R0       east column, top     1155.52, 1500.80
+   PR    ``u_profile_ram/u_macro``     R0       east column, middle  1155.52, 1038.50
+   HW    ``u_header_window/u_macro``   R0       east column, bottom  952.20, 557.16
+   DL0   ``u_delay_line/u_macro_0``    R180     south row, west      189.40, 9.74
+   DL1   ``u_delay_line/u_macro_1``    MX       south row, middle    684.70, 9.74
+   DL2   ``u_delay_line/u_macro_2``    MX       south row, east      1180.00, 9.74
    ====  ============================  =======  ===================  =================
 
 Channels
@@ -893,15 +894,17 @@ grown by its 4 um keep-out. The target is 45%.
 ==================================  =====
 Area                                mm²
 ==================================  =====
-Core, 1,597.58 x 2,469.76 um        3.946
+Core, 1,625.18 x 2,469.76 um        4.014
 Macros                              1.886
 Keep-out rings of 4 um              0.049
-Available                           2.011
-Standard cells at 45%               0.905
+Available                           2.079
+Standard cells at 45%               0.936
 ==================================  =====
 
-At 45% this core holds 0.905 mm² of cells. The routed layout of run 10 had
-0.902 mm² (46.8% of the narrower core's 1.927 mm²), which would be 44.8% here.
+At 45% this core holds 0.936 mm² of cells. The routed layout of run 10 had
+0.902 mm² (46.8% of the narrower core's 1.927 mm²). The clock tree of the
+present RTL on a core of 1,597.58 um held 0.922 mm² before routing, and the
+register naming of synthesis adds about 920 cells.
 The floorplan check computes the figure on the placed design, and the targets
 table gives it for the final layout.
 

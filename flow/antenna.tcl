@@ -63,13 +63,9 @@ if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
   global_route -congestion_iterations 30 -verbose
 }
 
-# The diodes load nets that repair_design had already judged, so it runs once more, at the
-# flow's slew and load margins, and the nets it changed are routed again.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design_helper
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_antenna.rpt
+# The diodes load nets that repair_design had already judged. They are judged again on the
+# extracted wires in the ECO stage (flow/eco_repair.tcl), because repair_design here stopped
+# with EST-0104 after the fallback's global route.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # Figures at global-route parasitics

@@ -33,7 +33,11 @@ export SYNTH_HDL_FRONTEND = slang
 LANES ?= 10
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SYNTH_HIERARCHICAL ?= 0
-export SYNTH_ARGS ?= -noabc
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/canonicalize.tcl
+
+# State machines keep their encoding, so that their registers keep the RTL's names for the
+# same comparison.
+export SYNTH_ARGS ?= -noabc -nofsm
 export ABC_AREA ?= 0
 
 # The SDC sets its period through a variable, so the mapping target is given here. It is the
@@ -48,8 +52,8 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky
   sky130_fd_sc_hd__dfbbn_1 sky130_fd_sc_hd__dfbbn_2 sky130_fd_sc_hd__dfrtn_1
 
 # Floorplan
-export DIE_AREA = 0 0 1617.82 2487.76
-export CORE_AREA = 10.12 8.16 1607.7 2477.92
+export DIE_AREA = 0 0 1645.42 2487.76
+export CORE_AREA = 10.12 8.16 1635.3 2477.92
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/kept_nets.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -1,4 +1,4 @@
-# Repair on the routed database: slew, load, timing and antennas against extracted wires
+# Repair on the routed database: slew, load and timing against extracted wires
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -6,19 +6,6 @@ source $::env(FLOW_DIR)/route.tcl
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
-
-proc extract_and_report {stage} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco_$stage.spef
-  read_spef $::env(RESULTS_DIR)/5_4_eco_$stage.spef
-  puts "eco figures $stage:"
-  report_tns
-  report_worst_slack -max
-  report_worst_slack -min
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  report_design_area
-}
 
 # Each net's pins, their places and cells, to find the nets whose wires no longer fit
 proc net_signature {net} {
@@ -48,22 +35,8 @@ proc route_details {} {
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
 }
 
-# Supply pins of cells added here, with the spares released, as global_connect skips them
-proc connect_supplies {} {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch]} {
-      lappend held $inst
-      $inst setDoNotTouch 0
-    }
-  }
-  global_connect
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
-}
-
-extract_and_report before
+# Parasitics of the routed wires, extracted by flow/eco_extract.tcl
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # Repair with fillers out of the way
 set before {}
@@ -116,28 +89,6 @@ foreach net [signal_nets] {
 }
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
 route_details
 
-# Antennas on the routed wires, a few rounds at most. A diode that can't be legalized
-# stops repair_antennas, which then leaves its net as it was.
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log]
-  puts "eco: antenna round $round, $violations nets over the ratio"
-  if {$violations == 0} {
-    break
-  }
-  if {[catch {repair_antennas -iterations 1 -ratio_margin 10} message]} {
-    puts "eco: antenna repair stopped: $message"
-    break
-  }
-  route_details
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-connect_supplies
-check_placement -verbose
-
-extract_and_report after
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb

@@ -17,7 +17,7 @@ set ::sram_plan {
 # Core outline in um, long edge west. CORE_AREA in flow/config.mk gives the same box, with
 # its east edge on the 6.9 um global-routing grid so that the strip east of the SRAMs is a
 # whole gcell column.
-set ::core_width 1597.58
+set ::core_width 1625.18
 set ::core_height 2469.76
 
 # Spacing in um
