@@ -159,7 +159,7 @@ views: $(RESULTS)/6_final.gds
 	  cp $(RESULTS)/channel_estimator_$$corner.lib $(VIEWS)/; \
 	done
 	cp $(RESULTS)/channel_estimator.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(VIEWS)/
-	cp $(RESULTS)/6_final.spef $(VIEWS)/ 2>/dev/null || true
+	cp $(RESULTS)/6_final.spef $(VIEWS)/
 
 # Floorplan and scan targets on the placed database, and the macro input report
 check: $(RESULTS)/3_place.odb

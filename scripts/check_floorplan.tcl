@@ -27,6 +27,13 @@ proc inside {point box} {
   return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
 }
 
+# A cell centred on a channel's edge line is half outside it, as at a channel's mouth.
+proc strictly_inside {point box} {
+  lassign $point x y
+  lassign $box left bottom right top
+  return [expr {$x > $left && $x < $right && $y > $bottom && $y < $top}]
+}
+
 lassign [core_box] core_left core_bottom core_right core_top
 set core [core_box]
 
@@ -79,16 +86,25 @@ foreach {upper lower} {PI PR PR HW HW DL2} {
 set gap [expr {[lindex [dict get $boxes PH2] 1] - [lindex [dict get $boxes PI] 3]}]
 verdict [expr {$gap >= $::north_channel_minimum}] [format "channel above PI %.2f um" $gap]
 
-# Soft blockages over the row and east channels, holding only buffers and inverters, and
-# the tie cells of the idle port-1 pins that face a channel
+# The row channels and the east channels, from the macros' places, hold only buffers,
+# inverters, delay cells, taps, spares, diodes and the tie cells of the idle port-1 pins
+# that face them. Their soft blockages serve global placement only and are gone by now.
 set channels {}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    lappend channels [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
-  }
+foreach {west east} {PH0 PH1 PH1 PH2 DL0 DL1 DL1 DL2} {
+  lassign [dict get $boxes $west] - bottom left top
+  lassign [dict get $boxes $east] right
+  lappend channels [list $left $bottom $right $top]
 }
-verdict [expr {[llength $channels] == 8}] "[llength $channels] soft blockages over the row and east channels"
+foreach {lower upper} {HW PR PR PI PI PH2} {
+  lassign [dict get $boxes $lower] - - - bottom
+  lassign [dict get $boxes $upper] - top
+  set left [lindex [dict get $boxes [expr {$upper eq "PH2" ? $lower : $upper}]] 0]
+  lappend channels [list $left $bottom $core_right $top]
+}
+lassign [dict get $boxes DL2] - - - south_top
+lassign [dict get $boxes HW] window_left window_bottom
+lappend channels [list $window_left $south_top $core_right $window_bottom]
+verdict [expr {[llength $channels] == 8}] "[llength $channels] channels found from the macros"
 set intruders 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -100,7 +116,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + ([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
   set centre [list [expr {([lindex $box 0] + [lindex $box 2]) / 2}] [expr {([lindex $box 1] + [lindex $box 3]) / 2}]]
   foreach channel $channels {
-    if {[inside $centre $channel] && ![regexp {__(buf|clkbuf|inv|clkinv|dlygate|dlymetal|tapvpwrvgnd|conb)} [$master getName]]} {
+    if {[strictly_inside $centre $channel] && ![string match spare_* [$inst getName]] &&
+        ![regexp {__(buf|bufbuf|clkbuf|inv|clkinv|dlygate|dlymetal|tapvpwrvgnd|conb|diode)} [$master getName]]} {
       puts "  [$inst getName] ([$master getName]) in a channel"
       incr intruders
     }
@@ -289,7 +306,7 @@ proc source_port {net} {
     }
     set next NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {__(buf|clkbuf)_} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [regexp {__(buf|bufbuf|clkbuf)_} [[[$iterm getInst] getMaster] getName]]} {
         set next [[[$iterm getInst] findITerm A] getNet]
       }
     }
