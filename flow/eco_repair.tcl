@@ -35,8 +35,11 @@ proc route_details {} {
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
 }
 
-# Parasitics of the routed wires, extracted by flow/eco_extract.tcl
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# Parasitics from placement, for every net alike. With the extracted SPEF, the nets that
+# repair_design split got wire-load estimates (EST-0027), so it left buffer_1 cells at the
+# drivers of 500 um wires (2.7 ns of slew in run 13). flow/eco_extract.tcl reports the
+# extracted figures before and after.
+estimate_parasitics -placement
 
 # Repair with fillers out of the way
 set before {}

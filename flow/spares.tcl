@@ -54,8 +54,11 @@ proc cluster_sites {left bottom right top widths} {
     }
     set x [expr {min(max($centre_x - $length / 2, $usable_left), $usable_right - $length)}]
     set x [expr {max($x, $usable_left)}]
-    set x [expr {ceil($x / 0.46 - 1e-6) * 0.46}]
-    while {$next < [llength $widths] && $x + [lindex $widths $next] <= $usable_right} {
+    set x [expr {floor($x / 0.46 + 1e-6) * 0.46}]
+    if {$x < $usable_left} {
+      set x [expr {$x + 0.46}]
+    }
+    while {$next < [llength $widths] && $x + [lindex $widths $next] <= $usable_right + 1e-6} {
       lappend sites [list $x $piece_bottom]
       set x [expr {$x + [lindex $widths $next]}]
       incr next

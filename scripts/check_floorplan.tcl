@@ -109,7 +109,7 @@ set intruders 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isCore]} {
+  if {![$master isCore] || [$master getType] eq "CORE_SPACER" || [regexp {__(fill|decap)_} [$master getName]]} {
     continue
   }
   set box [instance_box $inst]
@@ -138,6 +138,7 @@ foreach row [$block getRows] {
 verdict [expr {$rows_in_keepout == 0}] "$rows_in_keepout rows inside an SRAM keep-out of $::macro_keepout um"
 
 # Utilization as the plan defines it: standard cells over the core less SRAMs and keep-outs.
+# Fill and decap cells, which come after detailed routing, are not counted.
 # Before clock tree and repair the figure sits some points under the 45% target.
 set minimum_utilization 35.0
 set maximum_utilization 50.0
@@ -218,9 +219,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "met5"} {
-      incr signal_wires_above
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+      if {[[$decoder getLayer] getName] eq "met5"} {
+        incr signal_wires_above
+      }
     }
   }
 }
