@@ -130,3 +130,33 @@ means the stage did not produce the figure.
      - 0
      - 100,523
      - 901,882
+   * - `12 <12_eco_stage.rst>`__
+     - as 06
+     - ECO stage on run 10's routed database
+     - +0.45
+     - 0
+     - +0.13
+     - -
+     - -
+     - -
+     - -
+   * - `13 <13_full_flow.rst>`__
+     - 90b4da7, 10 lanes, flow 6d614d1
+     - GDS, with the ECO stage
+     - +0.14
+     - 0
+     - +0.11
+     - 0
+     - 0
+     - 63,352
+     - 930,318
+   * - `14 <14_signoff.rst>`__
+     - as 13
+     - whole sign-off, unfinished when recorded
+     - -0.082
+     - -0.082
+     - +0.105
+     - 0
+     - -
+     - -
+     - -

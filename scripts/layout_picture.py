@@ -21,7 +21,7 @@ view.max_hier()
 if is_def:
     view.min_hier_levels = 1
 
-# Supply straps hide the cells below them.
+# Supply straps and the metal fill (datatype 28) hide the cells below them.
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
@@ -29,7 +29,7 @@ while not iterator.at_end():
     if is_def:
         node.visible = "outline" in name or "blockage" in name
     else:
-        node.visible = "met5" not in name and "via4" not in name
+        node.visible = "met5" not in name and "via4" not in name and "/28" not in node.source
     iterator.next()
 
 view.zoom_fit()

@@ -8,56 +8,75 @@ complex gain to each delay from the frame's 128 pilots, and sends the equalizer
 the frequency response on all 3,780 carriers. It is one flat block in sky130
 (`sky130_fd_sc_hd`) with nine SRAM macros, on one clock, `clk_core`, at 75.6 MHz.
 
-![Routed layout of run 10, drawn by scripts/layout_picture.py](doc/layout.png)
+![Routed layout of run 13 (metal fill hidden), drawn by scripts/layout_picture.py](doc/layout.png)
 
 ## Status
 
-The block is **not signed off**. The last full sign-off run (run 11, on the
-layout of run 10, whose netlist comes from the RTL of commit f4cdf5b) ended `SIGNOFF FAIL`:
-23 checks passed, and rtl, antenna, drc, lvs, clocks, electrical, faults and record failed.
-Timing closes in both modes at every corner (worst setup slack +0.357 ns, hold +0.119 ns),
-and function, equivalence, gate simulation, power (84.0 mW on the workload) and IR drop pass. What fails stands in `signoff/pending` with
-its figure and cause:
+The block is **not signed off**. The whole sign-off of the present layout (run 14,
+on the layout of run 13: RTL of commit 90b4da7, flow of commit 6d614d1) had not
+finished its decks, rtl, clocks, electrical, antenna and faults checks when
+this was written. Of the checks it had finished, lock, design, bench, size,
+coverage, structure, crossings, grid, equiv, placement, macros, mutants,
+parasitics, corners, gatesim, exceptions, constrained, sdc, routing, power and
+ir passed, and slack failed by 0.082 ns on one setup path. What fails or is not
+yet judged stands in `signoff/pending` with its figure and cause:
 
-- antenna: 188 nets over the ratio, because the repair after detailed routing was left out;
-- electrical and clocks: slew on the antenna diodes and the clock root wire, dout0 load on two SRAMs, one clock pin at 192 ps;
-- drc and lvs: the KLayout deck finds no marker and LVS no open, short or port fault, but the GDS holds the metal fill on the wrong layers (the flow's stock layer map), so both fail their GDS-against-database item;
-- rtl: sign-off's RTL-to-netlist comparison fails, while the netlist-to-netlist equivalence and every gate-level run pass; the cause is not found yet;
-- faults: three of the five planted faults of the project's own checks do not yet show (the spare fault while the spare kit fails, and two whose project copies lack built files or rebuild them), and record: no `runs/signoff.csv` yet;
-- the project's own targets: size (60,431 cells against about 38,000), utilization (46.8% against 45%) and the spare kit in 18 of 193 squares.
+- slack: one setup endpoint at -0.082 ns (func, ss), through a weak buffer that the ECO stage left;
+- antenna: 15 nets after the ECO stage in the flow's own check, 14 of them SRAM inputs that a diode cannot repair;
+- electrical: slew and load on nets that the ECO stage buffered badly, and one delay-line dout0 at 70 fF;
+- clocks, rtl, drc, lvs and faults: fixes made since run 11 (layer map, register naming, fault mechanics) whose sign-off figures were not in yet;
+- the project's own targets: size (63,352 cells against about 38,000), the spare kit in 263 of 270 squares, and one SRAM clock pin at +0.520 ns from the register mean.
 
-The next step is an ECO stage on the routed database (antenna repair,
-`repair_design`, a clock buffer at the pin, incremental route) and a core widened
-to about 1,595 um for 45%. The respin (A1) has not been started, and one weakness
-stands in its way: the kept nets `pilot_start` and `sticky_status_bit` have no reader in
-this revision, so the floorplan's dead-logic pass removes them (found by the kept-net check's
-review of the placed database); the flow must hold their drivers before the respin can tap
-them. The test command takes about 21 minutes at 4 cores, against the 20 aimed at.
+Since run 11, the lag 255 alias of the direct path is corrected in the
+correlator, the tracker keeps its slot load strobes for the respin, the
+interface requires a flush word after every reset, synthesis keeps the RTL's
+register names (which sign-off's RTL comparison needs), the core is wider for
+45% utilization, a buffer at the clock pin drives the tree, the metal fill is
+streamed to the kit's fill layers, and a scripted ECO stage repairs slew, load,
+timing and antennas on the routed database. The design review's rows R13 to
+R17 record the cases behind the RTL and interface changes.
 
-RTL freeze: the RTL is frozen at commit 1715c45. A later RTL change needs a
-reason from a report, a review finding or a failing test.
+The ECO stage of run 13 repaired on the extracted SPEF, and the nets it split
+got wire-load estimates, so it left weak buffers at the drivers of long wires:
+they cause the setup miss and most of the slew misses of run 14. The stage now
+repairs on placement estimates (commit e306c42), and the spare placement no
+longer misses the strips west of HW; neither fix has been through a whole
+sign-off yet. The respin (A1) has not been started. Its weaknesses, found by
+reasoning: the status snapshot's bit for the sticky flag is a constant in this
+revision, so synthesis removed its flop and the respin needs a spare flop for it
+besides the flag; and a via landing on a cell pin has an li1 pad, so cutting or
+adding a connection may change li1 if the pad reaches past the pin. The test
+command (`make ci`) took 36 minutes in a clean clone on 4 cores, against the 20
+aimed at.
+
+RTL freeze: the RTL is frozen at commit bbe78b0. The changes since the earlier
+freeze (commit 1715c45) come from review findings R14 and R16. A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`: the netlist from the RTL of commit f4cdf5b, the layout from the flow of commit 54e07bf, and the testbench figures from the RTL of commit 1715c45.
+Figures come from the runs named in `runs/`: the netlist and layout of run 13
+(RTL of commit 90b4da7, flow of commit 6d614d1) and its sign-off, run 14. The
+testbench figures are from the RTL of commit 90b4da7.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| setup at ss_100C_1v60 | 13.227 ns, 0.40 ns uncertainty, 5% OCV | +0.357 ns, func and shift | run 11, slack |
-| hold at ff_n40C_1v95 and tt_025C_1v80 | 50 ps uncertainty | +0.119 ns, func and shift | run 11, slack |
-| scan shift | 25 MHz | met (shift mode, 40 ns) | run 11, slack |
-| port budgets | samples 5.3, pilots 6.0, reset 7.3, body 5.3, response 6.6 ns | in the SDC, judged | run 11, sdc |
+| setup at ss_100C_1v60 | 13.227 ns, 0.40 ns uncertainty, 5% OCV | -0.082 ns, func (1 endpoint); shift +15.538 ns | run 14, slack |
+| hold at ff_n40C_1v95 and tt_025C_1v80 | 50 ps uncertainty | +0.105 ns, func and shift | run 14, slack |
+| scan shift | 25 MHz | met (shift mode, 40 ns) | run 14, slack |
+| port budgets | samples 5.3, pilots 6.0, reset 7.3, body 5.3, response 6.6 ns | in the SDC, judged | run 14, sdc |
 | body latency | exactly 10,240 cycles | 10,240 | testbench, every run |
 | delays ready | at most 10,240 cycles after body sample 0 | 7,802 | testbench, every run |
-| response | within 42,000 cycles of the last pilot | 35,346 at most | testbench |
-| size | about 38,000 instances | 60,431 synthesized cells | run 05 |
-| outline | near 3:2, long edge west | core 1,563.08 x 2,469.76 um, die 1,583.32 x 2,487.76 um | run 06 |
-| utilization | 45% | 46.8% | run 10 |
-| pins | wide buses west in the documented order; clock, reset, scan south | in order | floorplan check, run 10 |
-| layers | signals on li1 to met4 | no signal on met5 | run 11, routing |
-| IR drop | within 3% per rail, each SRAM at 4 mW | VDD 0.12%, VSS 0.11% | run 11, ir |
-| spares | 2 to 4% of cell area, kit in every 100 um square | 2.47%, kit missing in 18 of 193 squares | check_spares, run 07 |
-| DRC and LVS | clean | deck and extraction clean; fill on the wrong GDS layers | run 11 |
+| response | within 42,000 cycles of the last pilot, absent back-pressure | 35,346 at most | testbench |
+| size | about 38,000 instances | 63,352 synthesized cells | run 13 |
+| outline | near 3:2, long edge west | core 1,625.18 x 2,469.76 um, die 1,645.42 x 2,487.76 um (ratio 1.52) | run 13 |
+| utilization | 45% | 44.7% | floorplan check, run 13 |
+| pins | wide buses west in the documented order; clock, reset, scan south | in order | floorplan check, run 13 |
+| layers | signals on li1 to met4 | no signal on met5, no li1 wire segment | run 14, routing; li1 check, run 13 |
+| IR drop | within 3% per rail, each SRAM at 4 mW | VDD 0.12%, VSS 0.12% | run 14, ir |
+| spares | 2 to 4% of cell area, kit in every 100 um square | 2.72%, kit in 263 of 270 squares | spare check, run 13 |
+| SRAM clock pins | within 0.5 ns of the register mean | PH2 at +0.520 ns at ss, the others within +0.389 ns | clock report, run 13 |
+| DRC and LVS | clean | not judged yet on this layout; run 11 found no DRC marker and no LVS open or short | run 14 |
 
 ## Repository
 
@@ -87,10 +106,10 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | command | what it does |
 |---|---|
 | `make ci` | the test command (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; the flow through placement; the floorplan and scan check, the kept-net check and the four-state reset check; `signoff run --early` on the placed database |
-| `make final` | the flow to GDS in `build/flow/results/sky130hd/channel_estimator/base/` |
+| `make final` | the flow to GDS in `build/flow/results/sky130hd/channel_estimator/base/`, the post-route ECO stage (`make eco`) included |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | the whole sign-off on the final layout, then every own check and the targets table |
-| `make check-kept`, `check-reset-x`, `check-scan`, `check-spares`, `clock-report`, `check` | the project's own checks one by one |
+| `make check-kept`, `check-li1`, `check-reset-x`, `check-scan`, `check-spares`, `clock-report`, `check` | the project's own checks one by one |
 
 Stages restart when the content of their inputs changes. `build/` holds every
 generated file and is not part of the repository. The flow is flat, so there is
