@@ -152,11 +152,11 @@ means the stage did not produce the figure.
      - 930,318
    * - `14 <14_signoff.rst>`__
      - as 13
-     - whole sign-off, unfinished when recorded
+     - whole sign-off, SIGNOFF FAIL
      - -0.082
      - -0.082
      - +0.105
      - 0
-     - -
+     - 0
      - -
      - -
