@@ -21,7 +21,7 @@ RTL := $(wildcard rtl/*.sv) design.json
 SDC := constraints/channel_estimator.sdc
 FLOORPLAN_SCRIPTS := flow/plan.tcl flow/objects.tcl flow/kept_nets.tcl flow/pins.tcl flow/floorplan.tcl flow/tapcell.tcl \
   flow/pdn.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/padding.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/placement_rules.tcl
 
 .PHONY: all macros synth floorplan place cts grt route eco final views signoff early check power-sources pictures ci clean
 
@@ -73,7 +73,7 @@ endef
 $(eval $(call content_stamp,synth,$(RTL) $(SDC) flow/config.mk flow/canonicalize.tcl))
 $(eval $(call content_stamp,floorplan,$(FLOORPLAN_SCRIPTS)))
 $(eval $(call content_stamp,place,$(PLACE_SCRIPTS)))
-$(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/cts.tcl flow/padding.tcl))
+$(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/sram_buffers.tcl flow/cts.tcl flow/placement_rules.tcl))
 $(eval $(call content_stamp,grt,flow/route.tcl flow/antenna.tcl))
 $(eval $(call content_stamp,eco,flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_antenna.tcl flow/route.tcl))
 $(eval $(call content_stamp,final,flow/final_supplies.tcl))
@@ -179,11 +179,15 @@ signoff: $(RESULTS)/6_final.gds
 	status=0; signoff run signoff/channel_estimator.toml || status=1; \
 	$(MAKE) -k check-kept check-li1 check-reset-x check-scan targets || status=1; exit $$status
 
-# The test command: sign-off of the sources, then the flow through placement and its checks
+# The test command: sign-off of the sources beside the flow through placement and its
+# checks. The two run side by side, each with its own sign-off folder, and the command
+# fails if either fails.
 ci:
-	signoff run signoff/channel_estimator.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) synth
-	$(MAKE) check-kept check check-reset-x early
+	mkdir -p build; signoff run signoff/channel_estimator.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-sources > build/ci_sources.log 2>&1 & sources=$$!; \
+	status=0; { $(MAKE) synth && $(MAKE) check-kept check check-reset-x early; } || status=1; \
+	wait $$sources || { status=1; echo "ci: sign-off of the sources failed"; }; \
+	cat build/ci_sources.log; exit $$status
 
 clean:
 	rm -rf $(WORK)/results/sky130hd/channel_estimator/$(VARIANT) $(WORK)/logs/sky130hd/channel_estimator/$(VARIANT) \

@@ -70,7 +70,8 @@ export PLACE_DENSITY ?= 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/placement_rules.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/placement_rules.tcl
 
 # Clock tree
 export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16

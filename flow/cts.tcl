@@ -31,28 +31,177 @@ proc ungated_leaves {} {
 }
 
 set leaves [ungated_leaves]
+
+# The SDC is read again once the tree exists, so that at_mean_arrival gives each port
+# budget a reference pin at the mean arrival, and the leaves' arrivals can be read.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+set slow_corner [lindex $::env(CORNERS) 0]
+
+proc driver_pin {net} {
+  set driver [$net getFirstOutput]
+  return [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+}
+
+# At the clock pin of the leaf's first register; empty where the timer gives it no rising
+# arrival of clk_core
+proc leaf_arrival {net corner} {
+  set register ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__s?e?dfxtp_} [[[$iterm getInst] getMaster] getName]]} {
+      set register $iterm
+      break
+    }
+  }
+  if {$register eq ""} {
+    return ""
+  }
+  set pin [get_pins "[[$register getInst] getName]/[[$register getMTerm] getName]"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk_core $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrivals clk_core $corner]]
+}
+
+# SRAM clock pins on register leaves
+# Run 13 hung each pin on its nearest leaf, and PH2 came 0.520 ns after the registers' mean
+# at ss, since leaves differ in depth and arrival. Each pin now takes, of the leaves up to
+# 100 um further than its nearest, the one whose arrival is nearest the registers' mean, with
+# 1 ps for each um of extra wire.
+# The arrivals exist once the timer has searched.
+sta::worst_slack_cmd max
+set timed_leaves {}
+set leaf_arrivals {}
+foreach leaf $leaves {
+  set arrival [leaf_arrival [lindex $leaf 0] $slow_corner]
+  if {$arrival eq ""} {
+    puts "clock tree: no arrival on [[lindex $leaf 0] getName], not a candidate"
+    continue
+  }
+  lappend timed_leaves $leaf
+  lappend leaf_arrivals $arrival
+}
+set leaf_mean [mean_clock_arrival clk_core $slow_corner]
+puts [format "clock tree: %d register leaves, %d timed, register mean %.3f ns at %s" \
+  [llength $leaves] [llength $timed_leaves] $leaf_mean $slow_corner]
 foreach iterm $::sram_clock_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  set best_distance 1e12
-  foreach leaf $leaves {
+  set ranked {}
+  foreach leaf $timed_leaves arrival $leaf_arrivals {
     lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+    lappend ranked [list [um [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]] $arrival $net]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set nearest [lindex $ranked 0 0]
+  set best {}
+  set best_cost 1e12
+  foreach candidate $ranked {
+    lassign $candidate distance arrival net
+    if {$distance > $nearest + 100.0} {
+      break
+    }
+    set cost [expr {abs($arrival - $leaf_mean) + 0.001 * ($distance - $nearest)}]
+    if {$cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
     }
   }
-  $iterm connect $best
-  puts [format "clock tree: %s/clk0 on %s, %.0f um from its buffer" [[$iterm getInst] getName] \
-    [$best getName] [um $best_distance]]
+  lassign $best distance arrival net
+  $iterm connect $net
+  puts [format "clock tree: %s/clk0 on %s, %.0f um from its buffer (nearest %.0f), leaf at %.3f ns" \
+    [[$iterm getInst] getName] [$net getName] $distance $nearest $arrival]
 }
 
-# The SDC is read again once the tree exists, so that at_mean_arrival gives each port
-# budget a reference pin at the mean arrival.
-set ::clock_tree_built 1
+# Leaf buffers by the slew at their sinks
+# Run 14 read 254 ps at tt on two spare flops' clock pins, against the specification's 150.
+# Each leaf whose worst sink slew at ss on placement estimates exceeds 0.20 ns gets a
+# stronger buffer, up to clkbuf_16.
+# One that already has clkbuf_16 is split: its registers in two halves across their longer
+# spread, each half behind a clkbuf_8 at its centre. Clock buffers and SRAM clock pins stay
+# on the net, so that the leaves below keep their arrival.
+proc split_leaf {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {__s?e?dfxtp_} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks [list $iterm {*}[iterm_center $iterm]]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    return
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+  set part 0
+  foreach group [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] {
+    set x 0.0
+    set y 0.0
+    foreach sink $group {
+      set x [expr {$x + [lindex $sink 1]}]
+      set y [expr {$y + [lindex $sink 2]}]
+    }
+    set name "[$net getName]_split$part"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set half_net [odb::dbNet_create $block $name]
+    $half_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $half_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $half_net
+    }
+    $buffer setLocation [expr {round($x / [llength $group])}] [expr {round($y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    incr part
+  }
+  global_connect
+}
+
+set leaf_slew_limit 0.20
+set upsized 0
+set split 0
+foreach leaf $leaves {
+  set net [lindex $leaf 0]
+  for {set step 0} {$step < 2} {incr step} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    if {$worst <= $leaf_slew_limit} {
+      break
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__clkbuf_)(\d+)$} $master -> prefix strength] || $strength >= 16} {
+      split_leaf $net
+      puts [format "clock tree: %s at %.3f ns of sink slew with %s, split in two" [$net getName] \
+        $worst $master]
+      incr split
+      break
+    }
+    set stronger [[ord::get_db] findMaster "$prefix[expr {$strength * 2}]"]
+    $driver swapMaster $stronger
+    incr upsized
+    puts [format "clock tree: %s, %.3f ns of sink slew, %s to %s" [$net getName] $worst $master \
+      [$stronger getName]]
+  }
+}
+puts "clock tree: $upsized leaf buffers upsized and $split leaves split for sink slew"
+detailed_placement
+
 read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 

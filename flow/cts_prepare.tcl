@@ -1,8 +1,11 @@
 # Before the tree
 
-source $::env(FLOW_DIR)/padding.tcl
+source $::env(FLOW_DIR)/placement_rules.tcl
 source $::env(FLOW_DIR)/plan.tcl
 source $::env(FLOW_DIR)/objects.tcl
+source $::env(FLOW_DIR)/sram_buffers.tcl
+
+sram_pin_buffers
 
 # The tree builder gives macro sinks a tree of their own and clocks them well ahead of the
 # registers. The SRAM clock pins are therefore taken off the root net here and hung on

@@ -53,7 +53,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design_helper
-repair_timing -setup -setup_margin 0.05 -verbose
+# Setup is repaired to 0.1 ns, twice the earlier stages' margin, for the difference between
+# placement estimates here and sign-off's extracted wires on long nets.
+repair_timing -setup -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Only new and resized cells are legalized. The others are locked meanwhile, so that their

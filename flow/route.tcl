@@ -1,6 +1,6 @@
 # Before global routing
 
-source $::env(FLOW_DIR)/padding.tcl
+source $::env(FLOW_DIR)/placement_rules.tcl
 
 # The tree's non-default rules are taken off its nets, because repair after global routing
 # can stop with GRT-0183 (heap underflow) on a clock net that carries one.

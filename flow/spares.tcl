@@ -24,6 +24,40 @@ proc square_rows {left bottom right top} {
   return $pieces
 }
 
+# Cells already fixed in the rows (taps, end caps), as intervals in um by row bottom. Run 13
+# put some spares over taps at the east edge, and the legalizer moved them into the next
+# square, so a cluster now steps over them.
+proc fixed_intervals {} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [instance_box $inst] left bottom right top
+    dict lappend rows [format %.2f $bottom] [list $left $right]
+  }
+  return $rows
+}
+
+proc skip_fixed {row_bottom x width} {
+  set key [format %.2f $row_bottom]
+  if {![dict exists $::spare_fixed $key]} {
+    return $x
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach interval [dict get $::spare_fixed $key] {
+      lassign $interval left right
+      if {$x < $right - 1e-6 && $x + $width > $left + 1e-6} {
+        set x [expr {ceil($right / 0.46 - 1e-6) * 0.46}]
+        set moved 1
+      }
+    }
+  }
+  return $x
+}
+
 proc row_box {row} {
   set box [$row getBBox]
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
@@ -35,7 +69,7 @@ proc row_box {row} {
 proc cluster_sites {left bottom right top widths} {
   set centre_x [expr {($left + $right) / 2}]
   set centre_y [expr {($bottom + $top) / 2}]
-  set margin 1.38
+  set margin 0.0
   set ranked {}
   foreach piece [square_rows $left $bottom $right $top] {
     lassign $piece piece_left piece_bottom piece_right piece_top
@@ -52,17 +86,33 @@ proc cluster_sites {left bottom right top widths} {
     for {set i $next} {$i < [llength $widths]} {incr i} {
       set length [expr {$length + [lindex $widths $i]}]
     }
-    set x [expr {min(max($centre_x - $length / 2, $usable_left), $usable_right - $length)}]
-    set x [expr {max($x, $usable_left)}]
-    set x [expr {floor($x / 0.46 + 1e-6) * 0.46}]
-    if {$x < $usable_left} {
-      set x [expr {$x + 0.46}]
+    set centred [expr {min(max($centre_x - $length / 2, $usable_left), $usable_right - $length)}]
+    # A run from the centre, or from the piece's west end where taps leave the centre short;
+    # the start that places more cells wins.
+    set best_run {}
+    foreach start [list $centred $usable_left] {
+      set x [expr {max($start, $usable_left)}]
+      set x [expr {floor($x / 0.46 + 1e-6) * 0.46}]
+      if {$x < $usable_left - 1e-6} {
+        set x [expr {$x + 0.46}]
+      }
+      set run {}
+      set i $next
+      while {$i < [llength $widths]} {
+        set x [skip_fixed $piece_bottom $x [lindex $widths $i]]
+        if {$x + [lindex $widths $i] > $usable_right + 1e-6} {
+          break
+        }
+        lappend run [list $x $piece_bottom]
+        set x [expr {$x + [lindex $widths $i]}]
+        incr i
+      }
+      if {[llength $run] > [llength $best_run]} {
+        set best_run $run
+      }
     }
-    while {$next < [llength $widths] && $x + [lindex $widths $next] <= $usable_right + 1e-6} {
-      lappend sites [list $x $piece_bottom]
-      set x [expr {$x + [lindex $widths $next]}]
-      incr next
-    }
+    lappend sites {*}$best_run
+    incr next [llength $best_run]
     if {$next == [llength $widths]} {
       return $sites
     }
@@ -93,24 +143,33 @@ proc add_spare_cluster {index sites} {
     lappend cells $inst
   }
 
-  # The gates and their tie are held, and the flop is left free for the tree builder.
+  # All are FIRM, so that the legalizer moves the logic around them and not them. The gates
+  # and the tie are dont_touch; the flop is left free for the tree builder and the scan
+  # chains, and keeps its size by the rules in flow/placement_rules.tcl. The tie keeps a
+  # free site on each side.
   foreach inst $cells site $sites {
-    $inst setLocation [dbu [lindex $site 0]] [dbu [lindex $site 1]]
-    $inst setPlacementStatus PLACED
+    lassign $site x y
+    set pad [expr {$inst eq $tie ? 0.46 : 0.0}]
+    $inst setLocation [dbu [expr {$x + $pad}]] [dbu $y]
+    $inst setPlacementStatus FIRM
     if {![string match *sedfxtp* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 1
     }
+    lassign [instance_box $inst] cell_left cell_bottom cell_right
+    dict lappend ::spare_fixed [format %.2f $cell_bottom] [list [expr {$cell_left - $pad}] \
+      [expr {$cell_right + $pad}]]
   }
 }
 
 # One cluster a square
+set ::spare_fixed [fixed_intervals]
+# The sites a cluster takes: the tie's include a free site on each side.
 set widths {}
-foreach master_name [list sky130_fd_sc_hd__conb_1 {*}$::spare_masters] {
-  lappend widths [lindex [master_size $master_name] 0]
-}
 set cluster_area 0.0
-foreach width $widths {
+foreach master_name [list sky130_fd_sc_hd__conb_1 {*}$::spare_masters] {
+  set width [lindex [master_size $master_name] 0]
   set cluster_area [expr {$cluster_area + $width * 2.72}]
+  lappend widths [expr {$master_name eq "sky130_fd_sc_hd__conb_1" ? $width + 0.92 : $width}]
 }
 lassign [core_box] core_left core_bottom core_right core_top
 set squares {}
