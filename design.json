@@ -52,7 +52,7 @@
       "+case=config",
       "+case=reset_mid",
       "+case=replacement",
-      "+case=exclusion",
+      "+case=exclusion,exclusion_more",
       "+test=framing_errors",
       "+test=reset_alone"
     ]

@@ -43,6 +43,7 @@ class Case:
         self.expected_slots = {}
         self.residual_limits = {}
         self.waiting_solves = 0
+        self.excluded_counts = None
         self.notes = []
 
     # Stimulus pieces
@@ -360,6 +361,10 @@ def replacement():
     return case
 
 
+EXCLUSION_SIX = [(40, 0.85 * np.exp(1.2j)), (170, 0.5 * np.exp(-0.5j)), (75, 0.45 * np.exp(0.4j)),
+                 (110, 0.42 * np.exp(-2.0j)), (210, 0.4 * np.exp(2.2j)), (240, 0.38 * np.exp(-1.1j))]
+
+
 def exclusion():
     about = ('a slot excluded for its pivot keeps the gain of the solve before, and the canceller '
              'takes it at the next publication')
@@ -374,6 +379,26 @@ def exclusion():
     case.add(ch.status_read(case.frame_cycle(2, PUBLICATION + 2000)))
     case.expected_slots = {0: {40, 170}, 1: {40, 170}, 2: {40, 170}}
     case.notes.append('the second solve runs on the overdriven table, which excludes slot 1, and the '
+                      'last frame stops after body sample 299')
+    return case
+
+
+def exclusion_more():
+    about = ('two slots excluded for their pivots in one solve, slot 1 with active slots after it and '
+             'slot 5 as the last')
+    case = Case('exclusion_more', about, 1011)
+    paths = ch.channel(*EXCLUSION_SIX)
+    case.sync()
+    case.configure(4, threshold=THRESHOLD, average_shift=1, margin_shift=1)
+    case.sample_stream(4500, 0, 2 * ar.FRAME_SAMPLES + 720, static(paths))
+    case.pilots(case.frame_cycle(0, PUBLICATION + 1500), paths, 10000)
+    case.add(ch.table_packet(case.frame_cycle(1, PUBLICATION - 3000), overdriven_table()))
+    case.pilots(case.frame_cycle(1, PUBLICATION + 1500), paths, 10001)
+    case.add(ch.status_read(case.frame_cycle(2, PUBLICATION + 2000)))
+    delays = {d for d, _ in EXCLUSION_SIX}
+    case.expected_slots = {0: delays, 1: delays, 2: delays}
+    case.excluded_counts = [0, 2]
+    case.notes.append('six paths hold slots 0 to 5, and the second solve runs on the overdriven table. The '
                       'last frame stops after body sample 299')
     return case
 
@@ -435,7 +460,7 @@ def long_stall():
 
 
 CASES = [workload, echoes, full_table, gain_scale, late_solve, backpressure, config, reset_mid, replacement,
-         exclusion, direct_path, long_stall]
+         exclusion, exclusion_more, direct_path, long_stall]
 
 
 # Checks on the model's view of a case
@@ -544,6 +569,15 @@ def check_slots(case, result):
                                                                        sorted(expected)))
 
 
+def check_exclusions(case, result):
+    if case.excluded_counts is None:
+        return
+    counts = [e['excluded'] for e in result.events if e['kind'] == 'solve_end']
+    if counts != case.excluded_counts:
+        raise CaseError('%s: solves exclude %s slots, expected %s' % (case.name, counts,
+                                                                      case.excluded_counts))
+
+
 def residual_db(case, result, frame):
     """Header tail power in body samples 0..199 over what the canceller leaves of it."""
     first = frame * ar.FRAME_SAMPLES + ar.HEADER_SAMPLES
@@ -576,6 +610,7 @@ def evaluate(case):
         check_waits(case, timing, result)
     check_separation(case, nominal)
     check_slots(case, nominal)
+    check_exclusions(case, nominal)
     case.residuals = {}
     for frame, limit in case.residual_limits.items():
         value = residual_db(case, nominal, frame)
