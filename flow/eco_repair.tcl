@@ -74,6 +74,37 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $locked] cells locked during legalization"
+
+# Cells in a tie's free sites
+# The antenna repair at global route put some diodes against spare ties (run 15), which the
+# padding check of every later legalization refuses. They are released to move, and their
+# nets are routed again below.
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+    set box [$inst getBBox]
+    dict lappend ties [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set site [expr {round(0.46 * [$block getDbUnitsPerMicron])}]
+set released 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![dict exists $ties [$box yMin]] || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1" \
+    || [$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} {
+    continue
+  }
+  foreach tie [dict get $ties [$box yMin]] {
+    lassign $tie tie_left tie_right
+    if {[$box xMax] > $tie_left - $site && [$box xMin] < $tie_right + $site} {
+      $inst setPlacementStatus PLACED
+      set locked [lsearch -all -inline -not -exact $locked $inst]
+      incr released
+      break
+    }
+  }
+}
+puts "eco: $released cells released from the ties' free sites"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
