@@ -120,9 +120,10 @@ foreach iterm $::sram_clock_pins {
 # Run 14 read 254 ps at tt on two spare flops' clock pins, against the specification's 150.
 # Each leaf whose worst sink slew at ss on placement estimates exceeds 0.20 ns gets a
 # stronger buffer, up to clkbuf_16.
-# One that already has clkbuf_16 is split: its registers in two halves across their longer
-# spread, each half behind a clkbuf_8 at its centre. Clock buffers and SRAM clock pins stay
-# on the net, so that the leaves below keep their arrival.
+# One that already has clkbuf_16 gives its registers to the leaves below it, where it drives
+# clock buffers, or else is split: its registers in two halves across their longer spread,
+# each half behind a clkbuf_8 at its centre. Clock buffers and SRAM clock pins stay on the
+# net, so that the leaves below keep their arrival.
 proc split_leaf {net} {
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -131,7 +132,7 @@ proc split_leaf {net} {
     }
   }
   if {[llength $sinks] < 2} {
-    return
+    return 0
   }
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -165,6 +166,45 @@ proc split_leaf {net} {
     incr part
   }
   global_connect
+  return [llength $sinks]
+}
+
+# A register that the tree builder hung on a net of clock buffers goes to the nearest leaf
+# below. Run 15 left spare_sedfxtp_215 on a net with ten clkbuf_16 loads (282 ps at tt).
+proc rehang_registers {net} {
+  set children {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__clkbuf_} $master] && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend children [list [[$inst findITerm X] getNet] {*}[$inst getLocation]]
+    } elseif {[regexp {__s?e?dfxtp_} $master]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $children]} {
+    return 0
+  }
+  foreach iterm $registers {
+    lassign [iterm_center $iterm] x y
+    set best ""
+    set best_distance 1e12
+    foreach child $children {
+      lassign $child child_net child_x child_y
+      set distance [expr {abs($child_x - $x) + abs($child_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $child_net
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+  }
+  return [llength $registers]
 }
 
 set leaf_slew_limit 0.20
@@ -186,10 +226,16 @@ foreach leaf $leaves {
     set driver [[$net getFirstOutput] getInst]
     set master [[$driver getMaster] getName]
     if {![regexp {^(sky130_fd_sc_hd__clkbuf_)(\d+)$} $master -> prefix strength] || $strength >= 16} {
-      split_leaf $net
-      puts [format "clock tree: %s at %.3f ns of sink slew with %s, split in two" [$net getName] \
-        $worst $master]
-      incr split
+      set moved [rehang_registers $net]
+      if {$moved} {
+        puts [format "clock tree: %s at %.3f ns of sink slew with %s, %d registers moved to the leaves below" \
+          [$net getName] $worst $master $moved]
+      } else {
+        set moved [split_leaf $net]
+        puts [format "clock tree: %s at %.3f ns of sink slew with %s, %d registers split over two buffers" \
+          [$net getName] $worst $master $moved]
+      }
+      incr split [expr {$moved > 0}]
       break
     }
     set stronger [[ord::get_db] findMaster "$prefix[expr {$strength * 2}]"]
@@ -199,7 +245,7 @@ foreach leaf $leaves {
       [$stronger getName]]
   }
 }
-puts "clock tree: $upsized leaf buffers upsized and $split leaves split for sink slew"
+puts "clock tree: $upsized leaf buffers upsized and $split nets relieved of registers for sink slew"
 detailed_placement
 
 read_sdc $::env(CONSTRAINTS_SDC)

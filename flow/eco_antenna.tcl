@@ -63,8 +63,9 @@ proc diode_site {iterm} {
   }
 }
 
-# Two rounds at most, since each costs a detailed route of the whole block
-for {set round 1} {$round <= 2} {incr round} {
+# Three rounds at most, since each costs a detailed route of the whole block. Run 15 took
+# 197 nets to 14 and then to 7 in two.
+for {set round 1} {$round <= 3} {incr round} {
   set report $::env(REPORTS_DIR)/5_4_eco_antennas_$round.log
   set violations [check_antennas -report_file $report]
   puts "eco: antenna round $round, $violations nets over the ratio"

@@ -147,9 +147,12 @@ proc add_spare_cluster {index sites} {
   # and the tie are dont_touch; the flop is left free for the tree builder and the scan
   # chains, and keeps its size by the rules in flow/placement_rules.tcl. The tie keeps a
   # free site on each side.
+  # The legalizer leaves FIRM cells as they are, so each takes its row's orientation here.
+  # Without it, the cells in flipped rows had their supply pins on the wrong rails (run 15).
   foreach inst $cells site $sites {
     lassign $site x y
     set pad [expr {$inst eq $tie ? 0.46 : 0.0}]
+    $inst setOrient [dict get $::row_orients [dbu $y]]
     $inst setLocation [dbu [expr {$x + $pad}]] [dbu $y]
     $inst setPlacementStatus FIRM
     if {![string match *sedfxtp* [[$inst getMaster] getName]]} {
@@ -163,6 +166,10 @@ proc add_spare_cluster {index sites} {
 
 # One cluster a square
 set ::spare_fixed [fixed_intervals]
+set ::row_orients {}
+foreach row [$block getRows] {
+  dict set ::row_orients [[$row getBBox] yMin] [$row getOrient]
+}
 # The sites a cluster takes: the tie's include a free site on each side.
 set widths {}
 set cluster_area 0.0

@@ -237,6 +237,25 @@ foreach kind [list tie {*}$kit] {
   }
 }
 verdict [expr {$untied == 0}] "$untied spare inputs off a tie cell (gate inputs, flop D and DE)"
+
+# Orientation of the row
+# A spare that is not oriented as its row has its supply pins on the wrong rails.
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set misoriented 0
+set spare_count 0
+dict for {kind insts} $spares {
+  foreach inst $insts {
+    incr spare_count
+    set bottom [[$inst getBBox] yMin]
+    if {![dict exists $row_orients $bottom] || [dict get $row_orients $bottom] ne [$inst getOrient]} {
+      incr misoriented
+    }
+  }
+}
+verdict [expr {$misoriented == 0}] "$misoriented of $spare_count spares off a row or not oriented as their row"
 verdict [expr {$untouchable == 0}] "$untouchable spare gates or ties without dont_touch"
 
 # Spare flops: ungated clock and scan chain. Once the tree is built, a flop left on the root
