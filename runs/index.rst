@@ -160,3 +160,13 @@ means the stage did not produce the figure.
      - 0
      - -
      - -
+   * - `15 <15_full_flow.rst>`__
+     - bbe78b0, 10 lanes, flow a4bdddd
+     - GDS with misoriented spares; timing, clocks, electrical and antenna sign-off checks only
+     - +0.307
+     - 0
+     - +0.079
+     - 0
+     - -
+     - 63,352
+     - 933,184

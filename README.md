@@ -8,46 +8,49 @@ complex gain to each delay from the frame's 128 pilots, and sends the equalizer
 the frequency response on all 3,780 carriers. It is one flat block in sky130
 (`sky130_fd_sc_hd`) with nine SRAM macros, on one clock, `clk_core`, at 75.6 MHz.
 
-![Routed layout of run 13 (metal fill hidden), drawn by scripts/layout_picture.py](doc/layout.png)
+![Routed layout of run 15 (metal fill hidden), drawn by scripts/layout_picture.py](doc/layout.png)
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off run (run 14, on the
-layout of run 13: RTL of commit 90b4da7, flow of commit 6d614d1) ended
-`SIGNOFF FAIL` with 22 checks passed. DRC, LVS and the RTL-to-netlist
-comparison now pass as well (they show as failed in run 14 only because their
-pending rows, now removed, were still listed), and the figures are recorded in
-`runs/signoff.csv`. What fails stands in `signoff/pending` with its figure and
-cause:
+The block is **not signed off**. The last layout, run 15 (RTL of commit
+bbe78b0, flow of commit a4bdddd), met setup and hold in sign-off's timing
+check in both modes at every corner (setup +0.307 ns at ss, hold +0.079 ns at
+ff), with no global-route overflow and a clean detailed route. It is not a
+hand-off candidate, though: 1,430 of its 2,412 spare cells are mirrored against
+their rows, so their supply pins lie on the opposite rails, and the final
+report stopped on the supply check (PSM-0069). Sign-off was therefore run on it
+only for timing, clocks, electrical rules and antennas (`--only`, no
+sign-off); DRC, LVS, IR drop, power and the remaining checks were not run on
+it. The last whole sign-off is run 14, on run 13's layout, with `SIGNOFF FAIL`
+and 22 checks passed, recorded in `runs/signoff.csv`.
 
-- slack: one setup endpoint at -0.082 ns (func, ss), through a weak buffer that the ECO stage left;
-- electrical: slew over 0.75 ns on 14 pins and load over the limit on 6, mostly on nets the ECO stage buffered badly, and one delay-line dout0 at 67.9 fF;
-- antenna: 15 nets, 14 of them SRAM inputs that a diode cannot repair;
-- clocks: two spare flops' clock pins at 254 ps at tt against 150 ps;
-- faults: two planted faults cannot show while their checks fail on the clean build;
-- the project's own targets: size (63,352 cells against about 38,000), the spare kit in 263 of 270 squares, and one SRAM clock pin at +0.520 ns from the register mean.
+What fails stands in `signoff/pending` with its figure and cause:
 
-Since run 11, the lag 255 alias of the direct path is corrected in the
-correlator, the tracker keeps its slot load strobes for the respin, the
-interface requires a flush word after every reset, synthesis keeps the RTL's
-register names (which sign-off's RTL comparison needs), the core is wider for
-45% utilization, a buffer at the clock pin drives the tree, the metal fill is
-streamed to the kit's fill layers, and a scripted ECO stage repairs slew, load,
-timing and antennas on the routed database. The design review's rows R13 to
-R17 record the cases behind the RTL and interface changes.
+- spare kit: the mirrored spares of run 15 (the kit itself is in 270 of 270 squares);
+- electrical: slew over 0.75 ns on 31 pins at ss, on nets loaded with antenna diodes whose routed wires are longer than the placement estimates the ECO stage repairs on;
+- antenna: 7 nets, all at buffer inputs, up to 60% over the ratio;
+- clocks: one spare flop's clock pin at 282 ps at tt against 150 ps;
+- faults: not run on run 15;
+- size: 63,352 cells against about 38,000.
 
-The ECO stage of run 13 repaired on the extracted SPEF, and the nets it split
-got wire-load estimates, so it left weak buffers at the drivers of long wires:
-they cause the setup miss and most of the slew misses of run 14. The stage now
-repairs on placement estimates (commit e306c42), and the spare placement no
-longer misses the strips west of HW; neither fix has been through a whole
-sign-off yet. The respin (A1) has not been started. Its weaknesses, found by
-reasoning: the status snapshot's bit for the sticky flag is a constant in this
-revision, so synthesis removed its flop and the respin needs a spare flop for it
-besides the flag; and a via landing on a cell pin has an li1 pad, so cutting or
-adding a connection may change li1 if the pad reaches past the pin. The test
-command (`make ci`) took 36 minutes in a clean clone on 4 cores, against the 20
-aimed at.
+Run 15 closed three of run 14's misses: setup (-0.082 to +0.307 ns), the
+SRAM pins' antenna and load misses (a buffer now sits beside every SRAM pin
+whose net reaches more than 40 um), and the SRAM clock skew (PH2 from +0.520
+to +0.199 ns). Since then (commit f44fcaf, not yet through a run) each spare
+takes its row's orientation and the spare check tests it, a register that the
+tree builder hangs on a net of clock buffers moves to a leaf, and the ECO stage
+runs a third antenna round. The slew misses on diode-loaded nets have no fix
+yet.
+
+The respin (A1) has not been started. Its weaknesses, found by reasoning: the
+status snapshot's bit for the sticky flag is a constant in this revision, so
+synthesis removed its flop and the respin needs a spare flop for it besides the
+flag; and a via landing on a cell pin has an li1 pad, so cutting or adding a
+connection may change li1 if the pad reaches past the pin. The mutant check
+passes its bars with three survivors (14, 93 and 95), which the testbench
+README explains and which were not proven equivalent. The test command
+(`make ci`) took 37 minutes in a clean clone on 4 cores, against the 20 aimed
+at.
 
 RTL freeze: the RTL is frozen at commit bbe78b0. The changes since the earlier
 freeze (commit 1715c45) come from review findings R14 and R16. A later RTL
@@ -55,29 +58,31 @@ change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`: the netlist and layout of run 13
-(RTL of commit 90b4da7, flow of commit 6d614d1) and its sign-off, run 14. The
-testbench figures are from the RTL of commit 90b4da7.
+Figures come from the runs named in `runs/`: the layout of run 15 (RTL of
+commit bbe78b0, flow of commit a4bdddd) and the sign-off checks run on it, and,
+where run 15 has no figure, the layout of run 13 (RTL of commit 90b4da7, the
+same RTL, flow of commit 6d614d1) and its whole sign-off, run 14. The testbench
+figures are from the sign-off of the sources at commit 15ba27a.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| setup at ss_100C_1v60 | 13.227 ns, 0.40 ns uncertainty, 5% OCV | -0.082 ns, func (1 endpoint); shift +15.538 ns | run 14, slack |
-| hold at ff_n40C_1v95 and tt_025C_1v80 | 50 ps uncertainty | +0.105 ns, func and shift | run 14, slack |
-| scan shift | 25 MHz | met (shift mode, 40 ns) | run 14, slack |
+| setup at ss_100C_1v60 | 13.227 ns, 0.40 ns uncertainty, 5% OCV | +0.307 ns, func; shift +15.171 ns | run 15, slack |
+| hold at ff_n40C_1v95 and tt_025C_1v80 | 50 ps uncertainty | +0.079 ns, func and shift | run 15, slack |
+| scan shift | 25 MHz | met (shift mode, 40 ns) | run 15, slack |
 | port budgets | samples 5.3, pilots 6.0, reset 7.3, body 5.3, response 6.6 ns | in the SDC, judged | run 14, sdc |
 | body latency | exactly 10,240 cycles | 10,240 | testbench, every run |
 | delays ready | at most 10,240 cycles after body sample 0 | 7,802 | testbench, every run |
-| response | within 42,000 cycles of the last pilot, absent back-pressure | 35,346 at most | testbench |
-| size | about 38,000 instances | 63,352 synthesized cells | run 13 |
-| outline | near 3:2, long edge west | core 1,625.18 x 2,469.76 um, die 1,645.42 x 2,487.76 um (ratio 1.52) | run 13 |
-| utilization | 45% | 44.7% | floorplan check, run 13 |
-| pins | wide buses west in the documented order; clock, reset, scan south | in order | floorplan check, run 13 |
-| layers | signals on li1 to met4 | no signal on met5, no li1 wire segment | run 14, routing; li1 check, run 13 |
-| IR drop | within 3% per rail, each SRAM at 4 mW | VDD 0.12%, VSS 0.12% | run 14, ir |
-| power | (no limit) | 85.6 mW on the workload, 49.6 mW of it in the SRAMs | run 14, power |
-| spares | 2 to 4% of cell area, kit in every 100 um square | 2.72%, kit in 263 of 270 squares | spare check, run 13 |
-| SRAM clock pins | within 0.5 ns of the register mean | PH2 at +0.520 ns at ss, the others within +0.389 ns | clock report, run 13 |
-| DRC and LVS | clean | no DRC marker, LVS clean (SRAMs as black boxes) | run 14, drc and lvs |
+| response | within 42,000 cycles of the last pilot, absent back-pressure | 35,138 at most | testbench |
+| size | about 38,000 instances | 63,352 synthesized cells | run 15 |
+| outline | near 3:2, long edge west | core 1,625.18 x 2,469.76 um, die 1,645.42 x 2,487.76 um (ratio 1.52) | floorplan check, run 15 |
+| utilization | 45% | 44.9% | floorplan check, run 15 |
+| pins | wide buses west in the documented order; clock, reset, scan south | in order | floorplan check, run 15 |
+| layers | signals on li1 to met4 | no signal on met5 (run 14, routing); no li1 wire segment in 78,506 nets (li1 check, run 15) | run 14 and run 15 |
+| IR drop | within 3% per rail, each SRAM at 4 mW | VDD 0.12%, VSS 0.12% on run 13's layout; not run on run 15's | run 14, ir |
+| power | (no limit) | 85.6 mW on the workload, 49.6 mW of it in the SRAMs, run 13's layout | run 14, power |
+| spares | 2 to 4% of cell area, kit in every 100 um square | 2.69%, kit in 270 of 270 squares, 1,430 of 2,412 spares mirrored against their rows | spare check, run 15 |
+| SRAM clock pins | within 0.5 ns of the register mean | within +0.199 ns at ss (PH2) and +0.095 ns at ff | clock report, run 15 |
+| DRC and LVS | clean | no DRC marker, LVS clean (SRAMs as black boxes) on run 13's layout; not run on run 15's, whose mirrored spares put supply pins on the opposite rails | run 14, drc and lvs |
 
 ## Repository
 
