@@ -152,8 +152,34 @@ The project's clock report reads every SRAM clock pin within +0.199 ns of the
 register mean at ss (PH2, was +0.520) and +0.095 ns at ff, and the floorplan
 check passes at 44.9% utilization.
 
-Not run on this layout: DRC, LVS, IR drop, power, the gate-level simulation
-and the other sign-off checks, the scan shift simulation, the kept-net, li1
-and four-state checks, and the planted faults. The fixes for the spare
-orientation, the clock-pin slew and the third antenna round (commit f44fcaf)
-have not been through a run.
+A second partial run took the checks that read the netlist, the constraints
+and the layout's structure (``--only gatesim,size,equiv,rtl,structure,
+crossings,frozen,placement,macros,grid,routing,sdc,constrained,exceptions,
+corners,parasitics``): 13 passed, and the two that failed show the mirrored
+spares.
+
+.. code-block:: text
+
+   FAIL  grid         5 of 7 items passed, 180 s
+           fail connected/VDD: 1688 pins and shapes are cut off: spare_tie_270/VPWR, spare_tie_4/VPWR, ...
+   PASS  gatesim      24 of 24 items passed, 622 s
+   FAIL  routing      5 of 6 items passed, 1016 s
+           fail shorts: 1 shorts: VDD to VSS on met1 at 48.990 59.840 um
+   PASS  rtl          7 of 7 items passed, 2104 s
+   figures: synth_cells=63343 die_area_um2=4.0934e+06 core_area_um2=4.0138e+06 cell_area_um2=8.9864e+05
+
+The project's own checks on this layout: kept nets pass, the li1 check finds no
+li1 segment in 78,506 nets, the four-state reset check passes, and the scan
+shift simulation passes through all eight chains.
+
+Not run on this layout: DRC, LVS, IR drop, power and the planted faults.
+
+The fixes of commit f44fcaf were tried on a placement and tree of their own
+(variant ``fixcheck``, from this run's floorplan). The spare check passes there,
+with 0 of 2,412 spares against their rows' orientation and the kit in 270 of
+270 squares, and the tree's slew repair moved the lone register off
+``clknet_5_31_0_clk_core_root_regs`` (0.563 ns at ss). That tree put PH2's
+clock 0.52 ns after the register mean on placement estimates, against 0.40 ns in
+this run, whose routed figure was +0.199 ns; it has not been routed. The
+third antenna round and the ECO stage's 50% slew margin (commit 99e6c79) have
+not been through a run.

@@ -19,9 +19,10 @@ ff), with no global-route overflow and a clean detailed route. It is not a
 hand-off candidate, though: 1,430 of its 2,412 spare cells are mirrored against
 their rows, so their supply pins lie on the opposite rails, and the final
 report stopped on the supply check (PSM-0069). Sign-off was therefore run on it
-only for timing, clocks, electrical rules and antennas (`--only`, no
-sign-off); DRC, LVS, IR drop, power and the remaining checks were not run on
-it. The last whole sign-off is run 14, on run 13's layout, with `SIGNOFF FAIL`
+in two partial runs (`--only`, no sign-off): timing, clocks, electrical rules
+and antennas, and then the netlist, constraint and structure checks, of which
+13 passed and grid and routing failed on the mirrored spares. DRC, LVS, IR
+drop, power and the planted faults were not run on it. The last whole sign-off is run 14, on run 13's layout, with `SIGNOFF FAIL`
 and 22 checks passed, recorded in `runs/signoff.csv`.
 
 What fails stands in `signoff/pending` with its figure and cause:
@@ -36,11 +37,12 @@ What fails stands in `signoff/pending` with its figure and cause:
 Run 15 closed three of run 14's misses: setup (-0.082 to +0.307 ns), the
 SRAM pins' antenna and load misses (a buffer now sits beside every SRAM pin
 whose net reaches more than 40 um), and the SRAM clock skew (PH2 from +0.520
-to +0.199 ns). Since then (commit f44fcaf, not yet through a run) each spare
+to +0.199 ns). Since then (commit f44fcaf, not yet through a full run) each spare
 takes its row's orientation and the spare check tests it, a register that the
 tree builder hangs on a net of clock buffers moves to a leaf, and the ECO stage
-runs a third antenna round. The slew misses on diode-loaded nets have no fix
-yet.
+runs a third antenna round and repairs slew to half the limit (commit
+99e6c79). On a placement and tree of their own the spare check passes with
+every spare oriented as its row; none of these has been routed yet.
 
 The respin (A1) has not been started. Its weaknesses, found by reasoning: the
 status snapshot's bit for the sticky flag is a constant in this revision, so
@@ -49,7 +51,7 @@ flag; and a via landing on a cell pin has an li1 pad, so cutting or adding a
 connection may change li1 if the pad reaches past the pin. The mutant check
 passes its bars with three survivors (14, 93 and 95), which the testbench
 README explains and which were not proven equivalent. The test command
-(`make ci`) took 37 minutes in a clean clone on 4 cores, against the 20 aimed
+(`make ci`, commit b9e68d4) took 37 minutes in a clean clone on 4 cores, against the 20 aimed
 at.
 
 RTL freeze: the RTL is frozen at commit bbe78b0. The changes since the earlier
