@@ -180,6 +180,8 @@ with 0 of 2,412 spares against their rows' orientation and the kit in 270 of
 270 squares, and the tree's slew repair moved the lone register off
 ``clknet_5_31_0_clk_core_root_regs`` (0.563 ns at ss). That tree put PH2's
 clock 0.52 ns after the register mean on placement estimates, against 0.40 ns in
-this run, whose routed figure was +0.199 ns; it has not been routed. The
+this run, whose routed figure was +0.199 ns. Its global route had no overflow,
+setup -0.02 ns (TNS -0.03 ns), hold +0.15 ns and 183 antenna nets, close to
+this run's figures; it was not routed further. The
 third antenna round and the ECO stage's 50% slew margin (commit 99e6c79) have
 not been through a run.
