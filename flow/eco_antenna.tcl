@@ -63,6 +63,14 @@ proc diode_site {iterm} {
   }
 }
 
+# A buffer whose input is still over the ratio with a diode is swapped to buf_6, whose
+# input gate is three times that of buf_2. On run 15 the 7 nets left after two rounds all
+# ended at buffer inputs, up to 60% over with their diodes.
+set larger_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6]
+set small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4}
+set diode_pins {}
+set swapped 0
+
 # Three rounds at most, since each costs a detailed route of the whole block. Run 15 took
 # 197 nets to 14 and then to 7 in two.
 for {set round 1} {$round <= 3} {incr round} {
@@ -84,18 +92,34 @@ for {set round 1} {$round <= 3} {incr round} {
       puts "eco: no $net_name or $inst_name in the database"
       continue
     }
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+    set master_name [[$inst getMaster] getName]
+    if {"$inst_name/$pin_name" in $diode_pins && $master_name in $small_buffers && ![$inst isDoNotTouch]} {
+      $inst swapMaster $larger_buffer
+      $inst setPlacementStatus PLACED
+      lappend diodes $inst
+      foreach iterm [$inst getITerms] {
+        set other [$iterm getNet]
+        if {$other ne "NULL" && [$other getSigType] eq "SIGNAL" && $other ni $nets} {
+          lappend nets $other
+        }
+      }
+      incr swapped
+      puts "eco: $inst_name from $master_name to buf_6"
+      continue
+    }
     set diode [odb::dbInst_create $block $diode_master eco_diode_$diode_count]
     incr diode_count
     [$diode findITerm DIODE] connect $net
     $diode setLocation {*}[diode_site [$inst findITerm $pin_name]]
     $diode setPlacementStatus PLACED
     lappend diodes $diode
-    if {$net ni $nets} {
-      lappend nets $net
-    }
+    lappend diode_pins "$inst_name/$pin_name"
   }
 
-  # Only the diodes are legalized, so every other wire stays valid.
+  # Only the diodes and swapped buffers are legalized, so every other wire stays valid.
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
@@ -107,7 +131,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "eco: [llength $diodes] diodes on [llength $nets] nets"
+  puts "eco: [llength $diodes] diodes and swapped buffers on [llength $nets] nets"
 
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
@@ -118,7 +142,7 @@ for {set round 1} {$round <= 3} {incr round} {
   route_details
 }
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
-puts "eco: $violations nets over the antenna ratio at the end, $diode_count diodes added"
+puts "eco: $violations nets over the antenna ratio at the end, $diode_count diodes added, $swapped buffers swapped"
 
 # Fillers, and supply pins of every cell added, with the spares released, as global_connect
 # skips dont_touch cells
