@@ -154,7 +154,8 @@ class Publication:
 
 
 class Tracker:
-    def __init__(self):
+    def __init__(self, stepping='A'):
+        self.stepping = stepping
         self.reset()
 
     def reset(self):
@@ -163,6 +164,7 @@ class Tracker:
         self.valid = [False] * SLOTS
         self.delay = [0] * SLOTS
         self.level = [0] * SLOTS
+        self.miss = [False] * SLOTS
 
     def update(self, power, threshold, average_shift, margin_shift):
         # Profile average, first pass after reset written without a read
@@ -192,8 +194,12 @@ class Tracker:
         candidates.sort(key=lambda c: (-c[0], c[1]))
         candidates = candidates[:SLOTS]
 
-        # Drop, fill free slots, then at most one replacement
-        drop = [self.valid[i] and below[i] for i in range(SLOTS)]
+        # Drop, fill free slots, then at most one replacement. The B stepping drops a slot only at
+        # its second publication in a row below the threshold.
+        slot_drop = [self.valid[i] and below[i] for i in range(SLOTS)]
+        drop = list(slot_drop)
+        if self.stepping == 'B':
+            drop = [slot_drop[i] and self.miss[i] for i in range(SLOTS)]
         for i in range(SLOTS):
             if drop[i]:
                 self.valid[i] = False
@@ -210,6 +216,10 @@ class Tracker:
             if level > limit:
                 self.delay[weakest], self.level[weakest] = lag, level
                 new[weakest] = True
+
+        # A load clears the miss, so a new path never inherits the miss of the one it replaces
+        if self.stepping == 'B':
+            self.miss = [slot_drop[i] and not new[i] for i in range(SLOTS)]
 
         after = (list(self.valid), list(self.delay))
         changed = any(before[0][i] != after[0][i] or (after[0][i] and before[1][i] != after[1][i])

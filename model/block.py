@@ -11,7 +11,8 @@ RESET_GATE_CYCLES = 3
 
 
 class Stimulus:
-    def __init__(self, samples, words, resets=(), ready_percent=100, gap_percent=100, lanes=10, stalls=()):
+    def __init__(self, samples, words, resets=(), ready_percent=100, gap_percent=100, lanes=10, stalls=(),
+                 stepping='A'):
         self.samples = samples
         self.words = words
         self.resets = list(resets)
@@ -19,6 +20,7 @@ class Stimulus:
         self.gap_percent = gap_percent
         self.lanes = lanes
         self.stalls = sorted(stalls)
+        self.stepping = stepping
 
 
 def publication_cycles(lanes):
@@ -134,7 +136,8 @@ class BlockModel:
         self.shadow = dict(REGISTER_DEFAULTS)
         self.counters = dict(frames_published=0, cadence=0, framing=0, pilot_frame=0, packet=0,
                              solves=0, excluded=0)
-        self.tracker = ar.Tracker()
+        self.tracker = ar.Tracker(self.stimulus.stepping)
+        self.late_pilot = False
         self.gain_table = [((0, 0), (0, 0)) for _ in range(ar.SLOTS)]
         self.latched = ([False] * ar.SLOTS, [0] * ar.SLOTS, [(0, 0)] * ar.SLOTS)
         self.frame = None
@@ -331,6 +334,8 @@ class BlockModel:
             else:
                 self.pilots = [ar.unpack_pair(data, 16)]
                 self.result.log('pilot_start', time)
+                if self.stimulus.stepping == 'B' and self.solver_busy:
+                    self.late_pilot = True
         else:
             if tag != self.packet_tag:
                 self.packet_bad = True
@@ -472,7 +477,7 @@ class BlockModel:
         delay = self.tracker.delay
         words = [
             (0x5C << 24) | counters['frames_published'],
-            sum(1 << i for i in range(ar.SLOTS) if valid[i]),
+            sum(1 << i for i in range(ar.SLOTS) if valid[i]) | (int(self.late_pilot) << 31),
             delay[0] | (delay[1] << 8) | (delay[2] << 16) | (delay[3] << 24),
             delay[4] | (delay[5] << 8) | (delay[6] << 16) | (delay[7] << 24),
             (counters['cadence'] << 24) | (counters['framing'] << 16) | (counters['pilot_frame'] << 8)
@@ -485,7 +490,9 @@ class BlockModel:
         return words
 
     def on_status_read(self, time):
+        # The reply captures the late pilot flag at the edge that clears it
         words = self.status_words()
+        self.late_pilot = False
         self.result.log('status_read', time)
         if self.response_busy:
             self.reply_pending = (words, time)

@@ -13,6 +13,7 @@ from . import channel as ch
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SEPARATION = 1500
+FLAG_MARGIN = 100
 LANES = 10
 
 # Frame cycle of the publication, which most pilot frames and status reads follow
@@ -26,11 +27,12 @@ PILOT_NOISE = 20.0
 
 
 class Case:
-    def __init__(self, name, about, seed, pilot_scale=PILOT_SCALE):
+    def __init__(self, name, about, seed, pilot_scale=PILOT_SCALE, stepping='A'):
         self.name = name
         self.about = about
         self.seed = seed
         self.pilot_scale = pilot_scale
+        self.stepping = stepping
         self.transmitter = ch.Transmitter(seed, HEADER_AMPLITUDE)
         self.words = []
         self.resets = []
@@ -41,6 +43,7 @@ class Case:
         self.channel_of_frame = None
         self.first_index = 0
         self.expected_slots = {}
+        self.a0_slots = None
         self.residual_limits = {}
         self.waiting_solves = 0
         self.excluded_counts = None
@@ -80,12 +83,13 @@ class Case:
     def frame_cycle(self, frame, offset=0):
         return self.first_cycle + 10 * (frame * ar.FRAME_SAMPLES - self.first_index) + offset
 
-    def stimulus(self):
+    def stimulus(self, stepping=None):
         earliest = [w[0] for w in self.words]
         assert earliest == sorted(earliest), 'pilot words out of order in %s' % self.name
         ready = 100 if self.ready[0] == 'always' else self.ready[1]
         gaps = 100 if self.gaps is None else self.gaps[1]
-        return block.Stimulus(self.samples, self.words, self.resets, ready, gaps, LANES, self.stalls)
+        return block.Stimulus(self.samples, self.words, self.resets, ready, gaps, LANES, self.stalls,
+                              stepping or self.stepping)
 
 
 # Channels
@@ -459,8 +463,90 @@ def long_stall():
     return case
 
 
+# Cases of the B stepping
+
+MISS_STEADY = [(12, 0.8 * np.exp(0.6j)), (150, 0.5 * np.exp(-1.5j))]
+MISS_ONCE = (60, 0.45 * np.exp(-0.7j))
+MISS_TWICE = (200, 0.42 * np.exp(2.3j))
+
+
+def drop_two_misses():
+    about = ('B stepping: a path below the threshold for one frame keeps its slot, and one below it for '
+             'two frames is dropped at the second publication')
+    case = Case('drop_two_misses', about, 1313, stepping='B')
+    frames = [ch.channel(*(MISS_STEADY + [MISS_ONCE, MISS_TWICE])), ch.channel(*MISS_STEADY),
+              ch.channel(*(MISS_STEADY + [MISS_ONCE])), ch.channel(*MISS_STEADY)]
+    case.sync()
+    case.configure(4, threshold=THRESHOLD, average_shift=0, margin_shift=1)
+    case.sample_stream(2600, 0, 3 * ar.FRAME_SAMPLES + 720, lambda f: frames[min(max(f, 0), 3)])
+    for frame in range(3):
+        case.pilots(case.frame_cycle(frame, PUBLICATION + 1500), frames[frame], 13000 + frame)
+        case.add(ch.status_read(case.frame_cycle(frame, PUBLICATION + 39000)))
+    case.add(ch.status_read(case.frame_cycle(3, PUBLICATION + 2000)))
+    steady = {d for d, _ in MISS_STEADY}
+    both = steady | {MISS_ONCE[0], MISS_TWICE[0]}
+    case.expected_slots = {0: both, 1: both, 2: steady | {60}, 3: steady | {60}}
+    case.a0_slots = {0: both, 1: steady, 2: steady | {60}, 3: steady}
+    case.notes.append('the path at 60 is missing in frames 1 and 3 and keeps its slot, because it returns '
+                      'in frame 2. The path at 200 is missing from frame 1 on and is dropped in frame 2. '
+                      'A0 would drop both in frame 1 and the one at 60 again in frame 3')
+    return case
+
+
+FIRST_MISS_EIGHT = [(7, 0.75 * np.exp(-0.3j)), (36, 0.5 * np.exp(1.8j)), (70, 0.46 * np.exp(-2.4j)),
+                    (104, 0.44 * np.exp(0.7j)), (139, 0.42 * np.exp(2.9j)), (175, 0.4 * np.exp(-1.0j)),
+                    (212, 0.38 * np.exp(1.3j)), (244, 0.33 * np.exp(-2.7j))]
+FIRST_MISS_NEW = (90, 0.7 * np.exp(2.0j))
+
+
+def replacement_first_miss():
+    about = ('B stepping: the weakest of eight paths misses the threshold in the frame in which a new path '
+             'replaces it, and the new path keeps its slot through its own first miss')
+    case = Case('replacement_first_miss', about, 1414, stepping='B')
+    seven = FIRST_MISS_EIGHT[:-1]
+    frames = [ch.channel(*FIRST_MISS_EIGHT), ch.channel(*(seven + [FIRST_MISS_NEW])), ch.channel(*seven),
+              ch.channel(*seven)]
+    case.sync()
+    case.configure(4, threshold=THRESHOLD, average_shift=0, margin_shift=1)
+    case.sample_stream(2600, 0, 3 * ar.FRAME_SAMPLES + 720, lambda f: frames[min(max(f, 0), 3)])
+    for frame in range(3):
+        case.pilots(case.frame_cycle(frame, PUBLICATION + 1500), frames[frame], 14000 + frame)
+        if frame > 0:
+            case.add(ch.status_read(case.frame_cycle(frame, PUBLICATION + 39000)))
+    case.add(ch.status_read(case.frame_cycle(3, PUBLICATION + 2000)))
+    eight = {d for d, _ in FIRST_MISS_EIGHT}
+    seven = {d for d, _ in seven}
+    case.expected_slots = {0: eight, 1: seven | {90}, 2: seven | {90}, 3: seven}
+    case.a0_slots = {0: eight, 1: seven | {90}, 2: seven, 3: seven}
+    case.notes.append('the path at 244 leaves in frame 1, and the one at 90 takes slot 7 by replacement '
+                      'there. The path at 90 is missing from frame 2 on, so it is kept in frame 2 and '
+                      'dropped in frame 3. A0 would drop it in frame 2')
+    return case
+
+
+def late_pilot_flag():
+    about = ('B stepping: a pilot frame that starts during a solve sets the late pilot flag, which the next '
+             'status reply reports and clears')
+    case = Case('late_pilot_flag', about, 1515, stepping='B')
+    case.sync()
+    case.configure(4, threshold=THRESHOLD, average_shift=2, margin_shift=1)
+    case.sample_stream(2600, 0, ar.FRAME_SAMPLES, static(WORKLOAD_PATHS))
+    case.pilots(case.frame_cycle(0, PUBLICATION + 1500), WORKLOAD_PATHS, 15000)
+    case.add(ch.status_read(case.frame_cycle(0, PUBLICATION + 2800)))
+    case.pilots(case.frame_cycle(0, PUBLICATION + 4000), WORKLOAD_PATHS, 15001)
+    case.add(ch.status_read(case.frame_cycle(0, PUBLICATION + 10500)))
+    case.pilots(case.frame_cycle(0, PUBLICATION + 52000), WORKLOAD_PATHS, 15002)
+    case.add(ch.status_read(case.frame_cycle(0, PUBLICATION + 56000)))
+    case.expected_slots = {0: {12, 57, 143}}
+    case.notes.append('the first pilot frame starts with the solver idle and the third during a response, and '
+                      'neither sets the flag. The second starts during the first solve, so the second reply '
+                      'reads 1 and the third 0')
+    return case
+
+
 CASES = [workload, echoes, full_table, gain_scale, late_solve, backpressure, config, reset_mid, replacement,
-         exclusion, exclusion_more, direct_path, long_stall]
+         exclusion, exclusion_more, direct_path, long_stall, drop_two_misses, replacement_first_miss,
+         late_pilot_flag]
 
 
 # Checks on the model's view of a case
@@ -488,18 +574,31 @@ def check_profiles(case, results):
             raise CaseError('%s: response words differ under the %s timing' % (case.name, timing.name))
 
 
+def check_against_a0(case, result):
+    """A case of the B stepping must expect an output that the A0 rules would not give."""
+    if case.stepping == 'A':
+        return
+    timing = block.timing_profiles(case.stimulus('A'))[0]
+    try:
+        a0 = block.simulate(case.stimulus('A'), timing)
+    except block.ModelError as error:
+        raise CaseError('%s under the A0 rules: %s' % (case.name, error))
+    if outputs(a0) == outputs(result):
+        raise CaseError('%s: the A0 rules give the same expected output' % case.name)
+
+
 def check_separation(case, result):
     events = result.events
 
     def times(kind, test=lambda e: True):
         return [e['time'] for e in events if e['kind'] == kind and test(e)]
 
-    def apart(first, second, what):
+    def apart(first, second, what, separation=SEPARATION):
         for a in first:
             for b in second:
-                if abs(a - b) < SEPARATION:
+                if abs(a - b) < separation:
                     raise CaseError('%s: %s at %d and %d are closer than %d cycles' % (case.name, what, a, b,
-                                                                                      SEPARATION))
+                                                                                      separation))
 
     publications = times('publication')
     changing = times('publication', lambda e: e['changed'])
@@ -544,6 +643,20 @@ def check_separation(case, result):
             if cycle - 6 <= t < low + 3:
                 raise CaseError('%s: word accepted at %d as the reset at %d begins' % (case.name, t, cycle))
 
+    # The model sees a pilot frame start and a status read at the word's acceptance, while the RTL
+    # strobes them a cycle or more later. The late pilot flag is therefore judged only where no
+    # solve edge, status read or reply start falls within FLAG_MARGIN cycles of them.
+    if case.stepping == 'B':
+        reads = [e['read'] for e in replies]
+        reply_starts = [e['time'] for e in replies]
+        apart(times('pilot_start'), solve_starts + solve_ends + reads, 'pilot frame start and solve or read',
+              FLAG_MARGIN)
+        for reply in replies:
+            for start in reply_starts:
+                if start != reply['time'] and abs(reply['read'] - start) < FLAG_MARGIN:
+                    raise CaseError('%s: status read at %d meets the reply starting at %d' % (
+                        case.name, reply['read'], start))
+
 
 def check_waits(case, timing, result):
     """Solves whose bank filled while the previous response still held the phasor table."""
@@ -562,7 +675,10 @@ def check_slots(case, result):
     for event in result.events:
         if event['kind'] == 'publication':
             published[event['frame']] = {d for v, d in zip(event['valid'], event['delay']) if v}
-    for frame, expected in case.expected_slots.items():
+    slots = case.expected_slots
+    if case.stepping == 'A' and case.a0_slots is not None:
+        slots = case.a0_slots
+    for frame, expected in slots.items():
         if published.get(frame) != expected:
             raise CaseError('%s: frame %d publishes %s, expected %s' % (case.name, frame,
                                                                        sorted(published.get(frame, [])),
@@ -606,6 +722,7 @@ def evaluate(case):
             raise CaseError('%s (%s timing): %s' % (case.name, timing.name, error))
     nominal = results[0][1]
     check_profiles(case, results)
+    check_against_a0(case, nominal)
     for timing, result in results:
         check_waits(case, timing, result)
     check_separation(case, nominal)
@@ -654,6 +771,8 @@ def write_case(case, results, root):
              'status_word_count %d' % status_words,
              'frames %d' % sum(mark for _, mark, _ in case.samples),
              'lanes %d' % LANES]
+    if case.stepping != 'A':
+        lines.append('stepping %s' % case.stepping)
     for cycle, length in case.resets:
         lines.append('reset %d %d' % (cycle, length))
     if case.ready[0] == 'always':
@@ -727,7 +846,8 @@ Files
      - one line per entry
    * - ``case.txt``
      - a key and its decimal value (``reset C N``, ``response_ready``, ``response_stall C N`` for
-       ``response_out_ready`` low in cycles C to C + N - 1, ``pilot_gaps``, ``end_cycle``, ``about``)
+       ``response_out_ready`` low in cycles C to C + N - 1, ``pilot_gaps``, ``stepping B`` for a
+       case of the B stepping, ``end_cycle``, ``about``)
    * - ``samples.hex``
      - 7 hex digits, bit 24 the frame mark and bits 23:0 the sample, sample k driven in cycle
        ``sample_start`` + 10 k
@@ -757,6 +877,27 @@ same.
 Every case opens with the flush word (tag 1, last 1, data ``1000_0000``), because the decoder
 discards words up to the first ``last`` after every reset, the initial one included. Status word 6
 counts cycles between internal strobes, so only its tag and last bits are compared.
+
+B stepping
+----------
+
+The cases whose description begins with "B stepping" expect the rules of the A1 respin (the
+specification, section Respin). A valid slot is dropped only at its second publication in a row
+below the threshold, and a pilot frame that starts during a solve sets the late pilot flag in bit 31
+of status word 1. The generator also builds each of these cases under the A0 rules and rejects it if
+the expected output comes out the same, so each of them fails on A0 and can pass only on the patched
+RTL. With ``--stepping A`` and its own ``--output`` folder the generator writes the A0 version of a
+case for comparison.
+
+The other cases expect A0 behaviour, and all but two of them give the same expected output under the
+B rules. In ``config`` the B rules keep the path at 95 for one more frame after the threshold is
+raised, and in ``replacement`` the second pilot frame starts during the first solve and sets the
+flag. These two therefore fail on the patched RTL.
+
+The model takes a pilot frame's start and a status read in the cycle in which the word is
+accepted, while the RTL strobes them a cycle or more later. In a case of the B stepping the
+generator therefore keeps every pilot frame start at least {flag_margin} cycles from a solve start
+or end and from a status read, and every status read that far from the start of another reply.
 """
 
 
@@ -771,7 +912,7 @@ def write_readme(root, cases):
     total = sum(case.end_cycle for case in cases)
     with open(os.path.join(root, 'README.rst'), 'w') as handle:
         handle.write(README.format(rows='\n'.join(rows), total=total, publication=PUBLICATION,
-                                    lanes=LANES))
+                                    lanes=LANES, flag_margin=FLAG_MARGIN))
 
 
 def main(argv=None):
@@ -780,6 +921,7 @@ def main(argv=None):
     parser.add_argument('--output', default=os.path.join(REPOSITORY, 'tests', 'cases'))
     parser.add_argument('--summary', default=os.path.join(REPOSITORY, 'build', 'model', 'schedule.txt'))
     parser.add_argument('--check', action='store_true', help='check the cases without writing them')
+    parser.add_argument('--stepping', choices=('A', 'B'), help='build every case with this stepping')
     arguments = parser.parse_args(argv)
 
     builders = {builder.__name__: builder for builder in CASES}
@@ -791,6 +933,8 @@ def main(argv=None):
         if name not in builders:
             parser.error('unknown case %s' % name)
         case = builders[name]()
+        if arguments.stepping:
+            case.stepping = arguments.stepping
         try:
             results = evaluate(case)
         except CaseError as error:
@@ -801,9 +945,9 @@ def main(argv=None):
         summary.extend(schedule_summary(case, results))
         total += case.end_cycle
         written.append(case)
-        print('%-13s %8d cycles  %s' % (case.name, case.end_cycle, case.about))
-    print('%-13s %8d cycles' % ('total', total))
-    if not arguments.check and names == list(builders):
+        print('%-23s %8d cycles  %s' % (case.name, case.end_cycle, case.about))
+    print('%-23s %8d cycles' % ('total', total))
+    if not arguments.check and not arguments.stepping and names == list(builders):
         write_readme(arguments.output, written)
     if arguments.summary:
         os.makedirs(os.path.dirname(arguments.summary), exist_ok=True)

@@ -135,6 +135,24 @@ def broken_table():
     return table
 
 
+def check_miss_rules(stepping='B'):
+    # Eight peaks fill the slots in order. Lags 70 and 80 then vanish while 100 appears and takes the
+    # weakest slot, and 100 vanishes a frame later. B keeps each path through its first miss only.
+    threshold = 1000
+    eight = {10 * (k + 1): 9000 - 500 * k for k in range(8)}
+    rest = {lag: level for lag, level in eight.items() if lag not in (70, 80)}
+    profiles = [eight, {**rest, 100: 9500}, rest, rest]
+    first = set(range(10, 70, 10))
+    expected = [set(eight), first | {70, 100}, first | {100}, first]
+    tracker = ar.Tracker(stepping)
+    for frame, (profile, slots) in enumerate(zip(profiles, expected)):
+        power = [profile.get(lag, 0) for lag in range(ar.LAGS)]
+        publication = tracker.update(power, threshold, 0, 1)
+        published = {d for v, d in zip(publication.valid, publication.delay) if v}
+        assert published == slots, 'frame %d publishes %s, expected %s' % (frame, sorted(published),
+                                                                           sorted(slots))
+
+
 CHECKS = [
     ('PN period 255 and header chips', check_pn, ()),
     ('phasor table against cos and sin', check_phasor_table, (ar.standard_phasor_table(),)),
@@ -144,6 +162,7 @@ CHECKS = [
     ('LDL against numpy, eight paths, seed 3', check_ldl, (3,)),
     ('pivot exclusion', check_exclusion, ()),
     ('canceller removes an exact header tail', check_canceller, ()),
+    ('B stepping drops a path at its second miss', check_miss_rules, ()),
 ]
 
 # Inputs that are wrong on purpose, each of which its check must reject
@@ -151,6 +170,7 @@ BROKEN = [
     ('phasor table with entry 300 off by 3', check_phasor_table, (broken_table(),)),
     ('LFSR without the x^4 tap', check_pn, ((0, 2, 3),)),
     ('normal matrix with one entry off by 2000', check_ldl, (1, 2000)),
+    ('tracker under the A0 rules against the B expectations', check_miss_rules, ('A',)),
 ]
 
 

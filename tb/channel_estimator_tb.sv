@@ -101,6 +101,7 @@ module channel_estimator_tb;
   bit gaps_random = 1'b0;
   int gap_percent = 100;
   int unsigned gap_state = 32'h1;
+  bit stepping_b = 1'b0;
   int stall_after_words[$];
   int stall_until[$];
   int response_stall_start[$];
@@ -122,6 +123,7 @@ module channel_estimator_tb;
   bit segment_gaps_random[$];
   int segment_gap_percent[$];
   int unsigned segment_gap_seed[$];
+  bit segment_stepping_b[$];
 
   // Clock
   real period_ns = 13.227;
@@ -204,6 +206,7 @@ module channel_estimator_tb;
     bit gaps_mode = 1'b0;
     int gap_level = 100;
     int unsigned gap_seed = 32'h1;
+    bit stepping_mode = 1'b0;
     folder = {"tests/cases/", name, "/"};
     from_files = 1'b1;
 
@@ -242,6 +245,12 @@ module channel_estimator_tb;
           gap_level = first;
           gap_seed = 32'(seed) * 32'd2654435761 + 32'd7;
         end
+      end
+      else if (key == "stepping") begin
+        mode = "";
+        void'($sscanf(line, "%s %s", key, mode));
+        if (mode != "A" && mode != "B") fail($sformatf("%s case.txt gives stepping %s", name, mode));
+        stepping_mode = (mode == "B");
       end
       else if (key != "about") begin
         if ($sscanf(line, "%s %d", key, first) == 2) counts[key] = first;
@@ -306,6 +315,7 @@ module channel_estimator_tb;
     segment_gaps_random.push_back(gaps_mode);
     segment_gap_percent.push_back(gap_level);
     segment_gap_seed.push_back(gap_seed);
+    segment_stepping_b.push_back(stepping_mode);
   endtask
 
   // A list of cases plays them one after another, each after a reset as long
@@ -340,6 +350,7 @@ module channel_estimator_tb;
     gaps_random = segment_gaps_random[segment_next];
     gap_percent = segment_gap_percent[segment_next];
     gap_state = segment_gap_seed[segment_next];
+    stepping_b = segment_stepping_b[segment_next];
     segment_next++;
   endfunction
 
@@ -782,7 +793,11 @@ module channel_estimator_tb;
         if (data[31:16] != 16'h5C00) fail($sformatf("status word 0 is %08h, expected 5C00xxxx", data));
         reply_published = int'(data[15:0]);
       end
-      1: if (data[31:8] != '0) fail($sformatf("status word 1 is %08h, bits 31:8 must read 0", data));
+      1: begin
+        // Bit 31 is the late pilot flag of the B stepping and reads 0 in A0
+        if (stepping_b && data[30:8] != '0) fail($sformatf("status word 1 is %08h, bits 30:8 must read 0", data));
+        if (!stepping_b && data[31:8] != '0) fail($sformatf("status word 1 is %08h, bits 31:8 must read 0", data));
+      end
       6: begin
         if (data[31:16] != '0) fail($sformatf("status word 6 is %08h, bits 31:16 must read 0", data));
         if (int'(data[15:0]) > DELAYS_READY_LIMIT) fail($sformatf("delays_ready_cycles %0d over %0d", data[15:0], DELAYS_READY_LIMIT));
