@@ -166,18 +166,23 @@ check: $(RESULTS)/3_place.odb
 	DATABASE=$< FLOW_DIR=$(CURDIR)/flow CONFIG=$(CURDIR)/flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 	DATABASE=$< FLOW_DIR=$(CURDIR)/flow REPORT=$(WORK)/macro_inputs.txt $(OPENROAD) scripts/macro_inputs.tcl
 
-# Sign-off feeds the met5 straps at their ends: the list in the configuration is written
-# from the floorplan database.
+# Sign-off feeds the met5 straps at their ends: the list in the configurations of A0 and A1
+# is written from the floorplan database.
 power-sources: $(RESULTS)/2_floorplan.odb
-	DATABASE=$< CONFIG=$(CURDIR)/signoff/channel_estimator.toml $(OPENROAD) scripts/power_sources.tcl
+	for config in channel_estimator channel_estimator_a1; do \
+	  DATABASE=$< CONFIG=$(CURDIR)/signoff/$$config.toml $(OPENROAD) scripts/power_sources.tcl || exit 1; \
+	done
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/channel_estimator.toml --early $<
 
-# The whole sign-off, then the project's own checks on the same build
+# The whole sign-off of A0, the project's own checks on the same build, then the A1 respin,
+# its sign-off and the XOR of the two layouts through li1
 signoff: $(RESULTS)/6_final.gds
 	status=0; signoff run signoff/channel_estimator.toml || status=1; \
-	$(MAKE) -k check-kept check-li1 check-reset-x check-scan targets || status=1; exit $$status
+	$(MAKE) -k check-kept check-li1 check-reset-x check-scan targets || status=1; \
+	$(MAKE) eco-synth a1 && signoff run signoff/channel_estimator_a1.toml || status=1; \
+	$(MAKE) a1-xor || status=1; exit $$status
 
 # The test command: sign-off of the sources beside the flow through placement and its
 # checks. The two run side by side, each with its own sign-off folder, and the command
@@ -250,3 +255,6 @@ targets:
 	-$(MAKE) --no-print-directory -k check-spares clock-report floorplan-report
 	python3 scripts/targets_table.py --reports $(CHECK_REPORTS) --config flow/config.mk \
 	  --signoff $(SIGNOFF_REPORT) --output build/targets.rst
+
+# The A1 respin
+include eco/eco.mk

@@ -479,8 +479,10 @@ When the parser takes a status read it raises the strobe ``status_read`` one
 cycle later, for one cycle, and the response generator captures the eight
 status words at the edge that ends that cycle. If a reply is still being
 copied into the output buffer, the capture waits for the end of that copy, at
-most seven cycles. ``sticky_status_bit`` feeds bit 31 of word 1 without a
-register between. Respin change b relies on both.
+most seven cycles. ``sticky_status_bit`` feeds bit 31 of word 1 through the
+snapshot like every other status bit. In A0 that bit is a constant 0, so
+synthesis removes its snapshot flop and the reply's selection of it, and
+respin change b has to add both back (section `Respin`_).
 
 
 Memories
@@ -1066,6 +1068,35 @@ only on a set outside reset. The flag is cleared in the first reset cycle.
 The cells come from the clusters next to the decoder. ``tracker_reset`` is
 the tracker's kept reset register, which has the same timing as the
 decoder's own.
+
+A0 has no snapshot flop for bit 63, because synthesis saw a constant there,
+and the reply's bit 31 selects nothing for word 1. A1 adds both from spares.
+The snapshot flops hold through a mux whose select is the inverted load, so
+the new one takes the load through an inverter on its DE pin. For words 0 to
+3, bit 31 of the reply is a NOR of a term that selects words 2 and 3 and the
+inverted word 2 or 3 bit. A1 turns it into ::
+
+   bit31_low = NOR(copy_word[2], copy_word[1] ? word_2_3_n : NAND(copy_word[0], snapshot[63]))
+
+which is unchanged for words 0, 2 and 3 and gives the flag in word 1.
+
+.. table:: Change b, the flag in the reply
+
+   =============  =====  ======================================================
+   Cell           Count  Connection
+   =============  =====  ======================================================
+   ``inv_1``      1      snapshot load, from the inverted load of the hold
+                         muxes
+   ``sedfxtp_1``  1      ``snapshot[63]``: D = ``sticky_status_bit``, DE =
+                         the snapshot load
+   ``nand2_1``    1      NAND(``copy_word[0]``, ``snapshot[63]``)
+   ``mux2_1``     1      S = ``copy_word[1]``, A0 = the NAND, A1 = the
+                         inverted word 2 or 3 bit
+   Total          4      with the 5 above, 9 for change b
+   =============  =====  ======================================================
+
+The existing NOR keeps its place and takes ``copy_word[2]`` and the mux's
+output on its inputs.
 
 Tests of the respin
 ~~~~~~~~~~~~~~~~~~~

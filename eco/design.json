@@ -1,0 +1,83 @@
+{
+ "top": "channel_estimator",
+ "files": [
+  "build/eco/rtl/channel_estimator_pkg.sv",
+  "build/eco/rtl/clock_gate.sv",
+  "build/eco/rtl/sram_512x32.sv",
+  "build/eco/rtl/sram_256x32.sv",
+  "build/eco/rtl/sram_1024x24.sv",
+  "build/eco/rtl/word_fifo.sv",
+  "build/eco/rtl/complex_multiplier.sv",
+  "build/eco/rtl/reciprocal_divider.sv",
+  "build/eco/rtl/gain_solver.sv",
+  "build/eco/rtl/correlator_lane.sv",
+  "build/eco/rtl/header_correlator.sv",
+  "build/eco/rtl/delay_tracker.sv",
+  "build/eco/rtl/sample_input.sv",
+  "build/eco/rtl/header_canceller.sv",
+  "build/eco/rtl/response_generator.sv",
+  "build/eco/rtl/packet_decoder.sv",
+  "build/eco/rtl/channel_estimator.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_core",
+   "period_ns": 13.227,
+   "target_ns": 13.227
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "channel_estimator_tb",
+  "files": [
+   "tb/channel_estimator_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+case=workload",
+   "+case=echoes",
+   "+case=full_table,direct_path",
+   "+case=gain_scale",
+   "+case=late_solve",
+   "+case=backpressure,long_stall",
+   "+case=reset_mid",
+   "+case=exclusion,exclusion_more",
+   "+test=framing_errors",
+   "+test=reset_alone",
+   "+case=drop_two_misses",
+   "+case=replacement_first_miss",
+   "+case=late_pilot_flag"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/block.py",
+ "macros": [
+  "sky130_sram_2kbyte_1rw1r_32x512_8",
+  "sky130_sram_1kbyte_1rw1r_32x256_8",
+  "sky130_sram_1kbyte_1rw1r_8x1024_8"
+ ],
+ "platform": "sky130hd",
+ "flow": {
+  "config": "flow/config.mk",
+  "sdc": [
+   "constraints/channel_estimator.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_max_response_cycles",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,56 @@
+# A1 respin: the patched RTL copy and its synthesis
+
+ECO_BUILD := $(CURDIR)/build/eco
+ECO_VARIANT := a1
+ECO_RESULTS := $(WORK)/results/sky130hd/channel_estimator/$(ECO_VARIANT)
+ECO_STAMP := $(WORK)/stamps/$(ECO_VARIANT)/synth
+ECO_FILES = $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('eco/design.json'))['files']))"))
+
+.PHONY: eco-rtl eco-synth a1 a1-xor
+
+# Patched copy of the A0 RTL
+# A hunk that needs fuzz, or a patch that is already in, stops the build, because either
+# means that the patch no longer matches the frozen RTL.
+eco-rtl:
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_BUILD)/rtl
+	patch --batch --forward --fuzz=0 --reject-file=- --no-backup-if-mismatch -s -p1 -d $(ECO_BUILD) -i $(CURDIR)/eco/rtl.patch
+
+# Synthesis of the copy in its own variant
+# The copy is written anew on every call, so the stamp follows its content as the A0
+# stamps do.
+eco-synth: $(ECO_RESULTS)/1_synth.odb
+
+$(ECO_STAMP): eco-rtl
+	@mkdir -p $(dir $@)
+	@set -o pipefail; { echo LANES=$(LANES); cat eco/design.json $(ECO_FILES) $(SDC) flow/config.mk flow/canonicalize.tcl; } \
+	  | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_RESULTS)/1_synth.odb: $(ECO_STAMP) | macros
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_FILES)" do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$(ECO_FILES)" do-synth-report
+
+# A1 layout: the ECO script on A0's final database, then the final report and the GDS
+# The script reads a copy of A0's database in its own variant, so that A0 stays as built.
+$(eval $(call content_stamp,a1,eco/a1.tcl flow/objects.tcl flow/route.tcl flow/placement_rules.tcl))
+
+a1: $(ECO_RESULTS)/1_synth.odb $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/a0_final.odb: $(RESULTS)/6_final.gds
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $@
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/a0_final.sdc
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/a0_final.odb $(STAMPS)/a1
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/a1.tcl RUN_LOG_NAME_STEM=6_0_a1 run
+	cp $(ECO_RESULTS)/a0_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb | macros
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	DATABASE=$(ECO_RESULTS)/6_final.odb FLOW_DIR=$(CURDIR)/flow $(OPENROAD) flow/final_supplies.tcl
+
+# Layers through li1 of A0 and A1
+a1-xor: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	klayout -b -r scripts/gds_xor.py -rd first=$(RESULTS)/6_final.gds -rd second=$(ECO_RESULTS)/6_final.gds
