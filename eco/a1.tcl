@@ -403,13 +403,16 @@ foreach net $::touched {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_a1.rpt
+
 detailed_route -output_drc $::env(REPORTS_DIR)/a1_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
 
-# No diode can be added, so an antenna miss here stops the ECO.
+# No diode can be added in a metal-only revision, so an antenna miss is only reported here.
+# Layer jumpers (repair_antennas -jumper_only) were tried on a trial of this script: on the
+# routed database the repair worked on every net of the block and the detailed route then
+# stopped with DRT-1231.
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/a1_antennas.log]
 puts "A1: $violations nets over the antenna ratio"
 
 density_fill -rules $::env(FILL_CONFIG)
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_verilog $::env(RESULTS_DIR)/6_1_fill.v

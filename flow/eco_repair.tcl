@@ -52,9 +52,10 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-# Slew is repaired to half its limit here. On run 15 the repair at a 20% margin left net10833
-# (a buf_2 over 272 um with seven diodes), which sign-off extracted at 1.09 ns.
-repair_design -slew_margin 50 -cap_margin $::env(CAP_MARGIN) -match_cell_footprint -verbose
+# Slew and load keep the flow's 20% margin. With 50% the repair crashed on run 16
+# (SIGSEGV, with sta::Levelize::visit 25,000 frames deep under repair_design, after the
+# first 1,000 nets).
+repair_design_helper
 # Setup is repaired to 0.1 ns, twice the earlier stages' margin, for the difference between
 # placement estimates here and sign-off's extracted wires on long nets.
 repair_timing -setup -setup_margin 0.1 -verbose
