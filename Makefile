@@ -76,6 +76,7 @@ $(eval $(call content_stamp,place,$(PLACE_SCRIPTS)))
 $(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/sram_buffers.tcl flow/cts.tcl flow/placement_rules.tcl))
 $(eval $(call content_stamp,grt,flow/route.tcl flow/antenna.tcl))
 $(eval $(call content_stamp,eco,flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_antenna.tcl flow/route.tcl))
+$(eval $(call content_stamp,slew,flow/eco_slew.tcl flow/eco_extract.tcl flow/route.tcl))
 $(eval $(call content_stamp,final,flow/final_supplies.tcl))
 
 FORCE:
@@ -117,14 +118,20 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # Repair against the extracted routed wires: slew, load, the last timing misses and antennas
 eco: $(RESULTS)/5_route.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_before \
 	  ECO_DATABASE=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef run
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_4_eco_antenna run
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
 	  ECO_DATABASE=5_4_eco.odb ECO_SPEF=5_4_eco_after.spef run
-	cp $(RESULTS)/5_4_eco.odb $@
+
+# Stronger drivers where the extracted slew comes within 10% of the limit
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/slew
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_slew run
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_slew_after \
+	  ECO_DATABASE=5_5_slew.odb ECO_SPEF=5_5_slew_after.spef run
+	cp $(RESULTS)/5_5_slew.odb $@
 	$(ORFS) do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds

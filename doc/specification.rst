@@ -1101,9 +1101,12 @@ output on its inputs.
 Tests of the respin
 ~~~~~~~~~~~~~~~~~~~
 
-A1 is not built yet, and none of these tests has been run. Each needs the
-reference model and the testbench to take the B stepping's rules as an
-option of the case.
+The reference model and the testbench take the B stepping's rules as an
+option of the case (``stepping B``), and each test below is a generated case
+of that stepping: ``drop_two_misses``, ``replacement_first_miss`` and
+``late_pilot_flag``. Each must fail on A0, and the sign-off configuration of
+A1 runs them on the patched RTL in place of ``config`` and ``replacement``,
+whose expected outputs follow the A0 rules.
 
 .. table:: Planned tests of the B stepping
 

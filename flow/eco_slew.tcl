@@ -1,0 +1,168 @@
+# Slew on the extracted wires after the ECO stage: stronger drivers in place
+# The stage's repair works on placement estimates, and on run 15 the routed wires of 13
+# nets were longer than those, with diodes on them (1.0 ns against 0.75 in this extraction,
+# 1.09 in sign-off's). Each driver of a net over the limit, less 10%, takes the next drive
+# strength of its own cell that at least doubles it, or a buf_8 beside it where it has none.
+# Only those cells are legalized, and only their nets are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_1_grt.sdc
+source $::env(FLOW_DIR)/route.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+set block [ord::get_db_block]
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+
+proc route_details {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_slew_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
+}
+
+# Pins over the limit less 10%, from the report of every violator
+set_max_transition 0.675 [current_design]
+set report $::env(REPORTS_DIR)/5_5_slew_before.rpt
+sta::redirect_file_begin $report
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set pins {}
+set stream [open $report]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
+    lappend pins $pin
+  }
+}
+close $stream
+puts "slew: [llength $pins] pins over the limit"
+
+# The drivers of their nets
+set drivers {}
+foreach name $pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ne "NULL" && $inst ni $drivers} {
+      lappend drivers $inst
+    }
+  }
+}
+
+# Next drive strength of the same cell, at least twice the present one
+proc stronger_master {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> base size]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach library [[ord::get_db] getLibs] {
+    foreach other [$library getMasters] {
+      if {[regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" [$other getName] -> other_size] \
+        && $other_size >= 2 * $size && ($best eq "" || $other_size < $best_size)} {
+        set best $other
+        set best_size $other_size
+      }
+    }
+  }
+  return $best
+}
+
+global_route -start_incremental
+set slew_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set swapped {}
+foreach inst $drivers {
+  set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || [$master isBlock] || [string match *spare* [$inst getName]]} {
+    puts "slew: [$inst getName] left as it is"
+    continue
+  }
+  set stronger [stronger_master $master]
+  if {$stronger eq ""} {
+    # A driver at its largest size gets a buf_8 beside it, which drives the long wire.
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set index [llength $swapped]
+      set buffer [odb::dbInst_create $block $slew_buffer slew_buffer_$index]
+      set short [odb::dbNet_create $block slew_net_$index]
+      $iterm disconnect
+      $iterm connect $short
+      [$buffer findITerm A] connect $short
+      [$buffer findITerm X] connect $net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      lappend swapped $buffer
+      puts "slew: [$inst getName] ([$master getName]) drives a buf_8 beside it"
+    }
+    continue
+  }
+  $inst swapMaster $stronger
+  $inst setPlacementStatus PLACED
+  lappend swapped $inst
+  puts "slew: [$inst getName] from [$master getName] to [$stronger getName]"
+}
+
+if {[llength $swapped] == 0} {
+  puts "slew: no driver to swap"
+  orfs_write_db $::env(RESULTS_DIR)/5_5_slew.odb
+  exit
+}
+
+# Legalization of the swapped cells alone, then their nets routed again
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $swapped} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set nets {}
+foreach inst $swapped {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+      lappend nets $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts "slew: [llength $swapped] drivers swapped or buffered, [llength $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt
+route_details
+
+set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_5_slew_antennas.log]
+puts "slew: $violations nets over the antenna ratio"
+
+# Fillers, and supply pins of the swapped cells, with the spares released, as global_connect
+# skips dont_touch cells
+filler_placement $::env(FILL_CELLS)
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend held $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/5_5_slew.odb
