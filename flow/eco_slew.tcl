@@ -146,8 +146,73 @@ puts "slew: [llength $swapped] drivers swapped or buffered, [llength $nets] nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt
 route_details
 
-set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_5_slew_antennas.log]
+# One diode round on the rerouted wires, as in the ECO stage. On run 16 the first pass of
+# this stage left a 1,283 ratio against 400 at an input on one of its rerouted nets.
+proc violating_pins {report} {
+  set found {}
+  set net ""
+  set pin ""
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst_name pin_name]} {
+      set pin [list $net $inst_name $pin_name]
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $found} {
+      lappend found $pin
+    }
+  }
+  close $stream
+  return $found
+}
+
+set report $::env(REPORTS_DIR)/5_5_slew_antennas_1.log
+set violations [check_antennas -report_file $report]
 puts "slew: $violations nets over the antenna ratio"
+if {$violations > 0} {
+  global_route -start_incremental
+  set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diodes {}
+  set nets {}
+  foreach entry [violating_pins $report] {
+    lassign $entry net_name inst_name pin_name
+    set net [$block findNet $net_name]
+    set inst [$block findInst $inst_name]
+    if {$net eq "NULL" || $inst eq "NULL" || [[$inst getMaster] isBlock]} {
+      puts "slew: no diode for $inst_name/$pin_name"
+      continue
+    }
+    set diode [odb::dbInst_create $block $diode_master slew_diode_[llength $diodes]]
+    [$diode findITerm DIODE] connect $net
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+    if {$net ni $nets} {
+      lappend nets $net
+    }
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "slew: [llength $diodes] diodes on [llength $nets] nets"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_antenna.rpt
+  route_details
+  set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_5_slew_antennas.log]
+  puts "slew: $violations nets over the antenna ratio at the end"
+}
 
 # Fillers, and supply pins of the swapped cells, with the spares released, as global_connect
 # skips dont_touch cells
