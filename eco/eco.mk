@@ -48,7 +48,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/a0_final.odb $(STAMPS)/a1
 	cp $(ECO_RESULTS)/a0_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb | macros
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_final.sdc do-6_report do-gds
+	cp $(ECO_RESULTS)/a0_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	DATABASE=$(ECO_RESULTS)/6_final.odb FLOW_DIR=$(CURDIR)/flow $(OPENROAD) flow/final_supplies.tcl
 
 # Layers through li1 of A0 and A1

@@ -35,20 +35,25 @@ close $stream
 puts "slew: [llength $pins] pins over the limit"
 
 # The drivers of their nets
+# The report prints names without the escapes that flat synthesis gives bus bits in the
+# database, so each pin is found through odb. Through get_pins, names with brackets were
+# missed, and run 16 kept 9 pins over the limit in sign-off on such a net.
 set drivers {}
 foreach name $pins {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
+  set slash [string last / $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  if {$inst eq "NULL"} {
+    puts "slew: no instance for $name"
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
+  set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     continue
   }
-  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {$inst ne "NULL" && $inst ni $drivers} {
-      lappend drivers $inst
+  foreach other [[$iterm getNet] getITerms] {
+    set driver [$other getInst]
+    if {[$other isOutputSignal] && $driver ni $drivers} {
+      lappend drivers $driver
     }
   }
 }
