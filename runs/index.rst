@@ -170,3 +170,23 @@ means the stage did not produce the figure.
      - -
      - 63,352
      - 933,184
+   * - `16 <16_full_flow.rst>`__
+     - bbe78b0, 10 lanes, flow f44fcaf and 21deece
+     - GDS; whole sign-off, SIGNOFF FAIL (electrical 9 slew pins; one planted fault could not run)
+     - +0.322
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 63,352
+     - 934,364
+   * - `17 <17_a1_first_build.rst>`__
+     - bbe78b0 with the A1 patch
+     - A1 GDS on run 16's layout; XOR below mcon fails (22 li1 shapes), 8 antenna nets, no sign-off
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - 62,899 (A1 synthesis)
+     - -
