@@ -233,7 +233,9 @@ CLOCK_DATABASE ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts,$
   $(RESULTS)/4_cts.odb)
 CLOCK_CORNERS := ss_100C_1v60 ff_n40C_1v95
 SC_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-SPEF ?=
+# The clock report reads the final extraction with the final database, and estimates the
+# wires from placement on earlier ones. A missing extraction fails the report.
+SPEF ?= $(if $(filter %/6_final.odb,$(CLOCK_DATABASE)),$(RESULTS)/6_final.spef)
 SIGNOFF_REPORT ?= build/signoff/channel_estimator/report.json
 
 .PHONY: check-spares clock-report floorplan-report targets
