@@ -50,7 +50,7 @@
       "+case=late_solve",
       "+case=backpressure,long_stall",
       "+case=config",
-      "+case=reset_mid",
+      "+case=reset_mid,reset_burst",
       "+case=replacement",
       "+case=exclusion,exclusion_more",
       "+test=framing_errors",

@@ -321,6 +321,49 @@ def reset_mid():
     return case
 
 
+BURST_BEFORE = ch.channel((30, 0.85 * np.exp(-0.4j)), (140, 0.5 * np.exp(2.0j)), (220, 0.45 * np.exp(-1.7j)))
+BURST_AFTER = ch.channel((70, 0.8 * np.exp(1.1j)), (180, 0.5 * np.exp(-2.6j)))
+
+# Correlation results of group g reach the tracker at frame cycles 5,375 + 264 g + 2 k (10 lanes),
+# so the reset's first cycle falls one cycle after the result of lag 184, as its profile read goes
+# out. The group and the result within it are set here.
+BURST_GROUP = 18
+BURST_RESULT = 4
+
+
+def reset_burst():
+    about = ('a reset in a burst of correlation results while the profile holds the averages of earlier '
+             'frames, with the paths changed after it')
+    case = Case('reset_burst', about, 1616)
+    frames = [BURST_BEFORE, BURST_BEFORE, BURST_AFTER, BURST_AFTER]
+    case.sync()
+    case.configure(4, threshold=THRESHOLD, average_shift=2, margin_shift=1)
+    case.sample_stream(2600, 0, 3 * ar.FRAME_SAMPLES + 720, lambda f: frames[min(max(f, 0), 3)])
+    case.pilots(case.frame_cycle(0, PUBLICATION + 1500), BURST_BEFORE, 16000)
+    case.add(ch.status_read(case.frame_cycle(1, 8200)))
+
+    first_reset_cycle = 5375 + 264 * BURST_GROUP + 2 * BURST_RESULT + 1
+    reset, length = case.frame_cycle(1, first_reset_cycle - 3), 8
+    release = reset + length + 3
+    case.resets.append((reset, length))
+    case.sync(release)
+    case.add(ch.register_packet(release + 100, threshold=THRESHOLD, average_shift=2, margin_shift=1,
+                                gain_scale=ch.gain_scale_for(HEADER_AMPLITUDE, case.pilot_scale)))
+    case.add(ch.status_read(release + 2000))
+
+    case.pilots(case.frame_cycle(2, PUBLICATION + 1500), BURST_AFTER, 16001)
+    case.add(ch.status_read(case.frame_cycle(3, PUBLICATION + 2000)))
+    case.expected_slots = {0: {p.delay for p in BURST_BEFORE}, 2: {p.delay for p in BURST_AFTER},
+                           3: {p.delay for p in BURST_AFTER}}
+    case.residual_limits = {3: 20.0}
+    case.notes.append('the reset clears the primed flag, so frame 2 writes its powers without averaging and '
+                      'publishes only its own paths, while the old ones are still far above the threshold in '
+                      'the profile. The reset also cuts the last body samples of frame 0 and all of frame 1, '
+                      'and the status read after it shows no publication, no valid slot and the register '
+                      'defaults. The last frame stops after body sample 299')
+    return case
+
+
 SWAP_EIGHT = [(10, 0.6 * np.exp(0.5j)), (45, 0.5 * np.exp(-1.4j)), (80, 0.45 * np.exp(2.2j)),
               (120, 0.42 * np.exp(-2.8j)), (160, 0.4 * np.exp(1.0j)), (190, 0.38 * np.exp(-0.2j)),
               (220, 0.36 * np.exp(2.7j)), (250, 0.34 * np.exp(-1.7j))]
@@ -544,9 +587,9 @@ def late_pilot_flag():
     return case
 
 
-CASES = [workload, echoes, full_table, gain_scale, late_solve, backpressure, config, reset_mid, replacement,
-         exclusion, exclusion_more, direct_path, long_stall, drop_two_misses, replacement_first_miss,
-         late_pilot_flag]
+CASES = [workload, echoes, full_table, gain_scale, late_solve, backpressure, config, reset_mid, reset_burst,
+         replacement, exclusion, exclusion_more, direct_path, long_stall, drop_two_misses,
+         replacement_first_miss, late_pilot_flag]
 
 
 # Checks on the model's view of a case
