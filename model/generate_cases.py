@@ -324,9 +324,9 @@ def reset_mid():
 BURST_BEFORE = ch.channel((30, 0.85 * np.exp(-0.4j)), (140, 0.5 * np.exp(2.0j)), (220, 0.45 * np.exp(-1.7j)))
 BURST_AFTER = ch.channel((70, 0.8 * np.exp(1.1j)), (180, 0.5 * np.exp(-2.6j)))
 
-# Correlation results of group g reach the tracker at frame cycles 5,375 + 264 g + 2 k (10 lanes),
-# so the reset's first cycle falls one cycle after the result of lag 184, as its profile read goes
-# out. The group and the result within it are set here.
+# The result of lag LANES g + k reaches the tracker in frame cycle 5,375 + (LANES + 254) g + 2 k,
+# as measured at 10 lanes. The reset's first cycle falls one cycle after the result of lag 184,
+# while that lag's profile read is on the port.
 BURST_GROUP = 18
 BURST_RESULT = 4
 
@@ -342,7 +342,7 @@ def reset_burst():
     case.pilots(case.frame_cycle(0, PUBLICATION + 1500), BURST_BEFORE, 16000)
     case.add(ch.status_read(case.frame_cycle(1, 8200)))
 
-    first_reset_cycle = 5375 + 264 * BURST_GROUP + 2 * BURST_RESULT + 1
+    first_reset_cycle = 5375 + (LANES + 254) * BURST_GROUP + 2 * BURST_RESULT + 1
     reset, length = case.frame_cycle(1, first_reset_cycle - 3), 8
     release = reset + length + 3
     case.resets.append((reset, length))
