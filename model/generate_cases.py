@@ -343,7 +343,7 @@ def reset_burst():
     case.add(ch.status_read(case.frame_cycle(1, 8200)))
 
     first_reset_cycle = 5375 + (LANES + 254) * BURST_GROUP + 2 * BURST_RESULT + 1
-    reset, length = case.frame_cycle(1, first_reset_cycle - 3), 8
+    reset, length = case.frame_cycle(1, first_reset_cycle - 3), 4
     release = reset + length + 3
     case.resets.append((reset, length))
     case.sync(release)
@@ -360,7 +360,8 @@ def reset_burst():
                       'publishes only its own paths, while the old ones are still far above the threshold in '
                       'the profile. The reset also cuts the last body samples of frame 0 and all of frame 1, '
                       'and the status read after it shows no publication, no valid slot and the register '
-                      'defaults. The last frame stops after body sample 299')
+                      'defaults. The first cycle after the reset brings a sample of frame 1, which must be ignored, '
+                      'and the flush word. The last frame stops after body sample 299')
     return case
 
 
