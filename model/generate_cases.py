@@ -360,8 +360,8 @@ def reset_burst():
                       'publishes only its own paths, while the old ones are still far above the threshold in '
                       'the profile. The reset also cuts the last body samples of frame 0 and all of frame 1, '
                       'and the status read after it shows no publication, no valid slot and the register '
-                      'defaults. The first cycle after the reset brings a sample of frame 1, which must be ignored, '
-                      'and the flush word. The last frame stops after body sample 299')
+                      'defaults. The first cycle after the reset brings a sample of frame 1, which must be '
+                      'ignored, and the flush word. The last frame stops after body sample 299')
     return case
 
 
