@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 VARIANT ?= base
+FLOW_ARGS ?=
 LANES ?= 10
 NUM_CORES := 10
 
@@ -12,12 +13,16 @@ MACROS := $(WORK)/macros
 VIEWS := $(WORK)/views
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES) MACRO_DIR=$(MACROS) \
-  KLAYOUT_TECH_FILE=$(MACROS)/sky130hd.lyt FILL_CONFIG=$(MACROS)/fill.json
+  KLAYOUT_TECH_FILE=$(MACROS)/sky130hd.lyt FILL_CONFIG=$(MACROS)/fill.json $(FLOW_ARGS)
 OPENROAD := openroad -no_init -no_splash -exit
 SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-RTL := $(wildcard rtl/*.sv) design.json
+# Synthesis reads the design file's top, file list and clocks. Its bench list is left out of
+# the stamp, so that a new bench case does not start the flow again.
+DESIGN_KEYS = <(python3 -c "import json, sys; design = json.load(open(sys.argv[1])); \
+  print(json.dumps({key: design.get(key) for key in ('top', 'files', 'inc', 'clocks', 'reset', 'macros')}))" $(1))
+RTL := $(wildcard rtl/*.sv) $(call DESIGN_KEYS,design.json)
 SDC := constraints/channel_estimator.sdc
 FLOORPLAN_SCRIPTS := flow/plan.tcl flow/objects.tcl flow/kept_nets.tcl flow/pins.tcl flow/floorplan.tcl flow/tapcell.tcl \
   flow/pdn.tcl flow/scan_swap.tcl
@@ -65,7 +70,7 @@ STAMPS := $(WORK)/stamps/$(VARIANT)
 define content_stamp
 $(STAMPS)/$(1): FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo LANES=$(LANES); cat $(2); } | sha1sum > $$@.new
+	@{ echo LANES=$(LANES)$(if $(FLOW_ARGS), $(FLOW_ARGS)); cat $(2); } | sha1sum > $$@.new
 	@if [ ! -e $$@ ]; then mv $$@.new $$@; touch -d @0 $$@; \
 	  elif cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -97,6 +102,10 @@ place: $(RESULTS)/3_place.odb
 
 $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 	$(ORFS) do-place
+
+# Global placement alone, for the test command
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -169,7 +178,9 @@ views: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.spef $(VIEWS)/
 
 # Floorplan and scan targets on the placed database, and the macro input report
-check: $(RESULTS)/3_place.odb
+PLACE_STEP ?= 3_place
+
+check: $(RESULTS)/$(PLACE_STEP).odb
 	DATABASE=$< FLOW_DIR=$(CURDIR)/flow CONFIG=$(CURDIR)/flow/config.mk $(OPENROAD) scripts/check_floorplan.tcl
 	DATABASE=$< FLOW_DIR=$(CURDIR)/flow REPORT=$(WORK)/macro_inputs.txt $(OPENROAD) scripts/macro_inputs.tcl
 
@@ -180,7 +191,7 @@ power-sources: $(RESULTS)/2_floorplan.odb
 	  DATABASE=$< CONFIG=$(CURDIR)/signoff/$$config.toml $(OPENROAD) scripts/power_sources.tcl || exit 1; \
 	done
 
-early: $(RESULTS)/3_place.odb
+early: $(RESULTS)/$(PLACE_STEP).odb
 	signoff run signoff/channel_estimator.toml --early $<
 
 # The whole sign-off of A0, the project's own checks on the same build, then the A1 respin,
@@ -191,13 +202,18 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) eco-synth a1 && signoff run signoff/channel_estimator_a1.toml || status=1; \
 	$(MAKE) a1-xor || status=1; exit $$status
 
+# The test command stops after global placement, which is not timing-driven there. That
+# takes placement from 25 minutes to about 4. It has a variant of its own, so that it never
+# stands in for the layout that is signed off.
+CI_FLOW := VARIANT=ci FLOW_ARGS=GPL_TIMING_DRIVEN=0 PLACE_STEP=3_3_place_gp
+
 # The test command: sign-off of the sources beside the flow through placement and its
 # checks. The two run side by side, each with its own sign-off folder, and the command
 # fails if either fails.
 ci:
 	mkdir -p build; signoff run signoff/channel_estimator.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-sources > build/ci_sources.log 2>&1 & sources=$$!; \
-	status=0; { $(MAKE) synth && $(MAKE) check-kept check check-reset-x early; } || status=1; \
+	status=0; { $(MAKE) $(CI_FLOW) synth && $(MAKE) $(CI_FLOW) check-kept check check-reset-x early; } || status=1; \
 	wait $$sources || { status=1; echo "ci: sign-off of the sources failed"; }; \
 	cat build/ci_sources.log; exit $$status
 

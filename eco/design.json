@@ -49,13 +49,12 @@
    "+case=gain_scale",
    "+case=late_solve",
    "+case=backpressure,long_stall",
-   "+case=reset_mid",
+   "+case=reset_mid,reset_burst",
    "+case=exclusion,exclusion_more",
    "+test=framing_errors",
    "+test=reset_alone",
-   "+case=drop_two_misses",
-   "+case=replacement_first_miss",
-   "+case=late_pilot_flag"
+   "+case=late_pilot_flag",
+   "+case=drop_two_misses,replacement_first_miss"
   ]
  },
  "spec": "doc/specification.rst",

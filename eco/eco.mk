@@ -24,7 +24,7 @@ eco-synth: $(ECO_RESULTS)/1_synth.odb
 
 $(ECO_STAMP): eco-rtl
 	@mkdir -p $(dir $@)
-	@set -o pipefail; { echo LANES=$(LANES); cat eco/design.json $(ECO_FILES) $(SDC) flow/config.mk flow/canonicalize.tcl; } \
+	@set -o pipefail; { echo LANES=$(LANES); cat $(call DESIGN_KEYS,eco/design.json) $(ECO_FILES) $(SDC) flow/config.mk flow/canonicalize.tcl; } \
 	  | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
