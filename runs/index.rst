@@ -190,3 +190,13 @@ means the stage did not produce the figure.
      - 0 (router)
      - 62,899 (A1 synthesis)
      - -
+   * - `18 <18_signoff_pass.rst>`__
+     - bbe78b0, 10 lanes, run 16 with the slew stage of b95efe9
+     - GDS; whole sign-off, SIGNOFF PASS (30 checks)
+     - +0.322
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 63,343
+     - 934,379

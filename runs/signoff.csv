@@ -2,15 +2,15 @@ name,figure,value
 channel_estimator,bench_body_latency_cycles,10240
 channel_estimator,bench_delays_ready_cycles,7802
 channel_estimator,bench_response_cycles,35138
-channel_estimator,cell_area_um2,899815
+channel_estimator,cell_area_um2,899831
 channel_estimator,core_area_um2,4.0138e+06
 channel_estimator,die_area_um2,4.09341e+06
 channel_estimator,excepted_endpoints,0
 channel_estimator,exceptions,2
 channel_estimator,hold_slack_ns,0.081285
 channel_estimator,period_ns,13.227
-channel_estimator,power_mw,85.8337
-channel_estimator,setup_slack_ns,0.322087
+channel_estimator,power_mw,85.8341
+channel_estimator,setup_slack_ns,0.322091
 channel_estimator,synth_cells,63343
 channel_estimator,timed_endpoints,53166
-channel_estimator,wire_length_um,3.20117e+06
+channel_estimator,wire_length_um,3.20112e+06
