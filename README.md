@@ -8,52 +8,39 @@ complex gain to each delay from the frame's 128 pilots, and sends the equalizer
 the frequency response on all 3,780 carriers. It is one flat block in sky130
 (`sky130_fd_sc_hd`) with nine SRAM macros, on one clock, `clk_core`, at 75.6 MHz.
 
-![Routed layout of run 16 (metal fill hidden), drawn by scripts/layout_picture.py](doc/layout.png)
+![Routed layout of run 18 (metal fill hidden), drawn by scripts/layout_picture.py](doc/layout.png)
 
 ## Status
 
-The block is **not signed off**. The last layout, run 16 (RTL of commit
-bbe78b0, placement to global route with the flow of commit f44fcaf, detailed
-route onwards with the flow of commit 21deece), went through the whole
-sign-off with `SIGNOFF FAIL`: 28 checks passed and two failed. In electrical, 9
-pins on one net reach 0.788 ns of slew at ss against 0.75 ns. In faults, 5 of 6
-planted faults were caught, and the sixth could not run, because the clock
-report that it needs fails on the clean build when it reads placement
-estimates (PH2 at +0.525 ns against 0.5 ns); with the final extraction it reads
-+0.206 ns. Setup (+0.322 ns at ss), hold (+0.081 ns at ff), clocks, antenna,
-grid, routing, IR drop, DRC, LVS, equivalence and the RTL comparison all pass,
-as do bench, coverage and mutants. The
-project's own checks pass on the same layout (kept nets, li1, four-state reset,
-scan shift through all eight chains, spares, floorplan and clock report).
+A0 is **signed off**. Run 18 (RTL of commit bbe78b0; placement to global route
+with the flow of commit f44fcaf, detailed route and the ECO stage with the flow
+of commit 21deece, the slew stage and the final stage with the flow of commit
+b95efe9) went through the whole sign-off of commit c794b81 with
+`SIGNOFF PASS channel_estimator: 30 passed`. Setup (+0.322 ns at ss), hold
+(+0.081 ns at ff), clocks, electrical, antenna, grid, routing, IR drop, DRC,
+LVS, equivalence, the RTL comparison, bench, coverage, mutants and all six
+planted faults pass. The project's own checks pass on the same layout (kept
+nets, li1, four-state reset, scan shift through all eight chains, spares,
+floorplan and clock report on the final extraction).
 
-The slew miss is a flop (`sdfxtp_4`, already the largest) driving a long net
-with a diode. The slew stage after the ECO had the flop's pins in its list, but
-looked them up through the timing tool by a name with brackets, which found
-nothing, so it never changed that net. Commit b95efe9 finds pins through the database and puts a buf_8
-beside a driver that has no stronger size. A run from run 16's ECO database
-with that stage (variant `run16b`) passed sign-off's electrical and antenna
-checks (`--only`, so not a sign-off); its whole sign-off is the next step.
+The A1 respin is not signed off. Its first build (run 17) left 8 antenna nets
+at spare inputs and 22 li1 shapes that differ from A0 below mcon, and its
+sign-off was not run.
 
-What fails stands in `signoff/pending` with its figure and cause:
+What is open stands in `signoff/pending` with its figure and cause:
 
-- electrical: 9 pins over the slew limit at ss, 0.788 ns worst (run 16b passes it);
-- faults: the clock report's planted fault, whose clean run read placement estimates;
-- size: 63,352 cells against about 38,000;
-- the A1 respin: 8 antenna nets and 22 li1 shapes that differ from A0.
+- size: 63,343 synthesized cells against about 38,000 (the locked ceiling of
+  76,000 holds);
+- the A1 respin: antenna nets at spare inputs and li1 shapes that differ from A0.
 
-The respin (A1) was built once (run 17). Its script takes 25 spares for change
-a and 9 for change b from A0's clusters, and its 83 rerouted nets route
-without a DRC marker. It is not a hand-off candidate: eight of those nets break
-the antenna rule at the small spare inputs, and the XOR of A0 and A1 below mcon
-finds 22 li1 shapes that differ, where new vias land on cell pins with an li1
-enclosure. A1's sign-off has not been run. The three B-stepping cases pass on
-the patched RTL and fail on A0 in a Verilator build outside sign-off.
-
-The mutant check passes its bars with three survivors (14, 93 and 95), which
-the testbench README explains and which were not proven equivalent. A reset
-during a primed result burst, and a reset in the B-stepping cases, are not
-tested. The test command (`make ci`, commit b9e68d4) took 37 minutes in a clean
-clone on 4 cores, against the 20 aimed at.
+The mutant check passes its bars with three survivors (14, 93 and 95). The
+testbench README argues that none of them can change an output, but the
+check's own proof stops undecided, so they stay listed as weaknesses of the
+bench. The case `reset_burst` resets the block during a primed burst of
+correlation results, and runs in the A1 list as well. The test command
+(`make ci`, commit 0edb85b) took 14.6 minutes through `.ci/run` in a fresh
+worktree with an empty build folder and an empty HOME, on a machine shared with
+other runs.
 
 RTL freeze: the RTL is frozen at commit bbe78b0. The changes since the earlier
 freeze (commit 1715c45) come from review findings R14 and R16. A later RTL
@@ -62,30 +49,30 @@ respin's RTL change is a patch in `eco/` that make applies to a copy.
 
 ## Targets and results
 
-Figures come from run 16 (layout above) and its whole sign-off, and from the
+Figures come from run 18 (layout above) and its whole sign-off, and from the
 project's own checks on the same layout. The testbench figures are from that
 sign-off's bench check.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| setup at ss_100C_1v60 | 13.227 ns, 0.40 ns uncertainty, 5% OCV | +0.322 ns, func; shift +15.157 ns | run 16, slack |
-| hold at ff_n40C_1v95 and tt_025C_1v80 | 50 ps uncertainty | +0.081 ns at ff, func and shift | run 16, slack |
-| scan shift | 25 MHz | met (shift mode, 40 ns) | run 16, slack |
-| port budgets | samples 5.3, pilots 6.0, reset 7.3, body 5.3, response 6.6 ns | in the SDC, judged | run 16, sdc |
-| slew | 0.75 ns | 9 pins at up to 0.788 ns at ss | run 16, electrical |
+| setup at ss_100C_1v60 | 13.227 ns, 0.40 ns uncertainty, 5% OCV | +0.322 ns, func; shift +15.157 ns | run 18, slack |
+| hold at ff_n40C_1v95 and tt_025C_1v80 | 50 ps uncertainty | +0.081 ns at ff, func and shift | run 18, slack |
+| scan shift | 25 MHz | met (shift mode, 40 ns) | run 18, slack |
+| port budgets | samples 5.3, pilots 6.0, reset 7.3, body 5.3, response 6.6 ns | in the SDC, judged | run 18, sdc |
+| slew | 0.75 ns | no pin over the limit | run 18, electrical |
 | body latency | exactly 10,240 cycles | 10,240 | testbench, every run |
 | delays ready | at most 10,240 cycles after body sample 0 | 7,802 | testbench, every run |
-| response | within 42,000 cycles of the last pilot, absent back-pressure | 35,346 at most | run 16, bench |
-| size | about 38,000 instances | 63,352 synthesized cells | run 16, size |
-| outline | near 3:2, long edge west | core 1,625.18 x 2,469.76 um, die 1,645.42 x 2,487.76 um (ratio 1.52) | floorplan check, run 16 |
-| utilization | 45% | 44.9% (934,364 um2 of cells) | floorplan check, run 16 |
-| pins | wide buses west in the documented order; clock, reset, scan south | in order | floorplan check, run 16 |
-| layers | signals on li1 to met4 | no signal on met5; no li1 wire segment in 78,602 nets | run 16, routing and li1 check |
-| IR drop | within 3% per rail, each SRAM at 4 mW | VDD 0.12%, VSS 0.12% | run 16, ir |
-| power | (no limit) | 85.8 mW on the workload, 49.6 mW of it in the SRAMs | run 16, power |
-| spares | 2 to 4% of cell area, kit in every 100 um square | 2.69%, kit in 270 of 270 squares, every spare oriented as its row | spare check, run 16 |
-| SRAM clock pins | within 0.5 ns of the register mean | within +0.206 ns at ss (PH2) and +0.096 ns at ff, on the final extraction | clock report, run 16 |
-| DRC and LVS | clean | no DRC marker, LVS clean (SRAMs as black boxes; density not checked) | run 16, drc and lvs |
+| response | within 42,000 cycles of the last pilot, absent back-pressure | 35,346 at most | run 18, bench |
+| size | about 38,000 instances | 63,343 synthesized cells | run 18, size |
+| outline | near 3:2, long edge west | core 1,625.18 x 2,469.76 um, die 1,645.42 x 2,487.76 um (ratio 1.52) | floorplan check, run 18 |
+| utilization | 45% | 44.9% (934,379 um2 of cells) | floorplan check, run 18 |
+| pins | wide buses west in the documented order; clock, reset, scan south | in order | floorplan check, run 18 |
+| layers | signals on li1 to met4 | no signal on met5; no li1 wire segment | run 18, routing and li1 check |
+| IR drop | within 3% per rail, each SRAM at 4 mW | VDD 0.12%, VSS 0.12% | run 18, ir |
+| power | (no limit) | 85.8 mW on the workload, 49.6 mW of it in the SRAMs | run 18, power |
+| spares | 2 to 4% of cell area, kit in every 100 um square | 2.69%, kit in 270 of 270 squares, every spare oriented as its row | spare check, run 18 |
+| SRAM clock pins | within 0.5 ns of the register mean | within +0.206 ns at ss (PH2) and +0.096 ns at ff, on the final extraction | clock report, run 18 |
+| DRC and LVS | clean | no DRC marker, LVS clean (SRAMs as black boxes; density not checked) | run 18, drc and lvs |
 | respin | each change under 30 spares, layers through li1 unchanged | 25 and 9 spares; 22 li1 shapes differ | run 17 |
 
 ## Repository
@@ -116,7 +103,7 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; the flow through placement; the floorplan and scan check, the kept-net check and the four-state reset check; `signoff run --early` on the placed database |
+| `make ci` | the test command (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; the flow through global placement in variant `ci` (not timing-driven); the floorplan and scan check, the kept-net check and the four-state reset check; `signoff run --early` on the globally placed database |
 | `make final` | the flow to GDS in `build/flow/results/sky130hd/channel_estimator/base/`, with the post-route ECO stage and the slew stage after it (`make eco`) |
 | `make views` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | the whole sign-off on the final layout, every own check and the targets table, then A1 and its sign-off and XOR |
