@@ -12,6 +12,29 @@ source $::env(FLOW_DIR)/route.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
+# A0's pin vias
+# Layers through li1 must stay as they are, and a via's li1 square can reach a little past a
+# narrow pin. Every such via of A0 is recorded before the edits, so that its pin gets its via
+# back at the same place after routing, whichever net the router moved there.
+source $::env(ECO_DIR)/wires.tcl
+set ::a0_places {}
+set ::a0_covered {}
+set recorded 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach found [pin_vias $net] {
+    lassign $found x y via
+    set iterm [pin_at [$net getITerms] $x $y]
+    if {$iterm ne "NULL" && ![inside_pin $iterm $x $y $via]} {
+      dict lappend ::a0_places [$iterm getId] [list $x $y $via]
+      incr recorded
+    }
+  }
+}
+puts "A1: $recorded A0 pin vias reach past their pins on li1"
+
 # The incremental router follows the edits from here on.
 global_route -start_incremental
 
@@ -149,6 +172,113 @@ proc take_spare {kind point} {
   return $best
 }
 
+# Spares for a group of cells of one kind, each with its target point. The nearest free
+# spare is taken in turn, and then pairs are swapped, or a spare exchanged for a free one,
+# while that lowers the sum of squared distances. Long new wires are what break the
+# antenna rule at the small spare inputs, and the first choices of a greedy pass leave the
+# last cells far out.
+proc spare_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc spare_cost {point inst} {
+  lassign $point x y
+  lassign [spare_centre $inst] spare_x spare_y
+  set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+  return [expr {$distance * $distance}]
+}
+
+proc assign_spares {kind targets} {
+  set pool {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^spare_${kind}_\[0-9\]+\$" [$inst getName]] && $inst ni $::taken && [spare_is_free $inst]} {
+      lappend pool $inst
+    }
+  }
+  set chosen {}
+  foreach target $targets {
+    set best ""
+    foreach inst $pool {
+      if {$inst in $chosen} {
+        continue
+      }
+      if {$best eq "" || [spare_cost $target $inst] < [spare_cost $target $best]} {
+        set best $inst
+      }
+    }
+    if {$best eq ""} {
+      error "A1: no free $kind spare left"
+    }
+    lappend chosen $best
+  }
+
+  set count [llength $targets]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    for {set i 0} {$i < $count} {incr i} {
+      set target_i [lindex $targets $i]
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        set target_j [lindex $targets $j]
+        set spare_i [lindex $chosen $i]
+        set spare_j [lindex $chosen $j]
+        if {[spare_cost $target_i $spare_j] + [spare_cost $target_j $spare_i] <
+            [spare_cost $target_i $spare_i] + [spare_cost $target_j $spare_j]} {
+          lset chosen $i $spare_j
+          lset chosen $j $spare_i
+          set changed 1
+        }
+      }
+      foreach inst $pool {
+        if {$inst ni $chosen && [spare_cost $target_i $inst] < [spare_cost $target_i [lindex $chosen $i]]} {
+          lset chosen $i $inst
+          set changed 1
+        }
+      }
+    }
+  }
+
+  foreach inst $chosen target $targets {
+    lappend ::taken $inst
+    $inst setDoNotTouch 0
+    puts [format "A1: %-20s %-18s %7.1f um from its loads" [$inst getName] $kind [um [expr {sqrt([spare_cost $target $inst])}]]]
+  }
+  return $chosen
+}
+
+# The synchronous reset reaches the block through a tree of buffers, so a spare takes it
+# from the copy whose driver lies nearest, rather than from the tree's root across the die.
+proc nearest_copy {net point} {
+  lassign $point x y
+  set best $net
+  set best_distance ""
+  set queue [list $net]
+  set seen [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set box [[[driver $current] getInst] getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $current
+      set best_distance $distance
+    }
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && $output ni $seen} {
+        lappend seen $output
+        lappend queue $output
+      }
+    }
+  }
+  return $best
+}
+
 # A tied input must still be on its cluster's low tie, since the change relies on that 0.
 proc expect_tied_low {inst pin} {
   set net [[$inst findITerm $pin] getNet]
@@ -193,14 +323,8 @@ for {set slot 0} {$slot < 8} {incr slot} {
 }
 set cells_a {}
 
-set enable_mux [take_spare mux2 [centre $drop_drivers]]
-lappend cells_a $enable_mux
-set miss_enable [new_net eco_miss_enable]
-attach $enable_mux A0 $update
-attach $enable_mux A1 [tie_high $enable_mux]
-attach $enable_mux S $reset
-attach $enable_mux X $miss_enable
-
+set slots {}
+set flop_targets {}
 for {set slot 0} {$slot < 8} {incr slot} {
   set drop [kept_net u_delay_tracker.slot_drop\[$slot\]]
   set load [kept_net u_delay_tracker.slot_load\[$slot\]]
@@ -208,8 +332,36 @@ for {set slot 0} {$slot < 8} {incr slot} {
   if {[llength $selection] == 0} {
     error "A1: slot_drop\[$slot\] has no load in the selection logic"
   }
+  lappend slots [list $drop $load $selection]
+  lappend flop_targets [centre [list [driver $drop]]]
+}
 
-  set miss_flop [take_spare sedfxtp [centre [list [driver $drop]]]]
+# The flops sit by their slot's drop register. Each slot's next-state mux sits between its
+# flop and the two slot registers that feed it, so that neither side gets the whole distance.
+set miss_flops [assign_spares sedfxtp $flop_targets]
+set mux_targets [list [centre $drop_drivers]]
+foreach slot_data $slots miss_flop $miss_flops {
+  lassign $slot_data drop load selection
+  lassign [spare_centre $miss_flop] flop_x flop_y
+  lassign [centre [list [driver $drop] [driver $load]]] source_x source_y
+  lappend mux_targets [centre $selection] [list [expr {($flop_x + $source_x) / 2.0}] [expr {($flop_y + $source_y) / 2.0}]]
+}
+set muxes [assign_spares mux2 $mux_targets]
+
+set enable_mux [lindex $muxes 0]
+lappend cells_a $enable_mux
+set miss_enable [new_net eco_miss_enable]
+attach $enable_mux A0 $update
+attach $enable_mux A1 [tie_high $enable_mux]
+attach $enable_mux S [nearest_copy $reset [spare_centre $enable_mux]]
+attach $enable_mux X $miss_enable
+
+for {set slot 0} {$slot < 8} {incr slot} {
+  lassign [lindex $slots $slot] drop load selection
+  set miss_flop [lindex $miss_flops $slot]
+  set drop_mux [lindex $muxes [expr {1 + 2 * $slot}]]
+  set next_mux [lindex $muxes [expr {2 + 2 * $slot}]]
+
   set miss [[$miss_flop findITerm Q] getNet]
   if {$miss eq "NULL"} {
     set miss [new_net eco_miss_$slot]
@@ -218,7 +370,6 @@ for {set slot 0} {$slot < 8} {incr slot} {
   touch $miss
 
   # confirmed_drop = miss ? slot_drop : 0, in place of slot_drop at the selection logic
-  set drop_mux [take_spare mux2 [centre $selection]]
   expect_tied_low $drop_mux A0
   set confirmed [new_net eco_confirmed_drop_$slot]
   foreach iterm $selection {
@@ -230,7 +381,6 @@ for {set slot 0} {$slot < 8} {incr slot} {
   attach $drop_mux X $confirmed
 
   # miss_next = slot_load ? 0 : slot_drop
-  set next_mux [take_spare mux2 [centre [list [driver $drop] [driver $load]]]]
   expect_tied_low $next_mux A1
   set miss_next [new_net eco_miss_next_$slot]
   attach $next_mux A0 $drop
@@ -264,12 +414,12 @@ attach $late_gate Y $late_start_n
 set next_gate [take_spare nor2 $near_decoder]
 set sticky_next [new_net eco_sticky_next]
 attach $next_gate A $late_start_n
-attach $next_gate B $reset
+attach $next_gate B [nearest_copy $reset [spare_centre $next_gate]]
 attach $next_gate Y $sticky_next
 
 set quiet_gate [take_spare nor2 $near_decoder]
 set sticky_quiet [new_net eco_sticky_quiet]
-attach $quiet_gate A $reset
+attach $quiet_gate A [nearest_copy $reset [spare_centre $quiet_gate]]
 attach $quiet_gate B $status_read
 attach $quiet_gate Y $sticky_quiet
 
@@ -390,8 +540,6 @@ foreach net $::touched {
 }
 
 # Routing of the touched nets
-# The metal fill is taken out first and written again after routing, because new wires run
-# where A0 had fill.
 set fills [$block getFills]
 foreach fill $fills {
   odb::dbFill_destroy $fill
@@ -404,13 +552,68 @@ foreach net $::touched {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_a1.rpt
 
+# Layer jumpers on the new global routes
+# No diode can be added in a metal-only revision. The antenna repair works on detailed wires
+# once any net has them, so every other net is special for its duration, and the repair
+# then sees only the new global routes of the touched nets.
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [lsearch -exact $::touched $net] < 0} {
+    $net setSpecial
+    lappend held $net
+  }
+}
+repair_antennas -jumper_only -iterations 3
+foreach net $held {
+  $net clearSpecial
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/a1_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
 
-# No diode can be added in a metal-only revision, so an antenna miss is only reported here.
-# Layer jumpers (repair_antennas -jumper_only) were tried on a trial of this script: on the
-# routed database the repair worked on every net of the block and the detailed route then
-# stopped with DRT-1231.
+# Pin vias back inside their pins or at A0's places
+# The router also moves neighbours of the touched nets, so every net is looked at.
+set moved 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr moved [move_pin_vias $net]
+  }
+}
+puts "A1: $moved pin vias moved"
+
+# An A0 via whose pin has no via now goes back on its own, on the pin's present net.
+set li1 [[ord::get_db_tech] findLayer li1]
+set restored 0
+dict for {id places} $::a0_places {
+  set iterm [odb::dbITerm_getITerm $block $id]
+  foreach place $places {
+    lassign $place x y via
+    if {[dict exists $::a0_covered "$x,$y"]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "eco_open_$id"]
+      $iterm connect $net
+    }
+    set wire [$net getWire]
+    set encoder [odb::dbWireEncoder]
+    if {$wire eq "NULL"} {
+      $encoder begin [odb::dbWire_create $net]
+    } else {
+      $encoder append $wire
+    }
+    $encoder newPath $li1 ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia $via
+    $encoder end
+    $encoder -delete
+    incr restored
+    puts [format "A1: A0 via at %.3f %.3f put back on %s" [um $x] [um $y] [$net getName]]
+  }
+}
+puts "A1: $restored A0 pin vias put back on their own"
+
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/a1_antennas.log]
 puts "A1: $violations nets over the antenna ratio"
 
