@@ -12,29 +12,6 @@ source $::env(FLOW_DIR)/route.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
-# A0's pin vias
-# Layers through li1 must stay as they are, and a via's li1 square can reach a little past a
-# narrow pin. Every such via of A0 is recorded before the edits, so that its pin gets its via
-# back at the same place after routing, whichever net the router moved there.
-source $::env(ECO_DIR)/wires.tcl
-set ::a0_places {}
-set ::a0_covered {}
-set recorded 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach found [pin_vias $net] {
-    lassign $found x y via
-    set iterm [pin_at [$net getITerms] $x $y]
-    if {$iterm ne "NULL" && ![inside_pin $iterm $x $y $via]} {
-      dict lappend ::a0_places [$iterm getId] [list $x $y $via]
-      incr recorded
-    }
-  }
-}
-puts "A1: $recorded A0 pin vias reach past their pins on li1"
-
 # The incremental router follows the edits from here on.
 global_route -start_incremental
 
@@ -317,14 +294,9 @@ proc functional_loads {net} {
 # Change a, drop after two frames
 set update [kept_net u_delay_tracker.tracker_update]
 set reset [kept_net u_delay_tracker.tracker_reset]
-set drop_drivers {}
-for {set slot 0} {$slot < 8} {incr slot} {
-  lappend drop_drivers [driver [kept_net u_delay_tracker.slot_drop\[$slot\]]]
-}
 set cells_a {}
-
 set slots {}
-set flop_targets {}
+set drop_targets {}
 for {set slot 0} {$slot < 8} {incr slot} {
   set drop [kept_net u_delay_tracker.slot_drop\[$slot\]]
   set load [kept_net u_delay_tracker.slot_load\[$slot\]]
@@ -333,34 +305,52 @@ for {set slot 0} {$slot < 8} {incr slot} {
     error "A1: slot_drop\[$slot\] has no load in the selection logic"
   }
   lappend slots [list $drop $load $selection]
-  lappend flop_targets [centre [list [driver $drop]]]
+  lappend drop_targets [centre [concat $selection [list [driver $drop]]]]
 }
 
-# The flops sit by their slot's drop register. Each slot's next-state mux sits between its
-# flop and the two slot registers that feed it, so that neither side gets the whole distance.
+# Spare places
+# The drop mux lies on the timing path from the slot registers into the selection logic,
+# so it takes the nearest muxes first, and each slot's flop sits by its drop mux. The
+# next-state mux sits halfway between its flop and the slot registers that feed it. Four
+# enable muxes each drive two flops, because one mux2_1 over all eight broke the slew limit.
+set drop_muxes [assign_spares mux2 $drop_targets]
+set flop_targets {}
+foreach drop_mux $drop_muxes {
+  lappend flop_targets [spare_centre $drop_mux]
+}
 set miss_flops [assign_spares sedfxtp $flop_targets]
-set mux_targets [list [centre $drop_drivers]]
+set mux_targets {}
 foreach slot_data $slots miss_flop $miss_flops {
   lassign $slot_data drop load selection
   lassign [spare_centre $miss_flop] flop_x flop_y
   lassign [centre [list [driver $drop] [driver $load]]] source_x source_y
-  lappend mux_targets [centre $selection] [list [expr {($flop_x + $source_x) / 2.0}] [expr {($flop_y + $source_y) / 2.0}]]
+  lappend mux_targets [list [expr {($flop_x + $source_x) / 2.0}] [expr {($flop_y + $source_y) / 2.0}]]
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  lassign [spare_centre [lindex $miss_flops [expr {2 * $pair}]]] first_x first_y
+  lassign [spare_centre [lindex $miss_flops [expr {2 * $pair + 1}]]] second_x second_y
+  lappend mux_targets [list [expr {($first_x + $second_x) / 2.0}] [expr {($first_y + $second_y) / 2.0}]]
 }
 set muxes [assign_spares mux2 $mux_targets]
+set next_muxes [lrange $muxes 0 7]
+set enable_muxes [lrange $muxes 8 11]
 
-set enable_mux [lindex $muxes 0]
-lappend cells_a $enable_mux
-set miss_enable [new_net eco_miss_enable]
-attach $enable_mux A0 $update
-attach $enable_mux A1 [tie_high $enable_mux]
-attach $enable_mux S [nearest_copy $reset [spare_centre $enable_mux]]
-attach $enable_mux X $miss_enable
+set miss_enables {}
+foreach enable_mux $enable_muxes {
+  set miss_enable [new_net eco_miss_enable_[llength $miss_enables]]
+  attach $enable_mux A0 $update
+  attach $enable_mux A1 [tie_high $enable_mux]
+  attach $enable_mux S [nearest_copy $reset [spare_centre $enable_mux]]
+  attach $enable_mux X $miss_enable
+  lappend miss_enables $miss_enable
+  lappend cells_a $enable_mux
+}
 
 for {set slot 0} {$slot < 8} {incr slot} {
   lassign [lindex $slots $slot] drop load selection
   set miss_flop [lindex $miss_flops $slot]
-  set drop_mux [lindex $muxes [expr {1 + 2 * $slot}]]
-  set next_mux [lindex $muxes [expr {2 + 2 * $slot}]]
+  set drop_mux [lindex $drop_muxes $slot]
+  set next_mux [lindex $next_muxes $slot]
 
   set miss [[$miss_flop findITerm Q] getNet]
   if {$miss eq "NULL"} {
@@ -388,7 +378,7 @@ for {set slot 0} {$slot < 8} {incr slot} {
   attach $next_mux X $miss_next
 
   attach $miss_flop D $miss_next
-  attach $miss_flop DE $miss_enable
+  attach $miss_flop DE [lindex $miss_enables [expr {$slot / 2}]]
   lappend cells_a $miss_flop $drop_mux $next_mux
 }
 
@@ -540,6 +530,10 @@ foreach net $::touched {
 }
 
 # Routing of the touched nets
+# The metal fill is taken out first and written again after routing, because new wires run
+# where A0 had fill. The router's vias can reach a few nanometres past a narrow pin on li1,
+# which the XOR of A0 and A1 then shows. Moving them back after routing broke the routing
+# rules in run 19, so they stay where the router puts them.
 set fills [$block getFills]
 foreach fill $fills {
   odb::dbFill_destroy $fill
@@ -570,49 +564,6 @@ foreach net $held {
 
 detailed_route -output_drc $::env(REPORTS_DIR)/a1_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
-
-# Pin vias back inside their pins or at A0's places
-# The router also moves neighbours of the touched nets, so every net is looked at.
-set moved 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    incr moved [move_pin_vias $net]
-  }
-}
-puts "A1: $moved pin vias moved"
-
-# An A0 via whose pin has no via now goes back on its own, on the pin's present net.
-set li1 [[ord::get_db_tech] findLayer li1]
-set restored 0
-dict for {id places} $::a0_places {
-  set iterm [odb::dbITerm_getITerm $block $id]
-  foreach place $places {
-    lassign $place x y via
-    if {[dict exists $::a0_covered "$x,$y"]} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "eco_open_$id"]
-      $iterm connect $net
-    }
-    set wire [$net getWire]
-    set encoder [odb::dbWireEncoder]
-    if {$wire eq "NULL"} {
-      $encoder begin [odb::dbWire_create $net]
-    } else {
-      $encoder append $wire
-    }
-    $encoder newPath $li1 ROUTED
-    $encoder addPoint $x $y
-    $encoder addTechVia $via
-    $encoder end
-    $encoder -delete
-    incr restored
-    puts [format "A1: A0 via at %.3f %.3f put back on %s" [um $x] [um $y] [$net getName]]
-  }
-}
-puts "A1: $restored A0 pin vias put back on their own"
 
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/a1_antennas.log]
 puts "A1: $violations nets over the antenna ratio"

@@ -34,7 +34,7 @@ $(ECO_RESULTS)/1_synth.odb: $(ECO_STAMP) | macros
 
 # A1 layout: the ECO script on A0's final database, then the final report and the GDS
 # The script reads a copy of A0's database in its own variant, so that A0 stays as built.
-$(eval $(call content_stamp,a1,eco/a1.tcl eco/wires.tcl flow/objects.tcl flow/route.tcl flow/placement_rules.tcl))
+$(eval $(call content_stamp,a1,eco/a1.tcl flow/objects.tcl flow/route.tcl flow/placement_rules.tcl))
 
 a1: $(ECO_RESULTS)/1_synth.odb $(ECO_RESULTS)/6_final.gds
 
@@ -44,7 +44,7 @@ $(ECO_RESULTS)/a0_final.odb: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/a0_final.sdc
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/a0_final.odb $(STAMPS)/a1
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_DIR=$(CURDIR)/eco RUN_SCRIPT=$(CURDIR)/eco/a1.tcl RUN_LOG_NAME_STEM=6_0_a1 run
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/a1.tcl RUN_LOG_NAME_STEM=6_0_a1 run
 	cp $(ECO_RESULTS)/a0_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb | macros
