@@ -1014,18 +1014,22 @@ still forms it.
                          S = ``miss[i]``
    ``mux2_1``     8      ``miss_next[i]``: A0 = ``slot_drop[i]``, A1 = 0, S =
                          ``slot_load[i]``
-   ``mux2_1``     1      ``miss_enable``: A0 = ``tracker_update``, A1 = 1, S =
-                         ``tracker_reset``
-   Total          25
+   ``mux2_1``     4      ``miss_enable``, one for each pair of flops: A0 =
+                         ``tracker_update``, A1 = 1, S = ``tracker_reset``
+   Total          28
    =============  =====  ======================================================
 
-The change takes 25 spare cells, 17 muxes and 8 flops, five under the limit
-of 30. The enable term is shared by all eight flops, and that is what keeps
-the count down. During reset the enable is high. The slots are invalid after
-the first reset cycle, the registered ``slot_drop`` is 0 after the second,
-and ``miss`` is 0 after the third, which is why ``rst_n`` must stay low for
-three cycles. The 17 muxes and 8 flops come from the clusters nearest the
-tracker, and the 5 by 5 squares around it hold at least 25 of each.
+The change takes 28 spare cells, 20 muxes and 8 flops, under the limit of 30.
+One enable mux could serve all eight flops, but a ``mux2_1`` driving eight
+spread flops broke the slew limit, so each pair of flops has its own. During
+reset the enable is high. The slots are invalid after the first reset cycle,
+the registered ``slot_drop`` is 0 after the second, and ``miss`` is 0 after
+the third, which is why ``rst_n`` must stay low for three cycles. The 20 muxes
+and 8 flops come from the clusters nearest the tracker, and the 5 by 5 squares
+around it hold at least 25 of each. The drop muxes lie on the path from the
+slot registers into the selection logic, so they take the nearest muxes, and
+each flop sits by its drop mux. The reset comes from the nearest buffer of
+the ``tracker_reset`` tree, which carries the same value.
 
 Change b, late pilot flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~

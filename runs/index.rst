@@ -200,3 +200,13 @@ means the stage did not produce the figure.
      - 0
      - 63,343
      - 934,379
+   * - `19 <19_a1_rebuild.rst>`__
+     - bbe78b0 with the A1 patch
+     - A1 GDS on run 18's layout with pin vias moved back; XOR below mcon empty, routing broken (1,629 rule violations), sign-off stopped
+     - -1.653
+     - -
+     - -
+     - -
+     - 1,629 (sign-off)
+     - 62,899 (A1 synthesis)
+     - -
