@@ -23,15 +23,27 @@ planted faults pass. The project's own checks pass on the same layout (kept
 nets, li1, four-state reset, scan shift through all eight chains, spares,
 floorplan and clock report on the final extraction).
 
-The A1 respin is not signed off. Its first build (run 17) left 8 antenna nets
-at spare inputs and 22 li1 shapes that differ from A0 below mcon, and its
-sign-off was not run.
+The A1 respin is not signed off. Run 20 (script of commit 243b419, on run 18's
+layout) takes 28 spares for change a and 9 for change b, and its sign-off
+passes equivalence with the patched RTL, bench, gate simulation, coverage and
+mutants, but misses setup by 0.747 ns at ss (a spare flop and a spare mux in
+front of the delay tracker's selection adders), has 57 pins over the slew
+limit on long new spare wires, and 6 nets over the antenna ratio at spare
+inputs, where a metal-only revision can add no diode and met3 can take no
+jumper. The XOR with A0 below mcon finds 29 li1 slivers where the router's
+new vias reach a few nanometres past narrow pins. Moving those vias back after
+routing (run 19) emptied the XOR but broke the routing rules, so it was
+dropped.
 
 What is open stands in `signoff/pending` with its figure and cause:
 
 - size: 63,343 synthesized cells against about 38,000 (the locked ceiling of
   76,000 holds);
-- the A1 respin: antenna nets at spare inputs and li1 shapes that differ from A0.
+- A1: setup, slew and antenna in its sign-off, and the li1 XOR;
+- A1's frozen check on li1, a limitation of the sign-off command: it counts
+  every mcon via on a cell pin as a change on li1, even where the li1 mask is
+  unchanged, so a metal-only change on this kit can never pass it. The GDS
+  XOR (`make a1-xor`) stands in for it.
 
 The mutant check passes its bars with three survivors (14, 93 and 95). The
 testbench README argues that none of them can change an output, but the
@@ -73,7 +85,7 @@ sign-off's bench check.
 | spares | 2 to 4% of cell area, kit in every 100 um square | 2.69%, kit in 270 of 270 squares, every spare oriented as its row | spare check, run 18 |
 | SRAM clock pins | within 0.5 ns of the register mean | within +0.206 ns at ss (PH2) and +0.096 ns at ff, on the final extraction | clock report, run 18 |
 | DRC and LVS | clean | no DRC marker, LVS clean (SRAMs as black boxes; density not checked) | run 18, drc and lvs |
-| respin | each change under 30 spares, layers through li1 unchanged | 25 and 9 spares; 22 li1 shapes differ | run 17 |
+| respin | each change under 30 spares, layers through li1 unchanged, A1 signed off at the same targets | 28 and 9 spares; 29 li1 slivers differ; A1 setup -0.747 ns, 57 slew pins, 6 antenna nets | run 20 |
 
 ## Repository
 
