@@ -26,7 +26,10 @@ Change a now takes 28 spares (20 muxes and 8 flops), change b still 9.
 Sign-off
 --------
 
-SIGN-OFF RESULT PENDING
+Of the checks finished when this section was written, lock, design, size,
+bench, structure, crossings, placement, grid, coverage, mutants, macros, equiv,
+parasitics, corners, gatesim, exceptions, constrained, clocks, sdc and power
+pass, and electrical and slack fail.
 
 Timing and slew
 ---------------
