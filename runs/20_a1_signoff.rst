@@ -26,10 +26,35 @@ Change a now takes 28 spares (20 muxes and 8 flops), change b still 9.
 Sign-off
 --------
 
-Of the checks finished when this section was written, lock, design, size,
-bench, structure, crossings, placement, grid, coverage, mutants, macros, equiv,
-parasitics, corners, gatesim, exceptions, constrained, clocks, sdc and power
-pass, and electrical and slack fail.
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 304 s
+   PASS  equiv        6 of 6 items passed, 492 s
+   FAIL  electrical   15 of 19 items passed, 522 s
+   FAIL  slack        35 of 36 items passed, 535 s
+   OPEN  frozen       7 of 8 items passed, 792 s
+   PASS  routing      6 of 6 items passed, 1086 s
+   PASS  lvs          12 of 12 items passed, 2436 s
+   ERROR rtl          0 of 1 items passed, 2822 s
+   PASS  drc          3 of 3 items passed, 3699 s
+   SIGNOFF FAIL channel_estimator-a1 (not signed off): 25 passed; failed: rtl, slack, electrical; open: frozen, antenna; not applicable: rebuilt, levels, faults, record
+
+Equivalence with the patched RTL's synthesis, bench (with the three B-stepping
+cases and ``reset_burst``), gate simulation, coverage, mutants, the clock
+checks, routing, IR drop, DRC and LVS pass, and the frozen items for ports,
+clock tree, placement, base layers, pins, pin order and outline hold. Open
+items:
+
+- antenna: the 6 nets of the script's own check, 9 pins on met3 at 418 to
+  2,149 against 400, at spare mux inputs and one selection gate on the nets of
+  ``slot_drop``, ``slot_load`` and ``tracker_update``;
+- frozen ``layer/li1``: 99 new mcon vias on cell pins, listed as a limitation
+  of the check (``signoff/pending``), with the XOR standing in for it;
+- rtl: the comparison with the patched RTL stopped with the error "nothing
+  behind [[retimed]] changed in the random cycles" (32 storage bits of the
+  reply FIFO). A0 passes the same check with 3 such bits. The cause was not
+  found here;
+- slack and electrical, below.
 
 Timing and slew
 ---------------

@@ -210,3 +210,13 @@ means the stage did not produce the figure.
      - 1,629 (sign-off)
      - 62,899 (A1 synthesis)
      - -
+   * - `20 <20_a1_signoff.rst>`__
+     - bbe78b0 with the A1 patch
+     - A1 GDS on run 18's layout; whole A1 sign-off, SIGNOFF FAIL (rtl, slack, electrical; antenna and frozen li1 open); 29 li1 slivers in the XOR
+     - -0.747
+     - -2.665
+     - -
+     - -
+     - 0
+     - 62,890 (A1 synthesis)
+     - -

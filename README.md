@@ -24,22 +24,23 @@ nets, li1, four-state reset, scan shift through all eight chains, spares,
 floorplan and clock report on the final extraction).
 
 The A1 respin is not signed off. Run 20 (script of commit 243b419, on run 18's
-layout) takes 28 spares for change a and 9 for change b, and its sign-off
-passes equivalence with the patched RTL, bench, gate simulation, coverage and
-mutants, but misses setup by 0.747 ns at ss (a spare flop and a spare mux in
-front of the delay tracker's selection adders), has 57 pins over the slew
-limit on long new spare wires, and 6 nets over the antenna ratio at spare
+layout) takes 28 spares for change a and 9 for change b. Its whole sign-off
+ends in `SIGNOFF FAIL channel_estimator-a1`: 25 checks pass, among them
+equivalence with the patched RTL's synthesis, bench, gate simulation, routing,
+DRC and LVS. Setup misses by 0.747 ns at ss (a spare flop and a spare mux in
+front of the delay tracker's selection adders), 57 pins are over the slew
+limit on long new spare wires, 6 nets are over the antenna ratio at spare
 inputs, where a metal-only revision can add no diode and met3 can take no
-jumper. The XOR with A0 below mcon finds 29 li1 slivers where the router's
-new vias reach a few nanometres past narrow pins. Moving those vias back after
-routing (run 19) emptied the XOR but broke the routing rules, so it was
-dropped.
+jumper, and the RTL comparison stops with an error whose cause was not found.
+The XOR with A0 below mcon finds 29 li1 slivers where the router's new vias
+reach a few nanometres past narrow pins. Moving those vias back after routing
+(run 19) emptied the XOR but broke the routing rules, so it was dropped.
 
 What is open stands in `signoff/pending` with its figure and cause:
 
 - size: 63,343 synthesized cells against about 38,000 (the locked ceiling of
   76,000 holds);
-- A1: setup, slew and antenna in its sign-off, and the li1 XOR;
+- A1: slack, electrical, antenna and rtl in its sign-off, and the li1 XOR;
 - A1's frozen check on li1, a limitation of the sign-off command: it counts
   every mcon via on a cell pin as a change on li1, even where the li1 mask is
   unchanged, so a metal-only change on this kit can never pass it. The GDS
@@ -50,7 +51,7 @@ testbench README argues that none of them can change an output, but the
 check's own proof stops undecided, so they stay listed as weaknesses of the
 bench. The case `reset_burst` resets the block during a primed burst of
 correlation results, and runs in the A1 list as well. The test command
-(`make ci`, commit 0edb85b) took 14.6 minutes through `.ci/run` in a fresh
+(`make ci`, commit 205b318) took 11.6 minutes through `.ci/run` in a fresh
 worktree with an empty build folder and an empty HOME, on a machine shared with
 other runs.
 
@@ -85,7 +86,7 @@ sign-off's bench check.
 | spares | 2 to 4% of cell area, kit in every 100 um square | 2.69%, kit in 270 of 270 squares, every spare oriented as its row | spare check, run 18 |
 | SRAM clock pins | within 0.5 ns of the register mean | within +0.206 ns at ss (PH2) and +0.096 ns at ff, on the final extraction | clock report, run 18 |
 | DRC and LVS | clean | no DRC marker, LVS clean (SRAMs as black boxes; density not checked) | run 18, drc and lvs |
-| respin | each change under 30 spares, layers through li1 unchanged, A1 signed off at the same targets | 28 and 9 spares; 29 li1 slivers differ; A1 setup -0.747 ns, 57 slew pins, 6 antenna nets | run 20 |
+| respin | each change under 30 spares, layers through li1 unchanged, A1 signed off at the same targets | 28 and 9 spares; 29 li1 slivers differ; A1 sign-off fails (setup -0.747 ns, 57 slew pins, 6 antenna nets, rtl error) | run 20 |
 
 ## Repository
 
