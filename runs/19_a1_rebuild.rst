@@ -9,7 +9,7 @@ builds (variants ``a1x``, ``a1y`` and ``a1z``, run by hand with the scripts of
 the moment) came first. Sign-off ran as
 ``signoff run signoff/channel_estimator_a1.toml --record`` and was stopped
 after the ir check, once the routing check had shown that this layout can't be
-handed off. The script was then changed (commit 243b419) and run 20 followed.
+handed off. The script was then changed (commit 72f999c) and run 20 followed.
 
 li1
 ---

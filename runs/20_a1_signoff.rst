@@ -1,7 +1,7 @@
 Run 20: A1 with the drop muxes nearest and pin vias left in place
 =================================================================
 
-``make a1`` with the script of commit 243b419 on a copy of run 18's final
+``make a1`` with the script of commit 72f999c on a copy of run 18's final
 database, the final report and the GDS in variant ``a1``, then
 ``signoff run signoff/channel_estimator_a1.toml --record`` and ``make a1-xor``.
 The script keeps run 19's jumpers, spare assignment and reset copy, drops its

@@ -23,7 +23,7 @@ planted faults pass. The project's own checks pass on the same layout (kept
 nets, li1, four-state reset, scan shift through all eight chains, spares,
 floorplan and clock report on the final extraction).
 
-The A1 respin is not signed off. Run 20 (script of commit 243b419, on run 18's
+The A1 respin is not signed off. Run 20 (script of commit 72f999c, on run 18's
 layout) takes 28 spares for change a and 9 for change b. Its whole sign-off
 ends in `SIGNOFF FAIL channel_estimator-a1`: 25 checks pass, among them
 equivalence with the patched RTL's synthesis, bench, gate simulation, routing,
