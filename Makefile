@@ -10,7 +10,6 @@ WORK := $(CURDIR)/build/flow
 RESULTS := $(WORK)/results/sky130hd/channel_estimator/$(VARIANT)
 LOGS := $(WORK)/logs/sky130hd/channel_estimator/$(VARIANT)
 MACROS := $(WORK)/macros
-VIEWS := $(WORK)/views
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES) MACRO_DIR=$(MACROS) \
   KLAYOUT_TECH_FILE=$(MACROS)/sky130hd.lyt FILL_CONFIG=$(MACROS)/fill.json $(FLOW_ARGS)
@@ -28,7 +27,7 @@ FLOORPLAN_SCRIPTS := flow/plan.tcl flow/objects.tcl flow/kept_nets.tcl flow/pins
   flow/pdn.tcl flow/scan_swap.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/placement_rules.tcl
 
-.PHONY: all macros synth floorplan place cts grt route eco final views signoff early check power-sources pictures ci clean
+.PHONY: all macros synth floorplan place cts grt route eco final signoff early check power-sources pictures cell-counts ci clean
 
 all: final
 
@@ -82,6 +81,7 @@ $(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/sram_buffers.tcl flow/
 $(eval $(call content_stamp,grt,flow/route.tcl flow/antenna.tcl))
 $(eval $(call content_stamp,eco,flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_antenna.tcl flow/route.tcl))
 $(eval $(call content_stamp,slew,flow/eco_slew.tcl flow/eco_extract.tcl flow/route.tcl))
+$(eval $(call content_stamp,antenna,flow/eco_antenna_gate.tcl flow/route.tcl))
 $(eval $(call content_stamp,final,flow/final_supplies.tcl))
 
 FORCE:
@@ -136,11 +136,15 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
 	  ECO_DATABASE=5_4_eco.odb ECO_SPEF=5_4_eco_after.spef run
 
 # Stronger drivers where the extracted slew comes within 10% of the limit
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/slew
+$(RESULTS)/5_5_slew.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/slew
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_slew run
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_slew_after \
 	  ECO_DATABASE=5_5_slew.odb ECO_SPEF=5_5_slew_after.spef run
-	cp $(RESULTS)/5_5_slew.odb $@
+
+# A buffer beside each gate still over the antenna ratio
+$(RESULTS)/5_route.odb: $(RESULTS)/5_5_slew.odb $(STAMPS)/antenna
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_antenna_gate.tcl RUN_LOG_NAME_STEM=5_6_antenna run
+	cp $(RESULTS)/5_6_antenna.odb $@
 	$(ORFS) do-5_route.sdc
 
 final: $(RESULTS)/6_final.gds
@@ -149,33 +153,25 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final | macros
 	$(ORFS) do-finish do-gds
 	DATABASE=$(RESULTS)/6_final.odb FLOW_DIR=$(CURDIR)/flow $(OPENROAD) flow/final_supplies.tcl
 
-# Layout pictures of the placed and the final design
+# Layout pictures: the final A0 layout by unit, and A1's changes over it (in eco/eco.mk)
+# The units of the cells come from the synthesized netlist, which keeps the RTL's sources.
 PICTURES := $(WORK)/pictures
-PICTURE_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-  $(foreach macro,$(SRAM_MACROS),$(MACROS)/$(macro).lef)
-KLAYOUT_PICTURE := klayout -zz -r scripts/layout_picture.py -rd layer_properties=$(PLATFORM_DIR)/sky130hd.lyp
+LAYOUT_PICTURE := klayout -zz -r scripts/layout_picture.py -rd netlist=$(RESULTS)/1_2_yosys.v
+PICTURE_SCRIPTS := scripts/layout_picture.py scripts/layout_changes.py scripts/cell_units.py scripts/netlist.py
 
-pictures: $(PICTURES)/placed.png $(PICTURES)/final.png
+pictures: $(PICTURES)/a0_floorplan.png $(PICTURES)/a1_changes.png
 
-$(PICTURES)/placed.png: $(RESULTS)/3_place.odb scripts/layout_picture.py
+$(PICTURES)/a0_layout.txt: $(RESULTS)/6_final.odb scripts/layout_dump.tcl
 	mkdir -p $(PICTURES)
-	printf 'read_db %s\nwrite_def %s\n' $< $(PICTURES)/placed.def > $(PICTURES)/placed_def.tcl
-	$(OPENROAD) $(PICTURES)/placed_def.tcl
-	$(KLAYOUT_PICTURE) -rd layout=$(PICTURES)/placed.def -rd lefs="$(PICTURE_LEFS)" -rd picture=$@
+	DATABASE=$< OUTPUT=$@.new $(OPENROAD) scripts/layout_dump.tcl
+	mv $@.new $@
 
-$(PICTURES)/final.png: $(RESULTS)/6_final.gds scripts/layout_picture.py
-	mkdir -p $(PICTURES)
-	$(KLAYOUT_PICTURE) -rd layout=$< -rd picture=$@
+$(PICTURES)/a0_floorplan.png: $(PICTURES)/a0_layout.txt $(RESULTS)/1_2_yosys.v $(PICTURE_SCRIPTS)
+	$(LAYOUT_PICTURE) -rd layout=$< -rd picture=$@
 
-# Hand-off views, one timing view per corner session
-views: $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  $(ORFS) CORNERS=$$corner do-generate_abstract && \
-	  cp $(RESULTS)/channel_estimator_$$corner.lib $(VIEWS)/; \
-	done
-	cp $(RESULTS)/channel_estimator.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc $(VIEWS)/
-	cp $(RESULTS)/6_final.spef $(VIEWS)/
+# Synthesized cells by unit and final cells by kind
+cell-counts: $(PICTURES)/a0_layout.txt $(RESULTS)/1_2_yosys.v
+	set -o pipefail; python3 scripts/cell_counts.py --synthesized $(RESULTS)/1_2_yosys.v --final $< | tee $(WORK)/cell_counts.txt
 
 # Floorplan and scan targets on the placed database, and the macro input report
 PLACE_STEP ?= 3_place
@@ -195,12 +191,13 @@ early: $(RESULTS)/$(PLACE_STEP).odb
 	signoff run signoff/channel_estimator.toml --early $<
 
 # The whole sign-off of A0, the project's own checks on the same build, then the A1 respin,
-# its sign-off and the XOR of the two layouts through li1
+# its sign-off, its own targets with the XOR of the two layouts through li1, and the planted
+# faults of that check
 signoff: $(RESULTS)/6_final.gds
 	status=0; signoff run signoff/channel_estimator.toml || status=1; \
 	$(MAKE) -k check-kept check-li1 check-reset-x check-scan targets || status=1; \
 	$(MAKE) eco-synth a1 && signoff run signoff/channel_estimator_a1.toml || status=1; \
-	$(MAKE) a1-xor || status=1; exit $$status
+	$(MAKE) check-a1 || status=1; $(MAKE) check-a1-faults || status=1; exit $$status
 
 # The test command stops after global placement, which is not timing-driven there. That
 # takes placement from 25 minutes to about 4. It has a variant of its own, so that it never
@@ -283,3 +280,94 @@ targets:
 
 # The A1 respin
 include eco/eco.mk
+
+# Hand-off views
+# make views writes A0's views into build/views/a0, and make views-a1 (VIEW_REVISION=a1) A1's
+# into build/views/a1. VIEW_RESULTS can point at another build of the layout, which is then
+# only read.
+VIEW_REVISION ?= a0
+VIEW_RESULTS ?= $(if $(filter a1,$(VIEW_REVISION)),$(ECO_RESULTS),$(RESULTS))
+VIEW_DIR := build/views/$(VIEW_REVISION)
+VIEW_NAME := $(VIEW_DIR)/channel_estimator
+VIEW_DATABASE := $(VIEW_RESULTS)/6_final.odb
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+VIEW_FILES := $(VIEW_NAME).gds $(VIEW_NAME).lef $(VIEW_NAME).v $(VIEW_NAME)_power.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef $(VIEW_NAME)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc)
+VIEW_STAMP := $(STAMPS)/views-$(VIEW_REVISION)
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(MACROS)/$(macro).lib)
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(MACROS)/$(macro).lef)
+
+$(eval $(call content_stamp,views-$(VIEW_REVISION),flow/view_lef.tcl flow/view_netlist.tcl flow/view_spef.tcl \
+  flow/view_liberty.tcl flow/view_sdc.tcl $(SDC)))
+
+.PHONY: views views-a1
+
+views: $(VIEW_DIR)/readback.txt
+
+views-a1:
+	$(MAKE) views VIEW_REVISION=a1
+
+$(VIEW_NAME).gds: $(VIEW_RESULTS)/6_final.gds
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_NAME).lef: $(VIEW_RESULTS)/6_final.gds $(VIEW_STAMP)
+	mkdir -p $(VIEW_DIR)
+	DATABASE=$(VIEW_DATABASE) LEF=$@ $(OPENROAD) flow/view_lef.tcl
+
+$(VIEW_NAME).v $(VIEW_NAME)_power.v &: $(VIEW_RESULTS)/6_final.gds $(VIEW_STAMP)
+	mkdir -p $(VIEW_DIR)
+	DATABASE=$(VIEW_DATABASE) NETLIST=$(VIEW_NAME).v POWER_NETLIST=$(VIEW_NAME)_power.v $(OPENROAD) flow/view_netlist.tcl
+
+# The PDK has three sets of OpenRCX rules for sky130A, and sign-off takes the .calibre set:
+# max RC at ss, nominal at tt and min RC at ff. The platform's single rcx_patterns.rules is
+# what the flow's own 6_final.spef comes from.
+RC_RULES_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RC_ss_100C_1v60 := max
+RC_tt_025C_1v80 := nom
+RC_ff_n40C_1v95 := min
+
+$(VIEW_NAME)_%.spef: $(VIEW_RESULTS)/6_final.gds $(VIEW_STAMP)
+	mkdir -p $(VIEW_DIR)
+	test -n "$(RC_$*)"
+	DATABASE=$(VIEW_DATABASE) CUT_LEF=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	  RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$*).calibre SPEF=$@ $(OPENROAD) flow/view_spef.tcl
+
+# The timing models are written from the flow's reading of the constraints, which leaves
+# scan_en free, so that they time scan_en as well. The clock port loses its driving cell:
+# with it, the clkbuf_4's own delay and slew went into the model's clock insertion delay
+# (0.081 ns more at ss on run 18), and the chip's clock tree would count that driver twice.
+$(VIEW_DIR)/timing_model.sdc: $(SDC) $(VIEW_STAMP)
+	mkdir -p $(VIEW_DIR)
+	sed '/set_driving_cell .*get_ports clk_core/d' $< > $@
+	test "$$(diff $< $@ | grep -c '^<')" -eq 1
+
+$(VIEW_NAME)_%.lib: $(VIEW_NAME)_%.spef $(VIEW_DIR)/timing_model.sdc | macros
+	env -u SIGNOFF_MODE CORNER=$* DATABASE=$(VIEW_DATABASE) VIEW_DIR=$(VIEW_DIR) SDC=$(VIEW_DIR)/timing_model.sdc \
+	  SC_LIB_DIR=$(SC_LIB_DIR) SRAM_LIBS="$(SRAM_LIBS)" LIBERTY=$@ $(OPENROAD) flow/view_liberty.tcl
+
+$(foreach mode,$(VIEW_MODES),$(VIEW_NAME)_$(mode).sdc): $(VIEW_NAME)_%.sdc: \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).spef) | macros
+	SIGNOFF_MODE=$* CORNERS="$(VIEW_CORNERS)" DATABASE=$(VIEW_DATABASE) VIEW_DIR=$(VIEW_DIR) SDC=$(CURDIR)/$(SDC) \
+	  SC_LIB_DIR=$(SC_LIB_DIR) SRAM_LIBS="$(SRAM_LIBS)" MODE_SDC=$@ $(OPENROAD) flow/view_sdc.tcl
+
+# Read back: the GDS in KLayout, the LEF and the Liberty in OpenROAD, the netlist with supply
+# pins in Yosys, and the plain netlist timed with each mode's SDC and the SPEF at ss and ff
+VIEW_TIMING := VIEW_DIR=$(VIEW_DIR) TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+  CELL_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef SRAM_LEFS="$(SRAM_LEFS)" SC_LIB_DIR=$(SC_LIB_DIR) \
+  SRAM_LIBS="$(SRAM_LIBS)"
+
+$(VIEW_DIR)/readback.txt: $(VIEW_FILES)
+	set -o pipefail; { \
+	  klayout -b -r scripts/check_gds_view.py -rd gds=$(VIEW_NAME).gds -rd lef=$(VIEW_NAME).lef && \
+	  VIEW_DIR=$(VIEW_DIR) CORNERS="$(VIEW_CORNERS)" TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	    FLOW_DIR=$(CURDIR)/flow $(OPENROAD) scripts/check_views.tcl && \
+	  yosys -q -p "read_verilog $(VIEW_NAME)_power.v; hierarchy -top channel_estimator; tee -o /dev/stdout stat" && \
+	  for mode in $(VIEW_MODES); do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	    $(VIEW_TIMING) MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/view_timing.tcl || exit 1; \
+	  done; done; \
+	} 2>&1 | grep -v -e '^\[INFO ODB' -e LEFPARS -e 'LEF parser' -e 'avoid this warning' | tee $@.new
+	mv $@.new $@
+	ls -l $(VIEW_DIR)

@@ -4,9 +4,12 @@ source $::env(FLOW_DIR)/objects.tcl
 
 set spare_square 100.0
 set spare_target 0.03
+# The mux and the inverter are the _2 sizes, which take no more sites than the _1. A1's first
+# build (run 20) drove up to 200 um of new wire from them and broke the slew limit. The diode
+# lets a metal-only change repair an antenna, since it can't add a cell.
 set ::spare_masters {
-  sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__inv_1
-  sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__sedfxtp_1
+  sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__inv_2
+  sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__sedfxtp_1 sky130_fd_sc_hd__diode_2
 }
 set block [ord::get_db_block]
 set ::spare_clock_net [port_net clk_core]
@@ -195,13 +198,56 @@ for {set bottom $core_bottom} {$bottom < $core_top} {set bottom [expr {$bottom +
 }
 set clusters [llength $squares]
 
+# Two more clusters in each square around the registers that the B stepping is expected to
+# change, and in the squares next to it. Change a reworks the tracker's slot table and change b
+# the decoder's status words. A1's first build took its spares up to 200 um away and missed
+# setup and slew on those wires.
+set changing_registers {
+  {^u_delay_tracker\.(slot_drop|slot_valid|slot_load|tracker_update)}
+  {^u_packet_decoder\.(status_|pilot_start)}
+}
+set near_squares {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp [join $changing_registers |] $name]} {
+    continue
+  }
+  lassign [instance_box $inst] left bottom
+  set column [expr {int(floor(($left - $core_left) / $spare_square))}]
+  set row [expr {int(floor(($bottom - $core_bottom) / $spare_square))}]
+  foreach step_x {-1 0 1} {
+    foreach step_y {-1 0 1} {
+      dict set near_squares "[expr {$column + $step_x}] [expr {$row + $step_y}]" 1
+    }
+  }
+}
+set placed_near 0
+foreach square $squares {
+  lassign $square left bottom right top
+  set key "[expr {int(floor(($left - $core_left) / $spare_square + 1e-6))}] [expr {int(floor(($bottom - $core_bottom) / $spare_square + 1e-6))}]"
+  if {![dict exists $near_squares $key]} {
+    continue
+  }
+  set middle_x [expr {($left + $right) / 2}]
+  set middle_y [expr {($bottom + $top) / 2}]
+  foreach quadrant [list [list $left $bottom $middle_x $middle_y] [list $middle_x $middle_y $right $top]] {
+    set sites [cluster_sites {*}$quadrant $widths]
+    if {[llength $sites]} {
+      add_spare_cluster $clusters $sites
+      incr clusters
+      incr placed_near
+    }
+  }
+}
+puts "spares: $placed_near clusters near the registers expected to change, in [dict size $near_squares] squares"
+
 # Further clusters, spread evenly over the squares, until spares reach the target share.
 # Each goes into the square's rows as if the first cluster's cells were a blockage.
 set cell_area [standard_cell_area]
 set spare_area [expr {$clusters * $cluster_area}]
 set missing [expr {$spare_target * $cell_area - $spare_area}]
 set extra [expr {max(0, int(ceil($missing / ($cluster_area * (1.0 - $spare_target)))))}]
-set extra [expr {min($extra, $clusters)}]
+set extra [expr {min($extra, [llength $squares])}]
 set placed_extra 0
 for {set i 0} {$i < $extra} {incr i} {
   lassign [lindex $squares [expr {int($i * [llength $squares] / $extra)}]] left bottom right top
@@ -235,5 +281,5 @@ foreach inst $held {
   $inst setDoNotTouch 1
 }
 
-puts [format "spares: %d clusters (%d extra), %.0f um2, %.2f%% of %.0f um2 cell area" \
-  $clusters $placed_extra $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+puts [format "spares: %d clusters (%d near the changing registers, %d spread), %.0f um2, %.2f%% of %.0f um2 cell area" \
+  $clusters $placed_near $placed_extra $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]

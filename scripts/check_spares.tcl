@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
   dict lappend spares $kind $inst
 }
 set counts {}
-foreach kind [list tie {*}$kit] {
+foreach kind [list tie {*}$kit diode] {
   lappend counts "$kind [expr {[dict exists $spares $kind] ? [llength [dict get $spares $kind]] : 0}]"
 }
 verdict [expr {[dict size $spares] > 0 && $misfits == 0}] "spares found: [join $counts {, }]; $misfits of another cell"
@@ -213,7 +213,7 @@ verdict [expr {$short == 0}] "[expr {[dict size $row_squares] - $short}] of [dic
 # Ties, dont_touch and the flops' data inputs
 set untied 0
 set untouchable 0
-foreach kind [list tie {*}$kit] {
+foreach kind [list tie {*}$kit diode] {
   if {![dict exists $spares $kind]} {
     continue
   }
@@ -236,7 +236,7 @@ foreach kind [list tie {*}$kit] {
     }
   }
 }
-verdict [expr {$untied == 0}] "$untied spare inputs off a tie cell (gate inputs, flop D and DE)"
+verdict [expr {$untied == 0}] "$untied spare inputs off a tie cell (gate inputs, diodes, flop D and DE)"
 
 # Orientation of the row
 # A spare that is not oriented as its row has its supply pins on the wrong rails.

@@ -112,3 +112,9 @@ max = 10240
 [[goal]]
 figure = "bench_max_response_cycles"
 max = 42000
+
+# Outline at RTL freeze: the die that 45% standard-cell utilization gives
+# (1,645.42 x 2,487.76 um, long edge west)
+[[goal]]
+figure = "die_area_um2"
+max = 4094000
