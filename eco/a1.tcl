@@ -65,6 +65,9 @@ set ::touched {}
 set ::created {}
 
 proc touch {net} {
+  if {$net eq "NULL"} {
+    error "A1: an edit touches no net"
+  }
   if {[lsearch -exact $::touched $net] < 0} {
     lappend ::touched $net
   }
@@ -113,8 +116,9 @@ set ::taken {}
 
 proc spare_is_free {inst} {
   set master [[$inst getMaster] getName]
-  if {[string match *sedfxtp* $master]} {
-    set net [[$inst findITerm D] getNet]
+  if {[string match *sedfxtp* $master] || [string match *diode* $master]} {
+    set pin [expr {[string match *diode* $master] ? "DIODE" : "D"}]
+    set net [[$inst findITerm $pin] getNet]
     return [expr {$net ne "NULL" && [string match spare_tie_low_* [$net getName]]}]
   }
   foreach iterm [$inst getITerms] {
@@ -264,92 +268,117 @@ proc expect_tied_low {inst pin} {
   }
 }
 
-# The constant 1 comes from the HI output of the cluster's tie, which A0 leaves open.
-proc tie_high {spare} {
-  regexp {_([0-9]+)$} [$spare getName] -> index
-  set tie [find_instance spare_tie_$index]
-  set iterm [$tie findITerm HI]
-  if {[$iterm getNet] ne "NULL"} {
-    return [$iterm getNet]
-  }
-  set net [new_net spare_tie_high_$index]
-  $tie setDoNotTouch 0
-  $iterm connect $net
-  $tie setDoNotTouch 1
-  return $net
-}
-
-# Loads of a kept register output, without the scan chain's next flop and antenna diodes
-proc functional_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD" && ![string match *diode* $master]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
 # Change a, drop after two frames
+# The drop term is gated ahead of the slot_drop register, so the selection logic behind the
+# register stays as A0 has it, with its 0.8 ns of slack. The D input of slot_drop had 9 ns to
+# spare in A0 (run 18). The miss flops read the ungated term at the same D net.
 set update [kept_net u_delay_tracker.tracker_update]
 set reset [kept_net u_delay_tracker.tracker_reset]
 set cells_a {}
 set slots {}
-set drop_targets {}
+set gate_targets {}
 for {set slot 0} {$slot < 8} {incr slot} {
-  set drop [kept_net u_delay_tracker.slot_drop\[$slot\]]
+  set drop_register [[driver [kept_net u_delay_tracker.slot_drop\[$slot\]]] getInst]
+  set drop_term [pin_net $drop_register D]
   set load [kept_net u_delay_tracker.slot_load\[$slot\]]
-  set selection [functional_loads $drop]
-  if {[llength $selection] == 0} {
-    error "A1: slot_drop\[$slot\] has no load in the selection logic"
-  }
-  lappend slots [list $drop $load $selection]
-  lappend drop_targets [centre [concat $selection [list [driver $drop]]]]
+  lappend slots [list $drop_register $drop_term $load]
+  lappend gate_targets [centre [list [driver $drop_term] [$drop_register findITerm D]]]
 }
 
 # Spare places
-# The drop mux lies on the timing path from the slot registers into the selection logic,
-# so it takes the nearest muxes first, and each slot's flop sits by its drop mux. The
-# next-state mux sits halfway between its flop and the slot registers that feed it. Four
-# enable muxes each drive two flops, because one mux2_1 over all eight broke the slew limit.
-set drop_muxes [assign_spares mux2 $drop_targets]
+# Each gate mux takes the spare nearest the slot_drop register that it feeds, and the slot's
+# miss flop sits by it. The next-state mux lies halfway between its flop and the registers
+# that feed it.
+set gate_muxes [assign_spares mux2 $gate_targets]
 set flop_targets {}
-foreach drop_mux $drop_muxes {
-  lappend flop_targets [spare_centre $drop_mux]
+foreach gate_mux $gate_muxes {
+  lappend flop_targets [spare_centre $gate_mux]
 }
 set miss_flops [assign_spares sedfxtp $flop_targets]
+
+# Two enable muxes each drive four flops, grouped so that the flops lie nearest their group's
+# centre. With four muxes for pairs, change a took 28 cells and had no room for the spare
+# diodes that its antenna faults needed (run 24's first build: 3 nets on met3).
+set slot_centres {}
+foreach miss_flop $miss_flops {
+  lappend slot_centres [spare_centre $miss_flop]
+}
+
+proc group_spread {slots centres} {
+  set x 0.0
+  set y 0.0
+  foreach slot $slots {
+    lassign [lindex $centres $slot] slot_x slot_y
+    set x [expr {$x + $slot_x / [llength $slots]}]
+    set y [expr {$y + $slot_y / [llength $slots]}]
+  }
+  set spread 0.0
+  foreach slot $slots {
+    lassign [lindex $centres $slot] slot_x slot_y
+    set spread [expr {$spread + abs($slot_x - $x) + abs($slot_y - $y)}]
+  }
+  return [list $spread $x $y]
+}
+
+set best_groups {}
+set best_spread 0
+for {set mask 0} {$mask < 256} {incr mask} {
+  set first {}
+  set second {}
+  for {set slot 0} {$slot < 8} {incr slot} {
+    if {$mask & (1 << $slot)} {
+      lappend first $slot
+    } else {
+      lappend second $slot
+    }
+  }
+  if {[llength $first] != 4 || [lindex $first 0] != 0} {
+    continue
+  }
+  set spread [expr {[lindex [group_spread $first $slot_centres] 0] + [lindex [group_spread $second $slot_centres] 0]}]
+  if {$best_groups eq "" || $spread < $best_spread} {
+    set best_groups [list $first $second]
+    set best_spread $spread
+  }
+}
+puts [format "A1: miss flops grouped %s, %.1f um from their groups' centres" $best_groups [um $best_spread]]
+
 set mux_targets {}
 foreach slot_data $slots miss_flop $miss_flops {
-  lassign $slot_data drop load selection
+  lassign $slot_data drop_register drop_term load
   lassign [spare_centre $miss_flop] flop_x flop_y
-  lassign [centre [list [driver $drop] [driver $load]]] source_x source_y
+  lassign [centre [list [driver $drop_term] [driver $load]]] source_x source_y
   lappend mux_targets [list [expr {($flop_x + $source_x) / 2.0}] [expr {($flop_y + $source_y) / 2.0}]]
 }
-for {set pair 0} {$pair < 4} {incr pair} {
-  lassign [spare_centre [lindex $miss_flops [expr {2 * $pair}]]] first_x first_y
-  lassign [spare_centre [lindex $miss_flops [expr {2 * $pair + 1}]]] second_x second_y
-  lappend mux_targets [list [expr {($first_x + $second_x) / 2.0}] [expr {($first_y + $second_y) / 2.0}]]
+foreach group $best_groups {
+  lassign [group_spread $group $slot_centres] spread group_x group_y
+  lappend mux_targets [list $group_x $group_y]
 }
 set muxes [assign_spares mux2 $mux_targets]
 set next_muxes [lrange $muxes 0 7]
-set enable_muxes [lrange $muxes 8 11]
+set enable_muxes [lrange $muxes 8 9]
 
+# miss_enable = tracker_reset ? tracker_reset : tracker_update
+# The reset on A1 stands in for a constant 1, so that no tie cell joins the change.
 set miss_enables {}
-foreach enable_mux $enable_muxes {
+foreach enable_mux $enable_muxes group $best_groups {
   set miss_enable [new_net eco_miss_enable_[llength $miss_enables]]
+  set local_reset [nearest_copy $reset [spare_centre $enable_mux]]
   attach $enable_mux A0 $update
-  attach $enable_mux A1 [tie_high $enable_mux]
-  attach $enable_mux S [nearest_copy $reset [spare_centre $enable_mux]]
+  attach $enable_mux A1 $local_reset
+  attach $enable_mux S $local_reset
   attach $enable_mux X $miss_enable
+  foreach slot $group {
+    dict set enable_of $slot $miss_enable
+  }
   lappend miss_enables $miss_enable
   lappend cells_a $enable_mux
 }
 
 for {set slot 0} {$slot < 8} {incr slot} {
-  lassign [lindex $slots $slot] drop load selection
+  lassign [lindex $slots $slot] drop_register drop_term load
   set miss_flop [lindex $miss_flops $slot]
-  set drop_mux [lindex $drop_muxes $slot]
+  set gate_mux [lindex $gate_muxes $slot]
   set next_mux [lindex $next_muxes $slot]
 
   set miss [[$miss_flop findITerm Q] getNet]
@@ -359,46 +388,53 @@ for {set slot 0} {$slot < 8} {incr slot} {
   }
   touch $miss
 
-  # confirmed_drop = miss ? slot_drop : 0, in place of slot_drop at the selection logic
-  expect_tied_low $drop_mux A0
-  set confirmed [new_net eco_confirmed_drop_$slot]
-  foreach iterm $selection {
-    move_iterm $iterm $confirmed
-  }
-  touch $drop
-  attach $drop_mux A1 $drop
-  attach $drop_mux S $miss
-  attach $drop_mux X $confirmed
+  # slot_drop D = miss ? drop term : 0
+  expect_tied_low $gate_mux A0
+  set gated [new_net eco_gated_drop_$slot]
+  attach $gate_mux A1 $drop_term
+  attach $gate_mux S $miss
+  attach $gate_mux X $gated
+  attach $drop_register D $gated
 
-  # miss_next = slot_load ? 0 : slot_drop
+  # miss_next = slot_load ? 0 : drop term
   expect_tied_low $next_mux A1
   set miss_next [new_net eco_miss_next_$slot]
-  attach $next_mux A0 $drop
+  attach $next_mux A0 $drop_term
   attach $next_mux S $load
   attach $next_mux X $miss_next
 
   attach $miss_flop D $miss_next
-  attach $miss_flop DE [lindex $miss_enables [expr {$slot / 2}]]
-  lappend cells_a $miss_flop $drop_mux $next_mux
+  attach $miss_flop DE [dict get $enable_of $slot]
+  lappend cells_a $miss_flop $gate_mux $next_mux
 }
 
 # Change b, late pilot flag
-# The gain solver's kept output was merged into the top-level net by repair, which then
-# carries the same register.
+# A pilot frame is late when the other pilot bank is still held, which it is from the previous
+# frame's last word until its solve commits. The held flags and the fill bank are register
+# outputs that keep their names in the flat netlist.
 set pilot_start [kept_net u_packet_decoder.pilot_start]
 set status_read [kept_net u_packet_decoder.status_read]
 set sticky_bit [kept_net u_packet_decoder.sticky_status_bit]
-set solve_busy [$block findNet u_gain_solver.solve_busy]
-if {$solve_busy eq "NULL"} {
-  set solve_busy [kept_net solve_busy]
+set fill_bank [kept_net u_packet_decoder.fill_bank_q]
+set bank_held {}
+foreach bank {0 1} {
+  lappend bank_held [kept_net u_packet_decoder.bank_held_q\[$bank\]]
 }
 set near_decoder [centre [list [driver $pilot_start] [driver $status_read]]]
 set cells_b {}
 
+# previous_held = fill_bank_q ? bank_held_q[0] : bank_held_q[1]
+set held_mux [take_spare mux2 [centre [list [driver $fill_bank] [driver $pilot_start]]]]
+set previous_held [new_net eco_previous_held]
+attach $held_mux A0 [lindex $bank_held 1]
+attach $held_mux A1 [lindex $bank_held 0]
+attach $held_mux S $fill_bank
+attach $held_mux X $previous_held
+
 set late_gate [take_spare nand2 $near_decoder]
 set late_start_n [new_net eco_late_start_n]
 attach $late_gate A $pilot_start
-attach $late_gate B $solve_busy
+attach $late_gate B $previous_held
 attach $late_gate Y $late_start_n
 
 set next_gate [take_spare nor2 $near_decoder]
@@ -407,10 +443,12 @@ attach $next_gate A $late_start_n
 attach $next_gate B [nearest_copy $reset [spare_centre $next_gate]]
 attach $next_gate Y $sticky_next
 
+# The flag is cleared when the reply takes its snapshot, not at the read. A read taken while
+# an earlier reply is still being copied has its snapshot taken later, and a flag set in
+# between would otherwise be cleared without being reported. B gets the snapshot load below.
 set quiet_gate [take_spare nor2 $near_decoder]
 set sticky_quiet [new_net eco_sticky_quiet]
 attach $quiet_gate A [nearest_copy $reset [spare_centre $quiet_gate]]
-attach $quiet_gate B $status_read
 attach $quiet_gate Y $sticky_quiet
 
 set enable_gate [take_spare nand2 $near_decoder]
@@ -435,7 +473,7 @@ if {$chain ne "NULL"} {
 } else {
   attach $sticky_flop Q $sticky_bit
 }
-lappend cells_b $late_gate $next_gate $quiet_gate $enable_gate $sticky_flop
+lappend cells_b $held_mux $late_gate $next_gate $quiet_gate $enable_gate $sticky_flop
 
 # Status snapshot bit 63
 # A0 has no flop for it, since synthesis saw a constant, and bit 31 of the reply selects
@@ -466,6 +504,8 @@ set load_inverter [take_spare inv $near_reply]
 set snapshot_load [new_net eco_snapshot_load_63]
 attach $load_inverter A $hold
 attach $load_inverter Y $snapshot_load
+
+attach $quiet_gate B $snapshot_load
 
 set snapshot_flop [take_spare sedfxtp $near_reply]
 attach $snapshot_flop D $sticky_bit
@@ -498,13 +538,6 @@ lappend cells_b $load_inverter $snapshot_flop $word_1_gate $word_mux
 set count_a [llength $cells_a]
 set count_b [llength $cells_b]
 puts "A1: change a takes $count_a spare cells, change b $count_b"
-set report [open $::env(REPORTS_DIR)/a1_cells.txt w]
-foreach {change cells} [list a $cells_a b $cells_b] {
-  foreach inst $cells {
-    puts $report "$change [$inst getName] [[$inst getMaster] getName]"
-  }
-}
-close $report
 if {$count_a >= 30 || $count_b >= 30} {
   error "A1: a change takes 30 or more cells"
 }
@@ -565,8 +598,82 @@ foreach net $held {
 detailed_route -output_drc $::env(REPORTS_DIR)/a1_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
 
+# Spare diodes where a net is still over the antenna ratio
+# Each such net takes the nearest free diode of the spare kit, counted with the change whose
+# spare the violating pin belongs to (the delay tracker's nets go to change a), and the nets
+# are routed again. Two rounds at most, since each is a detailed route of the whole block.
+proc violating_nets {report} {
+  set found {}
+  set net ""
+  set pin_instance ""
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin_instance ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)/\S+ } $line -> pin_instance]} {
+      continue
+    } elseif {[string match *VIOLATED* $line] && $pin_instance ne "" && ![dict exists $found $net]} {
+      dict set found $net $pin_instance
+    }
+  }
+  close $stream
+  return $found
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set report $::env(REPORTS_DIR)/a1_antennas_$round.log
+  set violations [check_antennas -report_file $report]
+  puts "A1: antenna round $round, $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  global_route -start_incremental
+  set rerouted {}
+  dict for {name pin_instance} [violating_nets $report] {
+    set net [$block findNet $name]
+    set change [expr {[string match u_packet_decoder* $name] || [string match eco_*sticky* $name] ||
+      [string match eco_*snapshot* $name] ? "b" : "a"}]
+    if {[llength [set cells_$change]] >= 29} {
+      puts "A1: no diode for $name, change $change is at 29 cells"
+      continue
+    }
+    set gate [find_instance $pin_instance]
+    set diode [take_spare diode [centre [list [lindex [$gate getITerms] 0]]]]
+    set diode_pin [$diode findITerm DIODE]
+    expect_tied_low $diode DIODE
+    set tie [$diode_pin getNet]
+    move_iterm $diode_pin $net
+    $diode setDoNotTouch 1
+    lappend cells_$change $diode
+    lappend rerouted $net $tie
+  }
+  if {[llength $rerouted] == 0} {
+    global_route -end_incremental
+    break
+  }
+  foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_a1_diodes_$round.rpt
+  detailed_route -output_drc $::env(REPORTS_DIR)/a1_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
+}
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/a1_antennas.log]
 puts "A1: $violations nets over the antenna ratio"
+puts "A1: change a takes [llength $cells_a] spare cells, change b [llength $cells_b], diodes included"
+set report [open $::env(REPORTS_DIR)/a1_cells.txt w]
+foreach {change cells} [list a $cells_a b $cells_b] {
+  foreach inst $cells {
+    puts $report "$change [$inst getName] [[$inst getMaster] getName]"
+  }
+}
+close $report
+
+if {[llength $cells_a] >= 30 || [llength $cells_b] >= 30} {
+  error "A1: a change takes 30 or more cells"
+}
 
 density_fill -rules $::env(FILL_CONFIG)
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -55,3 +55,40 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb | macros
 # Layers through li1 of A0 and A1
 a1-xor: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
 	klayout -b -r scripts/gds_xor.py -rd first=$(RESULTS)/6_final.gds -rd second=$(ECO_RESULTS)/6_final.gds
+
+# A1's changes over A0: the nets whose pins differ, their routes in A1 and the spares on them
+$(PICTURES)/a1_layout.txt: $(ECO_RESULTS)/6_final.odb scripts/layout_dump.tcl
+	mkdir -p $(PICTURES)
+	DATABASE=$< OUTPUT=$@.new $(OPENROAD) scripts/layout_dump.tcl
+	mv $@.new $@
+
+$(PICTURES)/a1_changed_nets.txt: $(PICTURES)/a0_layout.txt $(PICTURES)/a1_layout.txt scripts/layout_changes.py
+	python3 scripts/layout_changes.py $(PICTURES)/a0_layout.txt $(PICTURES)/a1_layout.txt > $@.new
+	mv $@.new $@
+
+$(PICTURES)/a1_routes.txt: $(PICTURES)/a1_changed_nets.txt $(ECO_RESULTS)/6_final.odb
+	DATABASE=$(ECO_RESULTS)/6_final.odb ROUTES=$< OUTPUT=$@.new $(OPENROAD) scripts/layout_dump.tcl
+	mv $@.new $@
+
+$(PICTURES)/a1_changes.png: $(PICTURES)/a1_routes.txt $(RESULTS)/1_2_yosys.v $(PICTURE_SCRIPTS)
+	$(LAYOUT_PICTURE) -rd layout=$(PICTURES)/a0_layout.txt -rd respin=$(PICTURES)/a1_layout.txt -rd routes=$< -rd picture=$@
+
+# Respin targets that the sign-off command does not measure: spares only, the size of each
+# change, used spare flops on their clock leaves and scan chains, and the XOR through li1
+A1_BASE_ODB ?= $(RESULTS)/6_final.odb
+A1_BASE_GDS ?= $(RESULTS)/6_final.gds
+A1_ODB ?= $(ECO_RESULTS)/6_final.odb
+A1_GDS ?= $(ECO_RESULTS)/6_final.gds
+A1_FAULTS ?= $(CHECK_REPORTS)/a1_faults
+
+.PHONY: check-a1 check-a1-faults
+
+check-a1:
+	mkdir -p $(CHECK_REPORTS)
+	set -o pipefail; status=0; \
+	BASE=$(A1_BASE_ODB) REVISED=$(A1_ODB) $(OPENROAD) scripts/check_a1.tcl | tee $(CHECK_REPORTS)/check_a1.txt || status=1; \
+	klayout -b -r scripts/gds_xor.py -rd first=$(A1_BASE_GDS) -rd second=$(A1_GDS) | tee $(CHECK_REPORTS)/a1_xor.txt || status=1; \
+	echo "check-a1: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+check-a1-faults:
+	scripts/check_a1_faults $(A1_BASE_ODB) $(A1_ODB) $(A1_BASE_GDS) $(A1_FAULTS)

@@ -195,11 +195,12 @@ class Tracker:
         candidates = candidates[:SLOTS]
 
         # Drop, fill free slots, then at most one replacement. The B stepping drops a slot only at
-        # its second publication in a row below the threshold.
-        slot_drop = [self.valid[i] and below[i] for i in range(SLOTS)]
-        drop = list(slot_drop)
+        # its second publication in a row below the threshold: the miss gates the drop term
+        # before it reaches the selection.
+        drop_term = [self.valid[i] and below[i] for i in range(SLOTS)]
+        drop = list(drop_term)
         if self.stepping == 'B':
-            drop = [slot_drop[i] and self.miss[i] for i in range(SLOTS)]
+            drop = [drop_term[i] and self.miss[i] for i in range(SLOTS)]
         for i in range(SLOTS):
             if drop[i]:
                 self.valid[i] = False
@@ -219,7 +220,7 @@ class Tracker:
 
         # A load clears the miss, so a new path never inherits the miss of the one it replaces
         if self.stepping == 'B':
-            self.miss = [slot_drop[i] and not new[i] for i in range(SLOTS)]
+            self.miss = [drop_term[i] and not new[i] for i in range(SLOTS)]
 
         after = (list(self.valid), list(self.delay))
         changed = any(before[0][i] != after[0][i] or (after[0][i] and before[1][i] != after[1][i])

@@ -8,6 +8,7 @@ from . import arithmetic as ar
 REGISTER_DEFAULTS = {0: 0x0010_0000, 1: 2, 2: 1, 3: (8 << 16) | 0x0100}
 DELAY_LINE_CYCLES = 10240
 RESET_GATE_CYCLES = 3
+REPLY_COPY_CYCLES = 8
 
 
 class Stimulus:
@@ -72,7 +73,7 @@ def timing_profiles(stimulus):
 
 # Event priorities for events that share a cycle
 RESET_RELEASE, RESET_ASSERT, SAMPLE, PUBLICATION, SOLVE_END, RESPONSE_END, REPLY_END, \
-    SOLVE_START, STREAM_END, WORD, EXIT = range(11)
+    SOLVE_START, STREAM_END, WORD, SNAPSHOT, EXIT = range(12)
 
 
 class Frame:
@@ -161,6 +162,7 @@ class BlockModel:
         self.response_waiting = None
         self.reply_pending = None
         self.reply_active = False
+        self.copy_end = None
         self.last_publish_delay = 0
 
     def schedule(self, time, priority, handler, *arguments):
@@ -334,7 +336,7 @@ class BlockModel:
             else:
                 self.pilots = [ar.unpack_pair(data, 16)]
                 self.result.log('pilot_start', time)
-                if self.stimulus.stepping == 'B' and self.solver_busy:
+                if self.stimulus.stepping == 'B' and self.late_start():
                     self.late_pilot = True
         else:
             if tag != self.packet_tag:
@@ -392,6 +394,11 @@ class BlockModel:
             self.on_status_read(time)
         if opcode == 2:
             self.try_solve(time)
+
+    def late_start(self):
+        # The bank of the frame before stays held from its last word until its solve ends, also
+        # while that solve still waits to start
+        return self.bank_state[self.fill_bank ^ 1] != 'free'
 
     def count(self, name):
         limit = 0xFF if name in ('cadence', 'framing', 'pilot_frame', 'packet') else 0xFFFF
@@ -490,17 +497,28 @@ class BlockModel:
         return words
 
     def on_status_read(self, time):
-        # The reply captures the late pilot flag at the edge that clears it
+        self.result.log('status_read', time)
+        if self.copy_end is not None and time < self.copy_end:
+            self.schedule(self.copy_end, SNAPSHOT, self.on_snapshot, self.epoch, time)
+        else:
+            self.on_snapshot(time, self.epoch, time)
+
+    def on_snapshot(self, time, epoch, read_time):
+        # The snapshot takes the late pilot flag at the edge that clears it. It waits for a reply
+        # that is still being copied, so it can come after the read.
+        if epoch != self.epoch:
+            return
         words = self.status_words()
         self.late_pilot = False
-        self.result.log('status_read', time)
+        self.result.log('snapshot', time, read=read_time)
         if self.response_busy:
-            self.reply_pending = (words, time)
+            self.reply_pending = (words, read_time)
         else:
-            self.start_reply(time + 2, words, time)
+            self.start_reply(time + 2, words, read_time)
 
     def start_reply(self, time, words, read_time):
         self.reply_active = True
+        self.copy_end = time + REPLY_COPY_CYCLES
         data = [((int(k == 7) << 33) | (1 << 32) | word) for k, word in enumerate(words)]
         # Word 6 counts cycles between internal strobes, so only its tag and last bits are compared
         masks = [0x3_FFFF_FFFF] * 8

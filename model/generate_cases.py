@@ -569,8 +569,8 @@ def replacement_first_miss():
 
 
 def late_pilot_flag():
-    about = ('B stepping: a pilot frame that starts during a solve sets the late pilot flag, which the next '
-             'status reply reports and clears')
+    about = ('B stepping: a pilot frame that starts before the solve of the frame before ends sets the late '
+             'pilot flag, which the next status snapshot reports and clears')
     case = Case('late_pilot_flag', about, 1515, stepping='B')
     case.sync()
     case.configure(4, threshold=THRESHOLD, average_shift=2, margin_shift=1)
@@ -581,10 +581,21 @@ def late_pilot_flag():
     case.add(ch.status_read(case.frame_cycle(0, PUBLICATION + 10500)))
     case.pilots(case.frame_cycle(0, PUBLICATION + 52000), WORKLOAD_PATHS, 15002)
     case.add(ch.status_read(case.frame_cycle(0, PUBLICATION + 56000)))
+
+    # Starts behind a queued solve, reported by a delayed snapshot and by a plain one
+    case.pilots(case.frame_cycle(0, PUBLICATION + 60000), WORKLOAD_PATHS, 15003)
+    case.add(ch.status_read(case.frame_cycle(0, PUBLICATION + 64000)))
+    case.pilots(case.frame_cycle(0, PUBLICATION + 90000), WORKLOAD_PATHS, 15004)
+    case.add(ch.status_read(case.frame_cycle(0, PUBLICATION + 95000)))
+
     case.expected_slots = {0: {12, 57, 143}}
-    case.notes.append('the first pilot frame starts with the solver idle and the third during a response, and '
-                      'neither sets the flag. The second starts during the first solve, so the second reply '
-                      'reads 1 and the third 0')
+    case.notes.append('the first pilot frame starts with the solver idle and the third during a response '
+                      'after the second solve has ended, and neither sets the flag. The second starts during '
+                      'the first solve, so the second reply reads 1 and the third 0. The fourth starts while '
+                      'the solve of the third waits for a response, and sets the flag with no solve running. '
+                      'The fourth read waits in the decoder behind the third reply, so its snapshot follows '
+                      'the copy of that reply and must still read 1. The fifth pilot frame starts while the '
+                      'solve of the fourth waits, and the fifth reply, taken at its read, reads 1')
     return case
 
 
@@ -689,17 +700,12 @@ def check_separation(case, result):
 
     # The model sees a pilot frame start and a status read at the word's acceptance, while the RTL
     # strobes them a cycle or more later. The late pilot flag is therefore judged only where no
-    # solve edge, status read or reply start falls within FLAG_MARGIN cycles of them.
+    # solve end, status read or snapshot falls within FLAG_MARGIN cycles of a pilot frame start.
     if case.stepping == 'B':
         reads = [e['read'] for e in replies]
-        reply_starts = [e['time'] for e in replies]
-        apart(times('pilot_start'), solve_starts + solve_ends + reads, 'pilot frame start and solve or read',
+        snapshots = times('snapshot')
+        apart(times('pilot_start'), solve_ends + reads + snapshots, 'pilot frame start and solve end or read',
               FLAG_MARGIN)
-        for reply in replies:
-            for start in reply_starts:
-                if start != reply['time'] and abs(reply['read'] - start) < FLAG_MARGIN:
-                    raise CaseError('%s: status read at %d meets the reply starting at %d' % (
-                        case.name, reply['read'], start))
 
 
 def check_waits(case, timing, result):
@@ -927,10 +933,10 @@ B stepping
 
 The cases whose description begins with "B stepping" expect the rules of the A1 respin (the
 specification, section Respin). A valid slot is dropped only at its second publication in a row
-below the threshold, and a pilot frame that starts during a solve sets the late pilot flag in bit 31
-of status word 1. The generator also builds each of these cases under the A0 rules and rejects it if
-the expected output comes out the same, so each of them fails on A0 and can pass only on the patched
-RTL. With ``--stepping A`` and its own ``--output`` folder the generator writes the A0 version of a
+below the threshold, and a pilot frame that starts before the solve of the frame before has ended
+sets the late pilot flag in bit 31 of status word 1. The generator also builds each of these cases
+under the A0 rules and rejects it if the expected output comes out the same, so each of them fails
+on A0 and can pass only on the patched RTL. With ``--stepping A`` and its own ``--output`` folder the generator writes the A0 version of a
 case for comparison.
 
 The other cases expect A0 behaviour, and all but two of them give the same expected output under the
@@ -939,9 +945,10 @@ raised, and in ``replacement`` the second pilot frame starts during the first so
 flag. These two therefore fail on the patched RTL.
 
 The model takes a pilot frame's start and a status read in the cycle in which the word is
-accepted, while the RTL strobes them a cycle or more later. In a case of the B stepping the
-generator therefore keeps every pilot frame start at least {flag_margin} cycles from a solve start
-or end and from a status read, and every status read that far from the start of another reply.
+accepted, while the RTL strobes them a cycle or more later. A read that comes while a reply is
+still being copied takes its snapshot when the copy ends, up to eight cycles later. In a case of
+the B stepping the generator therefore keeps every pilot frame start at least {flag_margin} cycles
+from a solve end, a status read and a snapshot.
 """
 
 

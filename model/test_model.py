@@ -5,6 +5,8 @@ import sys
 import numpy as np
 
 from . import arithmetic as ar
+from . import block
+from . import channel as ch
 
 HEADER_HEX = ('e1a6b6a09d9260748e202c7a1fe429f55c18accbf79bb9528968ce78d845d7b7c34d6d413b24c0e91c4058'
               'f43fc853eab8315997e')
@@ -153,6 +155,50 @@ def check_miss_rules(stepping='B'):
                                                                            sorted(slots))
 
 
+class SolvingSetModel(block.BlockModel):
+    """Late start only while a solve runs, the rule before the respin's fix."""
+
+    def late_start(self):
+        return self.solver_busy
+
+
+class ReadClearModel(block.BlockModel):
+    """Flag cleared at the read even when the snapshot comes later, the rule before the fix."""
+
+    def on_status_read(self, time):
+        if self.copy_end is not None and time < self.copy_end:
+            self.late_pilot = False
+        super().on_status_read(time)
+
+
+def late_flag_replies(model, read_cycles):
+    # Frame A is solved and its response runs from about 7,400 to 37,700. Frame B fills the free
+    # bank during that response, and frame C starts while B's solve waits for the response to end.
+    words = ch.flush(0) + ch.table_packet(10, ar.standard_phasor_table())
+    pilots = [(100, -100)] * ar.PILOTS
+    for start in (2000, 10000, 14000):
+        words += ch.pilot_frame(start, pilots)
+    for start in read_cycles:
+        words += ch.status_read(start)
+    words.sort(key=lambda word: word[0])
+    stimulus = block.Stimulus([], words, stepping='B')
+    result = model(stimulus, block.timing_profiles(stimulus)[0]).run()
+    return [entry.words[1] >> 31 & 1 for entry in result.responses if entry.kind == 'status']
+
+
+def check_queued_start(model=block.BlockModel):
+    # A read during the response, after C has started, reports C
+    replies = late_flag_replies(model, [16000])
+    assert replies == [1], 'replies show the flag as %s, expected [1]' % replies
+
+
+def check_delayed_snapshot(model=block.BlockModel):
+    # The first read waits for the response. The second waits behind the first reply in the
+    # decoder and is read while that reply is copied, so its snapshot comes a few cycles later.
+    replies = late_flag_replies(model, [12000, 16000])
+    assert replies == [0, 1], 'replies show the flag as %s, expected [0, 1]' % replies
+
+
 CHECKS = [
     ('PN period 255 and header chips', check_pn, ()),
     ('phasor table against cos and sin', check_phasor_table, (ar.standard_phasor_table(),)),
@@ -163,6 +209,8 @@ CHECKS = [
     ('pivot exclusion', check_exclusion, ()),
     ('canceller removes an exact header tail', check_canceller, ()),
     ('B stepping drops a path at its second miss', check_miss_rules, ()),
+    ('late pilot flag set behind a queued solve', check_queued_start, ()),
+    ('late pilot flag reported by a delayed snapshot', check_delayed_snapshot, ()),
 ]
 
 # Inputs that are wrong on purpose, each of which its check must reject
@@ -171,6 +219,8 @@ BROKEN = [
     ('LFSR without the x^4 tap', check_pn, ((0, 2, 3),)),
     ('normal matrix with one entry off by 2000', check_ldl, (1, 2000)),
     ('tracker under the A0 rules against the B expectations', check_miss_rules, ('A',)),
+    ('late pilot flag set only during a running solve', check_queued_start, (SolvingSetModel,)),
+    ('late pilot flag cleared at the read', check_delayed_snapshot, (ReadClearModel,)),
 ]
 
 

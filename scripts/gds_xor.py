@@ -47,7 +47,7 @@ if not layers:
     fail("no layer below mcon in either layout")
 
 store = pya.DeepShapeStore()
-store.threads = 4
+store.threads = 2
 differences = 0
 for number, datatype in layers:
     regions = []
