@@ -281,9 +281,11 @@ Counter                  Width  Counts
 
 Counters saturate at their maximum and only a reset clears them. In the B
 stepping, bit 31 of word 1 is set when the first word of a pilot frame is
-taken by the decoder while a solve is running, and it is cleared by the next
-status read, whose reply normally reports it (the specification, section
-Change b, late pilot flag).
+taken by the decoder before the solve of the frame before has ended, whether
+that solve runs or still waits for a response. It is cleared when the next
+status read's words are captured, and that reply reports it. A late start is
+never lost, but one that meets the capture can be reported twice (the
+specification, section Change b, late pilot flag).
 
 
 Reset at each interface
