@@ -13,7 +13,12 @@ its full set and 18 of 20 in its control set, were measured before
 direct_path and long_stall were added. A covering run marked planned has not
 been run yet, which is the case for every gate-level simulation and every
 check on the routed layout. Findings R13 to R16 came after the design work,
-on the specification as it then stood.
+on the specification as it then stood. Findings R18 to R22 came from a second
+review of the respin alone, after change a was moved ahead of the
+``slot_drop`` register (commit a98eb1a). That review also proved that gating
+the drop term ahead of the register gives the same drops as gating it behind,
+for any input sequence and any reset, with the clock gate taken as the plain
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +210,60 @@ on the specification as it then stood.
      - ``make check-li1``: run 10's routed layout has no li1 wire segment in
        any of its 74,685 nets; a planted fault that moves solve_busy to li1
        fails it
+   * - R18
+     - Respin change b sets its flag on ``pilot_start & solve_busy``, but
+       ``solve_busy`` rises only when a solve starts. A pilot frame that
+       starts while the previous frame's solve still waits behind a response
+       (first word at cycle 4,996, solve from cycle 35,238) or just before it
+       starts (back-to-back frames, ``pilot_start`` one cycle ahead) leaves
+       the flag at 0. The reference model used the same rule.
+     - high
+     - The flag is set when a pilot frame starts while the other pilot bank
+       is still held (``bank_held_q[~fill_bank_q]``), which it is from the
+       previous frame's last word until its solve commits. One more
+       ``mux2_2`` selects the held flag, so change b takes 10 cells.
+     - ``late_pilot_flag``, which starts a pilot frame while the previous
+       solve is queued: passes on the patched RTL in the A1 bench of run 24,
+       and fails there with the old set term (testbench README)
+   * - R19
+     - With the response held back, a status read taken while an earlier
+       reply is still being copied clears the flag at once, but its snapshot
+       is taken several cycles later. A flag set in between is cleared and
+       never reported.
+     - medium
+     - The flag is cleared by the response generator's snapshot load instead
+       of ``status_read``. A set and a load in the same cycle let the set
+       win, so a late start can be reported twice but never lost. No cell is
+       added, because the load already exists as the inverter output that
+       change b forms for the snapshot of bit 63.
+     - ``late_pilot_flag``, which reads status while a reply is being
+       copied: passes in the A1 bench of run 24, and fails with the old clear
+       term (testbench README)
+   * - R20
+     - The specification did not say which cells count against the limit of
+       30. Change a takes 28, and the kit's diode and the tie cells' HI
+       outputs are spare cells too, so two antenna repairs by diode, or four
+       tie outputs used as constants, would break the limit.
+     - low
+     - Every spare cell whose pins change counts, diodes and ties included.
+       Change a's enable muxes take the reset on A1 in place of a constant 1,
+       and antennas are repaired with layer jumpers first.
+     - the size line of the project's A1 check (``make check-a1``), which
+       counts 29 and 10 cells on run 24, diodes included
+   * - R21
+     - The change tables name ``mux2_2``, ``inv_2`` and ``diode_2`` spares
+       and clusters near the slot table, which the A0 of run 18 does not
+       have, so the ECO script can't run on that database.
+     - low
+     - A0 is built again with the new kit and signed off before A1 is made
+       on it (run 23).
+     - run 23
+   * - R22
+     - The specification says that every kept net has a driver and a load,
+       but ``sticky_status_bit`` has no load in A0 and the kept-net check
+       exempts it and ``pilot_start``. ``tracker_reset`` is driven in A0 by
+       the merged ``u_sample_input.reset_q`` flop.
+     - low
+     - The text says so. The merged flop carries the same value, so the
+       respin may take either.
+     - ``make check-kept``

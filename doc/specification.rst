@@ -16,11 +16,12 @@ The block is one flat module, ``channel_estimator``, built in sky130 with the
 7.56 Msample/s input. The parameter ``LANES`` sets the number of
 correlator lanes. The plan put it at 16 and allowed any value from 10 to 24.
 Trial synthesis at 16 lanes gave 66,758 cells (run 01), of which a lane costs
-about 369 and the gain solver alone about 38,000. No lane count reaches the
-planned 38,000 instances, so we set ``LANES`` to 10, the nearest, which gives
-60,431 cells (run 05). All units have their full function at any value of
-``LANES``, and the cycle figures below are for 10 lanes unless a table says
-otherwise.
+about 369 and the gain solver alone about 38,000. No lane count comes near the
+requirements' estimate of about 38,000 instances, so we set ``LANES`` to 10,
+the nearest, which gave 60,431 cells in run 05. The signed-off A0 synthesizes
+to 63,343 cells (run 18), and that is now the planned size (section `Size`_).
+All units have their full function at any value of ``LANES``, and the cycle
+figures below are for 10 lanes unless a table says otherwise.
 
 The ports, packets, registers and status words are specified in the
 interface specification. The chip-level view (pin order, boundary timing,
@@ -99,6 +100,85 @@ Module                  Job                                                 Cloc
 The five memory wrappers and the phasor table multiplexer sit at the top
 level. The sections below give each unit's operation and its arithmetic,
 which the reference model and the RTL share bit for bit.
+
+
+Size
+----
+
+The requirements put the block at about 38,000 instances. That figure was an
+estimate made before any RTL was written, and the design has been well above
+it since its first synthesis. The planned size is now the synthesized count
+of the signed-off A0: 63,343 standard cells in the netlist of run 18, besides
+the nine SRAM macros. No logic was added or removed to move the count toward
+either figure.
+
+The count is the flat Yosys netlist as synthesis writes it
+(``1_2_yosys.v``). It contains the logic, the 12,929 registers as plain flops,
+the 14 clock gates, 4,112 buffers that synthesis inserts and two tie cells.
+The scan swap after the floorplan replaces each flop by its scan twin, so
+scan adds no cells. The count excludes everything the flow adds later: taps,
+spares, the clock tree, repair and port buffers, antenna diodes and fill.
+
+Flat synthesis names only the registers and clock gates after their RTL path
+(``u_gain_solver.result_re[14]$_DFFE_PP_``, for one), and the other 50,400
+cells get generated names such as ``_054533_``. ``make cell-counts``
+(``scripts/cell_counts.py``) gives each such cell the unit of the RTL file
+that its output net came from, where only one unit uses that file, and
+otherwise the unit that most of its loads belong to, or failing loads its
+drivers. In run 18, 12,943 cells were placed in a unit by name, 2,867 by the
+source of their output net and 47,532 by their loads or drivers. As a check,
+the same RTL was synthesized once with ``SYNTH_HIERARCHICAL=1`` in variant
+``hier``, which keeps each unit's logic inside its own module and was used
+for no layout. Its count is 64,271 cells. The two splits agree within 1% for
+the solver and the response generator. The correlator and the canceller come
+out 909 and 678 cells smaller in the flat split and the tracker 593 larger.
+We did not trace which cells account for the difference.
+
+.. table:: Synthesized cells by unit, run 18
+
+   ============================  ============  =========  ======  =======  ============
+   Unit                          Cells         Registers  Clock   Buffers  Hierarchical
+                                                          gates            synthesis
+   ============================  ============  =========  ======  =======  ============
+   ``u_gain_solver``             34,221        7,754      1       2,536    34,346
+   ``u_response_generator``      8,717         1,537      1       623      8,735
+   ``u_header_correlator``       7,733         974        11      216      8,642
+   ``u_delay_tracker``           6,591         1,240      1       384      5,998
+   ``u_header_canceller``        2,234         483        0       108      2,912
+   ``u_packet_decoder``          2,153         566        0       119      2,332
+   ``u_sample_input``            1,117         232        0       69       910
+   SRAM wrappers and top level   577           143        0       57       396
+   Total                         63,343        12,929     14      4,112    64,271
+   Requirements' estimate        about 38,000
+   ============================  ============  =========  ======  =======  ============
+
+The final layout of run 18 holds 105,671 standard cells without fill. All
+59,229 logic cells, registers and clock gates of synthesis are still in it,
+together with one of the synthesized buffers and one of the tie cells. The
+floorplan step removed the other 4,111 buffers and the other tie cell. The
+flow added the rest, and the taps are the largest part of it.
+
+.. table:: Final cells by kind, run 18
+
+   ===================================================  =======
+   Kind                                                 Cells
+   ===================================================  =======
+   Logic from synthesis                                 46,288
+   Registers (scan flops)                               12,929
+   Clock gates                                          14
+   Clock tree buffers, inverters and dummy loads        2,774
+   Repair buffers (design, timing, hold)                9,553
+   Port buffers                                         108
+   SRAM pin, scan enable and scan port buffers          790
+   Tie cells at the SRAM pins                           129
+   Antenna diodes                                       3,062
+   Taps                                                 27,612
+   Spares, 402 clusters of six                          2,412
+   Total                                                105,671
+   ===================================================  =======
+
+The nine SRAM macros and 184,409 fill cells are not counted. The layout has
+no decap cells.
 
 Arithmetic conventions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -670,6 +750,89 @@ The port budgets count from the mean clock arrival at the registers. The
 clock tree's skew and insertion delay are measured by the project's
 scripts and recorded in the run records.
 
+Clock skew
+~~~~~~~~~~
+
+We take a register's clock arrival midway between its early and late value
+under the 5% derates, as sign-off does, and the skew is the spread of these
+arrivals over all register clock pins. On run 18's layout with the sign-off
+extraction, the 13,331 register clock pins see ``clk_core`` between 4.700 and
+5.524 ns at ss_100C_1v60 (mean 5.082 ns), a skew of 0.823 ns, and the skew at
+ff_n40C_1v95 is 0.316 ns. The project's clock report reads 0.857 ns at ss on
+the flow's own extraction of the same layout.
+
+.. table:: Register clock arrival by branch, run 18, sign-off extraction, ss
+
+   ==================================  =========  ========  =====  ======
+   Registers                           Count      Earliest  Mean   Latest
+   ==================================  =========  ========  =====  ======
+   Free, functional                    2,720      5.111     5.298  5.524
+   Free, spare flops                   402        5.112     5.271  5.522
+   Free, on a leaf with an SRAM clock  39         5.133     5.201  5.276
+   Gain solver gate                    7,239      4.882     5.053  5.181
+   Delay tracker gate                  1,111      4.700     4.803  4.870
+   Response generator gate             959        4.788     4.868  4.932
+   Header correlator gate              500        5.003     5.075  5.139
+   Correlator lane gates (10)          400        5.053     5.249  5.514
+   ==================================  =========  ========  =====  ======
+
+Half of the skew comes from the clock gates. The tree builder gives each of
+the 14 gates a subtree of its own and balances it against the free registers
+by its mean arrival, in whole delay buffers of about 0.21 ns at ss and on its
+own placement estimate. On run 18 this left the delay tracker's branch
+0.49 ns ahead of the free registers' mean, and lane 7's branch 0.20 ns behind
+it (lane means range from 5.069 to 5.498 ns). The tracker holds the earliest
+registers of the block. With every branch moved onto the free registers' mean,
+the skew would be 0.413 ns at ss and 0.142 ns at ff.
+
+The remaining 0.413 ns is the spread of the free tree itself. The 3,122 free registers
+are spread thinly over the whole die, so the last level of the H-tree drives
+up to 23 leaf buffers over a few hundred micrometres. After run 18's tree
+step, 29 of the 32 nets at that level had more than 0.3 ns of load slew at ss
+on placement estimates (0.69 ns at most). The free registers under the most
+loaded ones, 1,250 to 1,500 um from the south edge, are the latest of the
+block (``u_delay_tracker.pr_address[6]`` at 5.524 ns).
+
+The SRAM leaves and the spare flops do not set either extreme. The registers
+on SRAM leaves sit inside the free registers' range, and the spare flops share
+the late leaves with functional registers, so the skew stays at 0.823 ns
+without either group. The height of the die does not set it either. The
+clock enters on the south edge of a die 2,488 um tall, but the H-tree evens
+out the path lengths, and the free registers' mean arrival stays between 5.23
+and 5.34 ns at every distance from the pin. The height shows instead in the
+clock path that two registers share. The free and the gated trees part at the
+root buffer beside the pin, and each reaches the middle of the die, about
+1.3 mm north and 0.7 mm east of the pin, on a route of its own (the free tree
+through a chain of six delay buffers). A path between a free and a gated
+register therefore shares only the root buffer, and the derates act on about
+4.5 ns of clock latency on each side at ss.
+
+A step that measures each gate's branch once the tree is built and puts a
+``clkbuf_16`` ahead of every gate whose branch is more than 0.12 ns ahead of
+the free registers' mean at ss, one per round, was tried on run 18's
+placement in a build variant of its own. The late branches are left as they are. On run 18's placement, with
+placement parasitics, this took 14 buffers, and the results compare with run
+18's own tree as follows.
+
+.. table:: Tree step on run 18's placement, placement parasitics
+
+   ==========================================  ===============  =============
+   Figure                                      Run 18's tree    With the step
+   ==========================================  ===============  =============
+   Register skew at ss (ns)                    0.918            0.484
+   Register skew at ff (ns)                    0.381            0.215
+   Mean register arrival at ss (ns)            5.302            5.617
+   Worst setup slack at ss after repair (ns)   -0.03            -0.03
+   Worst hold slack at ff after repair (ns)    +0.15            +0.15
+   Hold buffers inserted by the repair         1,312            2,129
+   ==========================================  ===============  =============
+
+The extra hold buffers sit on scan hops between branches, mostly from free
+registers and spare flops into the gain solver's and the tracker's branches,
+which were early enough before to need none. The step has not been through
+routing and sign-off, and it is not in the flow. Run 23 was built without it,
+with a register skew of 0.80 ns at ss in sign-off's clock figure.
+
 
 Reset
 -----
@@ -920,18 +1083,50 @@ met5 straps fed at their west and east ends and each SRAM taken at 4 mW, and
 it must stay within 3% on each rail. The integration notes give the chip's
 share.
 
+Layout by unit
+~~~~~~~~~~~~~~
+
+.. figure:: layout.png
+
+   Final layout of A0 (run 23) by unit, drawn by ``scripts/layout_picture.py``
+   with ``make pictures``
+
+The picture shows the final layout of run 23 with routing, supplies and fill
+hidden. Each standard cell has the colour of its unit, found as in the
+section `Size`_. The gain solver fills most of the middle band. The response
+generator and the packet decoder sit in its north-west corner near their
+pins. The tracker lies beside the pilot and profile RAMs, and the correlator
+and the sample input below it, along the header window. The canceller is
+placed within the solver, level with the sample and body pins. Cells that
+the flow added without a unit (clock tree, repair, port and tie cells) are
+grey, the taps a lighter grey, and each black square is a spare cluster.
+
 
 Spare cells
 -----------
 
 After global placement each 100 um square of the grid that contains rows
-gets a cluster of ``nand2_1``, ``nor2_1``, ``inv_1``, ``mux2_1`` and
-``sedfxtp_1``, with a ``conb_1`` tie cell beside them. A cluster is 62.6 um².
-One cluster in each square gives about 1.6% of the cell area, so we add
-clusters to the squares with the most rows until spares are 3% of it. At the
-global placement of run 05 that came to 389 clusters, 186 of them extra, with
-24,336 um² or 3.00% of the cell area. The limits are 2% and 4%, measured on
-the placed design.
+gets a cluster of ``nand2_1``, ``nor2_1``, ``inv_2``, ``mux2_2``,
+``sedfxtp_1`` and ``diode_2``, with a ``conb_1`` tie cell beside them. A
+cluster is 65.1 um². The mux and the inverter are the ``_2`` sizes, which take
+no more sites than the ``_1`` sizes. A1's first build drove wires of up to
+200 um from ``mux2_1`` and ``inv_1`` spares and broke the slew limit (run
+20). The diode lets a metal-only change repair an antenna, since it can't
+add a cell.
+
+The squares around the registers that the B stepping is expected to change
+get two more clusters each, one in the lower left and one in the upper right
+quarter. These are the tracker's slot table (``slot_drop``, ``slot_valid``,
+``slot_load`` and ``tracker_update``) and the decoder's status registers
+(``status_*`` and ``pilot_start``), with the eight squares around each.
+Placing spares near the logic that is expected to change is one of the
+methods in *Reap What You Sow: Spare Cells for Post-Silicon Metal Fix*
+(section "Spare-Cell Placement"). In run 20, A1 took its spares up to 200 um
+away from that logic and missed setup and slew on those wires. After that,
+clusters are spread evenly over the squares until spares are 3% of the cell
+area. On run 18's netlist at global placement that came to 387 clusters, 54
+of them near the changing registers and 63 spread, with 25,179 um² or 3.00%
+of the cell area. The limits are 2% and 4%, measured on the placed design.
 
 The spare flop is ``sedfxtp_1``, a scan flop with a data enable. A new
 register that holds its value then needs no mux. The spare inputs are tied to the
@@ -948,30 +1143,44 @@ Respin
 A0 ships without two changes that wait for the field trial of the B stepping.
 A1 carries them as a metal-only revision. It is a script on A0's routed
 database, and the RTL change is a patch in ``eco/``. Each change uses only
-A0's spare cells, fewer than 30 per change. No instance is added, moved or
-resized, and the layers through li1 stay as they are.
+A0's spare cells, fewer than 30 per change. Every spare cell whose pins
+change counts against that limit, diodes and tie cells included. No instance
+is added, moved or resized, and the layers through li1 stay as they are.
 
-Flat synthesis keeps no hierarchical names. The A0 RTL therefore marks each
-net that a change taps with ``keep``. A CI check finds each one in the A0 netlist with
-a driver and at least one load.
+Flat synthesis keeps no hierarchical names for combinational nets. The A0
+RTL therefore marks each such net that a change taps with ``keep``. A
+register output keeps its name in the flat netlist without it, so the bank
+registers of the decoder need no mark. The CI check
+``scripts/check_kept_nets`` finds every net below in the A0 netlist with one
+driver and at least one load. It exempts ``pilot_start`` and
+``sticky_status_bit`` from the load rule, since they serve only the respin,
+and ``sticky_status_bit`` has no load in A0.
 
 .. table:: Kept nets
 
    ==================  =====================  =================================
    Unit                Net                    Used by
    ==================  =====================  =================================
-   ``delay_tracker``   ``slot_drop[7:0]``     change a, drop term and miss
-                                              input
+   ``delay_tracker``   ``slot_drop[7:0]``     change a, the register whose D
+                                              input is gated
    ``delay_tracker``   ``slot_load[7:0]``     change a, miss clear
    ``delay_tracker``   ``tracker_update``     change a, miss enable
    ``delay_tracker``   ``tracker_reset``      changes a and b, clearing
    ``packet_decoder``  ``pilot_start``        change b, set term
-   ``gain_solver``     ``solve_busy``         change b, set term
-   ``packet_decoder``  ``status_read``        change b, clearing
+   ``packet_decoder``  ``bank_held_q[1:0]``   change b, set term (register
+                                              outputs, no ``keep``)
+   ``packet_decoder``  ``fill_bank_q``        change b, bank select (register
+                                              output, no ``keep``)
    ``packet_decoder``  ``sticky_status_bit``  change b, driven by the new flag
+   ``gain_solver``     ``solve_busy``         kept in A0, no longer tapped
+   ``packet_decoder``  ``status_read``        kept in A0, no longer tapped
    ==================  =====================  =================================
 
-In the counts below a ``mux2_1`` computes ``X = S ? A1 : A0``, and a constant
+In A0 ``tracker_reset`` is driven by the flop ``u_sample_input.reset_q``,
+into which synthesis merged the tracker's own reset register, because both
+carry the same value.
+
+In the counts below a ``mux2_2`` computes ``X = S ? A1 : A0``, and a constant
 input comes from the cluster's ``conb_1``.
 
 Change a, drop after two frames
@@ -979,99 +1188,132 @@ Change a, drop after two frames
 
 In the B stepping a valid slot is dropped at the second consecutive
 publication at which it is below the threshold. Each slot gets a miss flop
-that is written only at a publication or in reset and holds in between ::
+that is written only at a publication or in reset and holds in between. The
+miss gates the drop term ahead of the ``slot_drop`` register ::
 
-   confirmed_drop[i] = slot_drop[i] & miss[i]
-   miss[i] <= slot_drop[i] & ~slot_load[i]     when tracker_update | tracker_reset
+   drop_term[i] = slot_valid[i] & below[i]
+   slot_drop[i] <= drop_term[i] & miss[i]
+   miss[i] <= drop_term[i] & ~slot_load[i]     when tracker_update | tracker_reset
 
-``confirmed_drop[i]`` replaces ``slot_drop[i]`` at the selection logic, which
-reads nothing else. ``slot_load[i]`` is the strobe that loads slot *i* with a
-new path in step 2 or step 3 of the publication. It is high only in the
-``tracker_update`` cycle and follows the selection, so in A1 it already
-reflects ``confirmed_drop``.
+The selection logic behind ``slot_drop`` is then exactly as in A0. That
+matters for timing. The path from ``slot_drop`` through the rank adders into
+the slot registers has 0.79 ns of slack at ss in A0 (run 18), while the D
+input of ``slot_drop`` has 9.1 ns. Run 20 put the hold term behind the
+register instead, as ``slot_drop[i] & miss[i]`` at the selection logic, and a
+spare flop's clock-to-output and a spare mux on that path missed setup by
+0.747 ns.
+
+Gating ahead of the register gives the same drops. The drop term holds through
+the ten-cycle walk before ``tracker_update``, because ``below`` changes only
+while the lags stream past and ``slot_valid`` only at ``tracker_update``. The
+selection reads ``slot_drop`` in the cycle before ``tracker_update`` and in
+the ``tracker_update`` cycle, when it holds ``drop_term & miss`` with the miss
+of the previous publication. The miss flop takes the same drop term at the
+``tracker_update`` edge. ``slot_load[i]`` is the strobe that loads slot *i*
+with a new path in step 2 or step 3 of the publication. It is high only in
+the ``tracker_update`` cycle.
 
 For a slot below the threshold in two frames, the first publication sets
 ``miss`` and keeps the slot, and the second drops it. A slot above the
-threshold clears ``miss``. A slot that is loaded clears it too, whatever
-``slot_drop`` says, so a path never inherits the miss of the path it
-replaces. That matters in step 3, where the weakest slot is often one in the
-frame of its first miss. Without the clear, the new path would be dropped if
-its own first frame were also below the threshold. After the second miss the
-slot is either refilled, which clears ``miss``, or left invalid with ``miss``
-still set. That is harmless, because an invalid slot has ``slot_drop`` at 0,
-so its ``confirmed_drop`` is 0 and the next publication clears ``miss``.
-``miss_next`` therefore needs no ``~miss[i]`` term, and one mux per slot
-still forms it.
+threshold clears ``miss``. A slot that is loaded clears it too, whatever the
+drop term says, so a path never inherits the miss of the path it replaces.
+That matters in step 3, where the weakest slot is often one in the frame of
+its first miss. Without the clear, the new path would be dropped if its own
+first frame were also below the threshold. After the second miss the slot is
+either refilled, which clears ``miss``, or left invalid with ``miss`` still
+set. That is harmless, because an invalid slot has its drop term at 0, so
+``slot_drop`` is 0 and the next publication clears ``miss``. ``miss_next``
+therefore needs no ``~miss[i]`` term, and one mux per slot still forms it.
 
 .. table:: Change a on paper
 
    =============  =====  ======================================================
    Cell           Count  Connection
    =============  =====  ======================================================
-   ``sedfxtp_1``  8      ``miss[i]``: D = ``miss_next[i]``, DE =
-                         ``miss_enable``, SCD and SCE stay on the chain
-   ``mux2_1``     8      ``confirmed_drop[i]``: A0 = 0, A1 = ``slot_drop[i]``,
-                         S = ``miss[i]``
-   ``mux2_1``     8      ``miss_next[i]``: A0 = ``slot_drop[i]``, A1 = 0, S =
+   ``sedfxtp_1``  8      ``miss[i]``: D = ``miss_next[i]``, DE = the
+                         ``miss_enable`` of its pair, SCD and SCE stay on the
+                         chain
+   ``mux2_2``     8      gated drop term: A0 = 0, A1 = ``drop_term[i]``, S =
+                         ``miss[i]``, X to the D pin of ``slot_drop[i]``
+   ``mux2_2``     8      ``miss_next[i]``: A0 = ``drop_term[i]``, A1 = 0, S =
                          ``slot_load[i]``
-   ``mux2_1``     4      ``miss_enable``, one for each pair of flops: A0 =
-                         ``tracker_update``, A1 = 1, S = ``tracker_reset``
-   Total          28
+   ``mux2_2``     2      ``miss_enable``, one for each group of four flops:
+                         A0 = ``tracker_update``, A1 = S = ``tracker_reset``
+   Total          26
    =============  =====  ======================================================
 
-The change takes 28 spare cells, 20 muxes and 8 flops, under the limit of 30.
-One enable mux could serve all eight flops, but a ``mux2_1`` driving eight
-spread flops broke the slew limit, so each pair of flops has its own. During
-reset the enable is high. The slots are invalid after the first reset cycle,
-the registered ``slot_drop`` is 0 after the second, and ``miss`` is 0 after
-the third, which is why ``rst_n`` must stay low for three cycles. The 20 muxes
-and 8 flops come from the clusters nearest the tracker, and the 5 by 5 squares
-around it hold at least 25 of each. The drop muxes lie on the path from the
-slot registers into the selection logic, so they take the nearest muxes, and
-each flop sits by its drop mux. The reset comes from the nearest buffer of
-the ``tracker_reset`` tree, which carries the same value.
+The change takes 26 spare cells, 18 muxes and 8 flops, under the limit of 30.
+``drop_term[i]`` is the net on the D pin of ``slot_drop[i]`` in A0, so the
+patch moves that pin onto the gate mux's output. Each enable mux drives the
+four flops that lie nearest the centre of their group. Run 20 had one mux for
+each pair of flops, which came to 28 cells and left no room for the spare
+diodes that an antenna fault on the new wires can need. A diode counts against
+the limit like any other spare, so the script adds one only while its change
+stays under 30. The mux takes the reset on both A1 and S in place of a
+constant 1, so that no tie cell joins the change. During reset the enable is
+high. The
+slots are invalid after the first reset cycle, so the drop term is 0 from then
+on and ``miss`` is 0 after the second. A shorter reset can leave a miss set,
+which is harmless for the reason above.
+
+The gate muxes take the spares nearest the ``slot_drop`` registers that they
+feed, and each miss flop sits by its gate mux. The next-state mux lies halfway
+between its flop and the registers that feed it. The reset comes from the
+nearest buffer of the ``tracker_reset`` tree, which carries the same value.
 
 Change b, late pilot flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A sticky flag is set when the first word of a pilot frame is accepted while a
-solve is running, and a status read clears it. It appears in bit 31 of status
-word 1, which reads 0 in A0 ::
+A sticky flag is set when the first word of a pilot frame is accepted before
+the solve of the frame before has ended. It appears in bit 31 of status word
+1, which reads 0 in A0, and it is cleared when the response generator takes
+the status snapshot ::
 
+   previous_held = bank_held_q[~fill_bank_q]
    sticky <= 0                              when tracker_reset
-   sticky <= 1                              when pilot_start & solve_busy
-   sticky <= 0                              when status_read
+   sticky <= 1                              when pilot_start & previous_held
+   sticky <= 0                              when snapshot_load
    sticky holds                             otherwise
 
-Both strobes are registered one cycle after the decoder takes a word from
-its buffer, one word per cycle, and a set and a read do not meet. If they did, the mapping below
-would let the set win to avoid losing an event. The reply normally captures
-the flag at the same edge that clears it and reports the flag as it was. A
-status read that the parser takes while the previous reply is still being
-copied is captured up to seven cycles after that edge (section `Packet
-decoder`_), and its reply then shows the flag already cleared.
+The previous frame's bank is held from its last word until ``bank_release``
+at the commit of its solve. That covers a solve that runs and one that still
+waits for a response, which ``solve_busy`` would miss. For example, a frame
+whose first word follows the last word of the frame before directly has
+``pilot_start`` one cycle before that frame's solve starts. When
+``pilot_start`` is high, ``fill_bank_q`` already points to the new frame's
+bank, which is free, so the other bank is the one of the frame before.
+
+The snapshot flop of bit 63 loads ``sticky`` at the same edge that clears
+it, so a reply reports the flag that its own load cleared. A status read
+that the parser takes while the previous reply is still being copied is
+loaded up to seven cycles after the read (section `Packet decoder`_). A
+clear at the read would lose a set between the previous snapshot and that
+read, so the clear waits for the load. A set and a load in the same cycle
+leave the flag set. The worst case is then a late start reported twice,
+never one lost.
 
 .. table:: Change b on paper
 
    =============  =====  ======================================================
    Cell           Count  Connection
    =============  =====  ======================================================
+   ``mux2_2``     1      ``previous_held``: S = ``fill_bank_q``, A0 =
+                         ``bank_held_q[1]``, A1 = ``bank_held_q[0]``
    ``nand2_1``    1      ``late_start_n`` = NAND(``pilot_start``,
-                         ``solve_busy``)
+                         ``previous_held``)
    ``nor2_1``     1      ``sticky_next`` = NOR(``late_start_n``, ``tracker_reset``)
-   ``nor2_1``     1      ``sticky_quiet`` = NOR(``tracker_reset``, ``status_read``)
+   ``nor2_1``     1      ``sticky_quiet`` = NOR(``tracker_reset``, the snapshot
+                         load from the ``inv_2`` below)
    ``nand2_1``    1      ``sticky_enable`` = NAND(``sticky_quiet``,
                          ``late_start_n``)
    ``sedfxtp_1``  1      D = ``sticky_next``, DE = ``sticky_enable``, Q drives
                          ``sticky_status_bit`` in place of its A0 tie
-   Total          5
+   Total          6
    =============  =====  ======================================================
 
-The enable is high on a set, a read or a reset, and the data input is high
-only on a set outside reset. The flag is cleared in the first reset cycle.
-The cells come from the clusters next to the decoder. ``tracker_reset`` is
-the tracker's kept reset register, which has the same timing as the
-decoder's own.
+The enable is high on a set, a snapshot load or a reset, and the data input
+is high only on a set outside reset. The flag is cleared in the first reset
+cycle. The cells come from the clusters next to the decoder.
 
 A0 has no snapshot flop for bit 63, because synthesis saw a constant there,
 and the reply's bit 31 selects nothing for word 1. A1 adds both from spares.
@@ -1089,18 +1331,38 @@ which is unchanged for words 0, 2 and 3 and gives the flag in word 1.
    =============  =====  ======================================================
    Cell           Count  Connection
    =============  =====  ======================================================
-   ``inv_1``      1      snapshot load, from the inverted load of the hold
-                         muxes
+   ``inv_2``      1      snapshot load, from the inverted load of the hold
+                         muxes, to DE below and to ``sticky_quiet``
    ``sedfxtp_1``  1      ``snapshot[63]``: D = ``sticky_status_bit``, DE =
                          the snapshot load
    ``nand2_1``    1      NAND(``copy_word[0]``, ``snapshot[63]``)
-   ``mux2_1``     1      S = ``copy_word[1]``, A0 = the NAND, A1 = the
+   ``mux2_2``     1      S = ``copy_word[1]``, A0 = the NAND, A1 = the
                          inverted word 2 or 3 bit
-   Total          4      with the 5 above, 9 for change b
+   Total          4      with the 6 above, 10 for change b
    =============  =====  ======================================================
 
 The existing NOR keeps its place and takes ``copy_word[2]`` and the mux's
 output on its inputs.
+
+A1 as built
+~~~~~~~~~~~
+
+.. figure:: a1_changes.png
+
+   A1 (run 24) against A0 (run 23), drawn by ``scripts/layout_picture.py``
+   with ``make pictures``
+
+``make pictures`` compares the connectivity of A1's final database with A0's
+and draws every net whose pins differ on A0's placement. In run 24 there are
+89 such nets, among them the spares' tie nets, which only lose the pins that
+were taken. The new connections use 39 spares, 29 for change a (18 muxes, 8
+flops and 3 diodes) and 10 for change b, and no tie cell. Change a's cells lie
+in the clusters around the slot table, within about 140 um of the registers
+that they connect to, and change b's beside the decoder's status registers.
+The close view tags each cluster with its index, and the list beside it names
+each spare with the units it reaches through buffers. The enable muxes and
+the clearing gates reach ``u_sample_input``, because ``tracker_reset`` is
+driven by that unit's reset register.
 
 Tests of the respin
 ~~~~~~~~~~~~~~~~~~~
@@ -1128,8 +1390,87 @@ whose expected outputs follow the A0 rules.
    Late pilot flag                 A pilot frame that starts during a solve sets
                                    bit 31 of status word 1, the next reply
                                    reports it, and the reply after that reads 0.
+   Start behind a queued solve     A pilot frame that starts during a response,
+                                   while the solve of the frame before waits for
+                                   it, sets the flag, and a read taken during
+                                   that response reports it.
+   Snapshot after a reply's copy   A read held behind a waiting reply is taken
+                                   while that reply is copied, and its snapshot
+                                   a few cycles later reports a flag set after
+                                   the previous snapshot.
    ==============================  ==============================================
 
+   Line             Passes when
+   ===============  ============================================================
+   ``spares``       every cell with a changed pin is a spare or an A0 cell whose
+                    inputs alone moved (an A0 output may also be left open)
+   ``attribution``  every group of used spares enters change a or change b
+                    alone
+   ``size``         each change takes 1 to 29 spare cells
+   ``clock``        each used spare flop keeps its A0 clock net, which is driven
+                    by a clock buffer or clock gate that also clocks A0
+                    registers
+   ``scan``         each used spare flop keeps its scan predecessor, its scan
+                    enable net and its successor in the chain
+   ``gds_xor``      no layer below mcon differs between the two GDS files
+   ===============  ============================================================
+
+Used spares form one group when one drives a functional input of the
+other. A group belongs to change a if the A0 nets that its outputs take over,
+or that the A0 inputs it now drives were on, name ``u_delay_tracker`` and not
+``u_packet_decoder``, and to change b the other way round. A named A0
+register whose input a group now drives gives its unit too. On run 24 the 29
+cells of change a form two groups, one for each enable mux, which enter at
+the D pins of the ``slot_drop`` registers. The ten cells of change b form one
+group, which takes over ``sticky_status_bit``. A tie whose
+HI output a change takes is not counted, because it stood in A0 as its
+cluster's constant. The target that no instance is added, moved or resized
+has no line here, because the sign-off's frozen check already compares every
+instance's master and place with A0 (items ``placement`` and
+``base_layers``).
+
+``make check-a1-faults`` plants one fault at a time in a copy of A1 (the
+generators are in ``tests/faults/``) and passes when the fault's line fails
+while the same line passes on A1 itself. The XOR fault is a copy of A0's
+GDS with one li1 square added, compared with A0. A0 stands in for the clean
+side, so the fault shows even while A1's own XOR finds differences.
+
+.. table:: Planted faults of the A1 check
+
+   =========================  ==================================================  ===============
+   Fault                      Edit                                                Line
+   =========================  ==================================================  ===============
+   ``a1_new_cell``            a new ``nand2`` replaces the first spare of change  ``spares``
+                              b
+   ``a1_non_spare_gate``      an A0 logic gate replaces the same spare            ``spares``
+   ``a1_unattributed_spare``  a spare reads a kept net of each unit and drives    ``attribution``
+                              nothing
+   ``a1_thirty_spares``       two spare inverters in series on a miss enable,     ``size``
+                              30 cells in change a
+   ``a1_flop_off_leaf``       the flag's flop clocked from the root net           ``clock``
+   ``a1_flop_off_chain``      a miss flop takes its scan data from its tie        ``scan``
+   ``a1_li1_shape``           one li1 square added to A0's GDS                    ``gds_xor``
+   =========================  ==================================================  ===============
+=======
+All three run in ``late_pilot_flag``. The patched RTL with the set term on
+``solve_busy`` fails its fourth and fifth replies, and with the clear on
+``status_read`` it fails the fourth.
+
+Checking the layout
+~~~~~~~~~~~~~~~~~~~
+
+``make check-a1`` holds A1's final layout to the respin targets that the
+sign-off command does not measure, with A0's final layout beside it. It runs
+in ``make signoff`` after A1's sign-off and fails if any line fails. A pin
+counts as changed when its net has another name or another driver than in
+A0. A pin on a renamed or new net has changed, and so has a pin whose net
+keeps its name but gets a new driver. A spare is an A0 instance named
+``spare_KIND_INDEX`` with the same master in both layouts, and it is used
+when a pin other than ``SCD`` and ``SCE`` changed.
+
+.. table:: Lines of the A1 check
+
+   ===============  =====================================================
 
 Verification figures
 --------------------

@@ -52,8 +52,8 @@ items:
   of the check (``signoff/pending``), with the XOR standing in for it;
 - rtl: the comparison with the patched RTL stopped with the error "nothing
   behind [[retimed]] changed in the random cycles" (32 storage bits of the
-  reply FIFO). A0 passes the same check with 3 such bits. The cause was not
-  found here;
+  reply FIFO). A0 passes the same check with 3 such bits. The cause and the
+  fix are in `RTL comparison`_ below;
 - slack and electrical, below.
 
 Timing and slew
@@ -90,3 +90,86 @@ slivers, as run 17 did (22):
    FAIL 67/20: 11304385 and 11304416 shapes, 29 differ
      first difference within (660635,1357705;1118870,1671915)
    gds_xor: FAIL, 1 of 32 layers below mcon differ
+
+RTL comparison
+--------------
+
+The comparison with the patched RTL leaves 54 points to the random runs, as on
+A0. 32 of them are flops of the response generator's output buffer, which
+hold bits 26, 27, 28 and 30 of its eight words. Those bits come from the four snapshot
+flops of the constant 0x5C in status word 0, which synthesis ties to 1 and the
+configuration lists under ``[[retimed]]``. The buffer flops therefore rest on
+the random runs, and the check wants at least one of them to change there. On
+run 20's netlist none did, and a rerun of the check alone (1,897 s) gave the
+same:
+
+.. code-block:: text
+
+   ERROR rtl          0 of 1 items passed, 2822 s
+           error run: nothing behind [[retimed]] changed in the random cycles
+           (u_response_generator.u_word_fifo.storage[0][26],
+           u_response_generator.u_word_fifo.storage[0][27],
+           u_response_generator.u_word_fifo.storage[0][28] and 29 more); check
+           the design's clocks and each reset's level
+
+These flops change only when a status reply or a response frame is written
+into the buffer. A response frame needs a whole pilot frame, and a status read
+needs a tagged last word with opcode 3 and count 0 (18 given bits) while the
+parser waits for a first word, so random pilot words seldom bring either.
+Whether 64 runs of 20,000 cycles bring one is chance. Run 18's runs changed
+29 of the 32 bits, and run 20's changed none.
+
+The ``[[retimed]]`` table still fits A1. The fan-in cones of the 32 buffer
+flops are the same cells in run 18's and run 20's netlists, and the check
+pairs the spare flop of snapshot bit 63 with ``snapshot_q[63]``: with the fix
+below, the list of points that rest on random cycles (``points.txt``) is the
+same as run 18's, with only the four tied flops "only in the RTL". Adding
+``snapshot_q[63]`` to the table left the error as it was.
+
+The A1 configuration now raises ``random_cycles`` to 200,000, a tightened bar.
+Every one of the 32 flops then changes (the check no longer names any as
+unchanged), and the comparison passes with 0 differences from the RTL in 64
+random runs of 200,000 cycles:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 6750 s
+           note: compared only with scan_en = 0
+           note: not a full proof: 54 of 39417 compare points rest on 200000
+           random cycles (u_gain_solver.sums_turning,
+           u_gain_solver.u_multiplier.piece_ri[0][25],
+           u_header_correlator.high_square_i[19] and 51 more)
+
+.. list-table:: The rtl check alone on run 20's netlist
+   :header-rows: 1
+
+   * - Configuration
+     - Random cycles a run
+     - Result
+     - Flops behind [[retimed]] unchanged
+     - Time (s)
+   * - as run 20
+     - 20,000
+     - error
+     - 32 of 32
+     - 1,897
+   * - ``snapshot_q[63]`` added to ``[[retimed]]``
+     - 20,000
+     - error
+     - 32 of 32
+     - 1,984
+   * - ``random_cycles`` at 100,000
+     - 100,000
+     - pass, 0 differences
+     - 0
+     - 4,076
+   * - commit 4755d28
+     - 200,000
+     - pass, 0 differences
+     - 0
+     - 6,750
+
+We kept 200,000 for its margin, although 100,000 also changed all 32. The
+times are from a machine shared with a flow run and with the other reruns. The
+whole A1 sign-off was not run again, and A0's configuration keeps 20,000
+cycles, so its pass (run 18) rests on the same chance.

@@ -220,3 +220,43 @@ means the stage did not produce the figure.
      - 0
      - 62,890 (A1 synthesis)
      - -
+   * - `21 <21_handoff_views.rst>`__
+     - as 18 and 20
+     - hand-off views of runs 18 and 20, each read back and timed from its own netlist, SDC and SPEF
+     - +0.322 (A0), -0.747 (A1)
+     - 0 (A0), -2.665 (A1)
+     - +0.081
+     - -
+     - -
+     - -
+     - -
+   * - `22 <22_a1_held_routing.rst>`__
+     - bbe78b0 with the A1 patch of a98eb1a
+     - A1 routing trial on run 18's layout with every other net held; not routed clean, no GDS
+     - -
+     - -
+     - -
+     - -
+     - 45 (router)
+     - -
+     - -
+   * - `23 <23_a0_one_commit.rst>`__
+     - bbe78b0, 10 lanes, flow 1c822f6 from an empty build folder
+     - GDS; whole sign-off, SIGNOFF PASS (30 checks)
+     - +0.310
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 63,343
+     - 933,408
+   * - `24 <24_a1_on_run23.rst>`__
+     - bbe78b0 with the A1 patch of c914f78
+     - A1 GDS on run 23's layout; whole A1 sign-off, SIGNOFF FAIL (slack on a stale pending row; antenna 1 net, electrical 20 slew pins and frozen li1 open); A1 check passes but for the XOR (26 li1 slivers)
+     - +0.310
+     - 0
+     - +0.104
+     - -
+     - 0
+     - 62,756 (A1 synthesis)
+     - -
