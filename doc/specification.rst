@@ -1188,12 +1188,12 @@ Change a, drop after two frames
 
 In the B stepping a valid slot is dropped at the second consecutive
 publication at which it is below the threshold. Each slot gets a miss flop
-that is written only at a publication or in reset and holds in between. The
-miss gates the drop term ahead of the ``slot_drop`` register ::
+that is written only at a publication and holds in between. The miss gates
+the drop term ahead of the ``slot_drop`` register ::
 
    drop_term[i] = slot_valid[i] & below[i]
    slot_drop[i] <= drop_term[i] & miss[i]
-   miss[i] <= drop_term[i] & ~slot_load[i]     when tracker_update | tracker_reset
+   miss[i] <= drop_term[i] & ~slot_load[i]     when tracker_update
 
 The selection logic behind ``slot_drop`` is then exactly as in A0. That
 matters for timing. The path from ``slot_drop`` through the rank adders into
@@ -1225,41 +1225,58 @@ set. That is harmless, because an invalid slot has its drop term at 0, so
 ``slot_drop`` is 0 and the next publication clears ``miss``. ``miss_next``
 therefore needs no ``~miss[i]`` term, and one mux per slot still forms it.
 
+Reset does not write the miss. The slots are invalid from the first reset
+cycle on, and ``slot_valid`` changes only at ``tracker_update``, so the drop
+term is 0 up to the first publication after the reset, and so is
+``slot_drop``, whatever the miss holds. That publication writes
+``drop_term & ~slot_load`` with the drop term still 0, so every miss is 0 from
+then on. The miss flop's DE therefore takes ``tracker_update`` alone. Run 24
+wrote the miss in reset as well, and its two enable muxes took the reset from
+the ``tracker_reset`` tree, whose branches to them were among the longest new
+wires of the change.
+
 .. table:: Change a on paper
 
    =============  =====  ======================================================
    Cell           Count  Connection
    =============  =====  ======================================================
    ``sedfxtp_1``  8      ``miss[i]``: D = ``miss_next[i]``, DE = the
-                         ``miss_enable`` of its pair, SCD and SCE stay on the
+                         enable buffer of its group, SCD and SCE stay on the
                          chain
    ``mux2_2``     8      gated drop term: A0 = 0, A1 = ``drop_term[i]``, S =
                          ``miss[i]``, X to the D pin of ``slot_drop[i]``
    ``mux2_2``     8      ``miss_next[i]``: A0 = ``drop_term[i]``, A1 = 0, S =
                          ``slot_load[i]``
-   ``mux2_2``     2      ``miss_enable``, one for each group of four flops:
-                         A0 = ``tracker_update``, A1 = S = ``tracker_reset``
+   ``mux2_2``     2      enable buffer, one for each group of four flops: A0
+                         = ``tracker_update``, A1 = S = 0
    Total          26
    =============  =====  ======================================================
 
 The change takes 26 spare cells, 18 muxes and 8 flops, under the limit of 30.
 ``drop_term[i]`` is the net on the D pin of ``slot_drop[i]`` in A0, so the
-patch moves that pin onto the gate mux's output. Each enable mux drives the
-four flops that lie nearest the centre of their group. Run 20 had one mux for
-each pair of flops, which came to 28 cells and left no room for the spare
-diodes that an antenna fault on the new wires can need. A diode counts against
-the limit like any other spare, so the script adds one only while its change
-stays under 30. The mux takes the reset on both A1 and S in place of a
-constant 1, so that no tie cell joins the change. During reset the enable is
-high. The
-slots are invalid after the first reset cycle, so the drop term is 0 from then
-on and ``miss`` is 0 after the second. A shorter reset can leave a miss set,
-which is harmless for the reason above.
+patch moves that pin onto the gate mux's output. A diode counts against the
+limit like any other spare, so the script adds one only while its change
+stays under 30, which leaves room for three. The enable buffers keep the
+eight DE pins off ``tracker_update``, whose ``sdfxtp_4`` already drives five
+``nand2_4`` inputs. With every DE on it, the placement estimate gave 0.78 ns
+of slew on that net, and a single buffer for all eight gave 0.85 ns on its
+own output.
 
-The gate muxes take the spares nearest the ``slot_drop`` registers that they
-feed, and each miss flop sits by its gate mux. The next-state mux lies halfway
-between its flop and the registers that feed it. The reset comes from the
-nearest buffer of the ``tracker_reset`` tree, which carries the same value.
+Every net of change a that a weak cell drives decides the slew: the drop term
+from an ``and2_1``, ``slot_load`` from an ``sdfxtp_1`` with loads of its own,
+and the miss from the spare flop. The script first takes the nearest spare
+for each cell, with each gate mux by its ``slot_drop`` register, each
+next-state mux halfway between the drop term's driver and the ``slot_load``
+register, each miss flop by its gate mux and each enable buffer at the centre
+of its four flops. It then exchanges the cells with each other, and with free
+spares of their kind within 400 um, while that lowers the sum of the cubes of
+the change's half-perimeters, the ``mux2_2`` outputs counted at a quarter.
+On run 25's placement that brought the worst slew that the placement estimate
+gives on these nets from 0.80 to 0.56 ns. Run 24, which took each spare in
+turn with the next-state mux halfway between its flop and its sources, had 20
+pins over the limit on the ``slot_load`` nets. The clearing gates of change b
+take ``tracker_reset`` from the copy in the net's buffer tree whose driver
+lies nearest, which carries the same value.
 
 Change b, late pilot flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1445,8 +1462,8 @@ side, so the fault shows even while A1's own XOR finds differences.
    ``a1_non_spare_gate``      an A0 logic gate replaces the same spare            ``spares``
    ``a1_unattributed_spare``  a spare reads a kept net of each unit and drives    ``attribution``
                               nothing
-   ``a1_thirty_spares``       two spare inverters in series on a miss enable,     ``size``
-                              30 cells in change a
+   ``a1_thirty_spares``       eight spare inverters in series on a miss flop's    ``size``
+                              D, 34 cells or more in change a
    ``a1_flop_off_leaf``       the flag's flop clocked from the root net           ``clock``
    ``a1_flop_off_chain``      a miss flop takes its scan data from its tie        ``scan``
    ``a1_li1_shape``           one li1 square added to A0's GDS                    ``gds_xor``

@@ -286,19 +286,22 @@ for {set slot 0} {$slot < 8} {incr slot} {
 }
 
 # Spare places
-# Each gate mux takes the spare nearest the slot_drop register that it feeds, and the slot's
-# miss flop sits by it. The next-state mux lies halfway between its flop and the registers
-# that feed it.
+# First choices: each gate mux by the slot_drop register that it feeds, each next-state mux
+# halfway between the drop term's and2_1 and the slot_load register, each miss flop by its
+# gate mux, and two enable buffers at the centres of the four flops that they drive.
 set gate_muxes [assign_spares mux2 $gate_targets]
+set next_targets {}
+foreach slot_data $slots {
+  lassign $slot_data drop_register drop_term load
+  lappend next_targets [centre [list [driver $drop_term] [driver $load]]]
+}
+set next_muxes [assign_spares mux2 $next_targets]
 set flop_targets {}
 foreach gate_mux $gate_muxes {
   lappend flop_targets [spare_centre $gate_mux]
 }
 set miss_flops [assign_spares sedfxtp $flop_targets]
 
-# Two enable muxes each drive four flops, grouped so that the flops lie nearest their group's
-# centre. With four muxes for pairs, change a took 28 cells and had no room for the spare
-# diodes that its antenna faults needed (run 24's first build: 3 nets on met3).
 set slot_centres {}
 foreach miss_flop $miss_flops {
   lappend slot_centres [spare_centre $miss_flop]
@@ -341,38 +344,188 @@ for {set mask 0} {$mask < 256} {incr mask} {
     set best_spread $spread
   }
 }
-puts [format "A1: miss flops grouped %s, %.1f um from their groups' centres" $best_groups [um $best_spread]]
-
-set mux_targets {}
-foreach slot_data $slots miss_flop $miss_flops {
-  lassign $slot_data drop_register drop_term load
-  lassign [spare_centre $miss_flop] flop_x flop_y
-  lassign [centre [list [driver $drop_term] [driver $load]]] source_x source_y
-  lappend mux_targets [list [expr {($flop_x + $source_x) / 2.0}] [expr {($flop_y + $source_y) / 2.0}]]
-}
+set enable_targets {}
 foreach group $best_groups {
-  lassign [group_spread $group $slot_centres] spread group_x group_y
-  lappend mux_targets [list $group_x $group_y]
+  lappend enable_targets [lrange [group_spread $group $slot_centres] 1 2]
 }
-set muxes [assign_spares mux2 $mux_targets]
-set next_muxes [lrange $muxes 0 7]
-set enable_muxes [lrange $muxes 8 9]
+set enable_buffers [assign_spares mux2 $enable_targets]
 
-# miss_enable = tracker_reset ? tracker_reset : tracker_update
-# The reset on A1 stands in for a constant 1, so that no tie cell joins the change.
-set miss_enables {}
-foreach enable_mux $enable_muxes group $best_groups {
-  set miss_enable [new_net eco_miss_enable_[llength $miss_enables]]
-  set local_reset [nearest_copy $reset [spare_centre $enable_mux]]
-  attach $enable_mux A0 $update
-  attach $enable_mux A1 $local_reset
-  attach $enable_mux S $local_reset
-  attach $enable_mux X $miss_enable
+# Spare choice by wire length
+# The nets that A0's weak cells drive (the drop term's and2_1, the sdfxtp_1 slot_load
+# registers and the miss flops' own Q) set the slew, and the nearest spare for each cell
+# in turn left 20 pins over the limit on slot_load (run 24). The cells are therefore
+# exchanged, with each other and with free spares of their kind, while that lowers the sum
+# of the cubes of the change's half-perimeters, which weighs the longest nets most. The
+# strong mux2_2 outputs count at a quarter.
+proc pin_point {iterm} {
+  return [spare_centre [$iterm getInst]]
+}
+
+proc net_points {net} {
+  set points {}
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      lappend points [pin_point $iterm]
+    }
+  }
+  return $points
+}
+
+proc half_perimeter {points} {
+  set first [lindex $points 0]
+  lassign $first left bottom
+  set right $left
+  set top $bottom
+  foreach point $points {
+    lassign $point x y
+    set left [expr {min($left, $x)}]
+    set right [expr {max($right, $x)}]
+    set bottom [expr {min($bottom, $y)}]
+    set top [expr {max($top, $y)}]
+  }
+  return [expr {$right - $left + $top - $bottom}]
+}
+
+proc change_a_cost {roles} {
+  set cost 0.0
+  for {set slot 0} {$slot < 8} {incr slot} {
+    set gate [spare_centre [dict get $roles gate$slot]]
+    set next [spare_centre [dict get $roles next$slot]]
+    set flop [dict get $roles flop$slot]
+    set weak [list [list [dict get $::drop_points $slot] $gate $next] \
+      [concat [dict get $::load_points $slot] [list $next]] \
+      [concat [dict get $::chain_points $flop] [list [spare_centre $flop] $gate]]]
+    set strong [list [list $gate [dict get $::register_points $slot]] [list $next [spare_centre $flop]]]
+    foreach points $weak {
+      set cost [expr {$cost + [half_perimeter $points] ** 3}]
+    }
+    foreach points $strong {
+      set cost [expr {$cost + 0.25 * [half_perimeter $points] ** 3}]
+    }
+  }
+  set update_points $::update_points
+  foreach group $::best_groups index {0 1} {
+    set enable [spare_centre [dict get $roles enable$index]]
+    lappend update_points $enable
+    set points [list $enable]
+    foreach slot $group {
+      lappend points [spare_centre [dict get $roles flop$slot]]
+    }
+    set cost [expr {$cost + 0.25 * [half_perimeter $points] ** 3}]
+  }
+  return [expr {$cost + [half_perimeter $update_points] ** 3}]
+}
+
+set load_points {}
+set drop_points {}
+set register_points {}
+foreach slot_data $slots slot {0 1 2 3 4 5 6 7} {
+  lassign $slot_data drop_register drop_term load
+  dict set load_points $slot [net_points $load]
+  dict set drop_points $slot [pin_point [driver $drop_term]]
+  dict set register_points $slot [spare_centre $drop_register]
+}
+set update_points [net_points $update]
+
+set roles {}
+for {set slot 0} {$slot < 8} {incr slot} {
+  dict set roles gate$slot [lindex $gate_muxes $slot]
+  dict set roles next$slot [lindex $next_muxes $slot]
+  dict set roles flop$slot [lindex $miss_flops $slot]
+}
+dict set roles enable0 [lindex $enable_buffers 0]
+dict set roles enable1 [lindex $enable_buffers 1]
+
+# Candidates within 400 um of the first choices
+set chosen [dict values $roles]
+lassign [centre [lmap inst $chosen {lindex [$inst getITerms] 0}]] middle_x middle_y
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(mux2|sedfxtp)_[0-9]+$} [$inst getName] -> kind]} {
+    continue
+  }
+  lassign [spare_centre $inst] x y
+  if {abs($x - $middle_x) + abs($y - $middle_y) > [dbu 400] || ($inst ni $chosen && ($inst in $::taken || ![spare_is_free $inst]))} {
+    continue
+  }
+  dict lappend candidates $kind $inst
+}
+set chain_points {}
+foreach inst [dict get $candidates sedfxtp] {
+  set points {}
+  set chain [[$inst findITerm Q] getNet]
+  if {$chain ne "NULL"} {
+    foreach iterm [$chain getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend points [pin_point $iterm]
+      }
+    }
+  }
+  dict set chain_points $inst $points
+}
+
+set cost [change_a_cost $roles]
+puts [format "A1: change a wire cost %.3g um3 at the first choices" [expr {$cost / [dbu 1] ** 3}]]
+set improved 1
+while {$improved} {
+  set improved 0
+  foreach role [dict keys $roles] {
+    set kind [expr {[string match flop* $role] ? "sedfxtp" : "mux2"}]
+    foreach inst [dict get $candidates $kind] {
+      set current [dict get $roles $role]
+      if {$inst eq $current} {
+        continue
+      }
+      set trial $roles
+      dict set trial $role $inst
+      foreach other [dict keys $roles] {
+        if {[dict get $roles $other] eq $inst} {
+          dict set trial $other $current
+        }
+      }
+      set trial_cost [change_a_cost $trial]
+      if {$trial_cost < 0.999 * $cost} {
+        set roles $trial
+        set cost $trial_cost
+        set improved 1
+      }
+    }
+  }
+}
+puts [format "A1: change a wire cost %.3g um3 after exchanges" [expr {$cost / [dbu 1] ** 3}]]
+
+# First choices that the exchanges let go are spares again, dont_touch as A0 left them
+foreach inst $chosen {
+  set ::taken [lsearch -all -inline -not -exact $::taken $inst]
+  if {$inst ni [dict values $roles] && ![string match *sedfxtp* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+set gate_muxes {}
+set next_muxes {}
+set miss_flops {}
+for {set slot 0} {$slot < 8} {incr slot} {
+  lappend gate_muxes [dict get $roles gate$slot]
+  lappend next_muxes [dict get $roles next$slot]
+  lappend miss_flops [dict get $roles flop$slot]
+}
+set enable_buffers [list [dict get $roles enable0] [dict get $roles enable1]]
+foreach {role inst} $roles {
+  lappend ::taken $inst
+  $inst setDoNotTouch 0
+  puts [format "A1: %-20s %-8s" [$inst getName] $role]
+}
+
+# Enable buffers: the mux passes tracker_update with its select on the cluster's low tie
+foreach enable_buffer $enable_buffers group $best_groups {
+  expect_tied_low $enable_buffer S
+  set miss_enable [new_net eco_miss_enable_[llength $cells_a]]
+  attach $enable_buffer A0 $update
+  attach $enable_buffer X $miss_enable
   foreach slot $group {
     dict set enable_of $slot $miss_enable
   }
-  lappend miss_enables $miss_enable
-  lappend cells_a $enable_mux
+  lappend cells_a $enable_buffer
 }
 
 for {set slot 0} {$slot < 8} {incr slot} {

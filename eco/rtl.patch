@@ -68,14 +68,16 @@
    (* keep *) logic tracker_update;
    (* keep *) logic [SLOTS-1:0] slot_drop;
    (* keep *) logic [SLOTS-1:0] slot_load;
-@@ -302,10 +303,25 @@
+@@ -302,10 +303,27 @@
  
    assign replace = list_valid[0] && {1'b0, list_power[0]} > limit;
  
 +  // Drop at the second miss
 +  // The miss gates the drop term ahead of its register, so the selection logic behind the
 +  // register is as in A0. A loaded slot clears its miss, so that a new path never inherits the
-+  // miss of the path it replaces.
++  // miss of the path it replaces. The miss is written only at a publication. After a reset
++  // the slots stay invalid up to the first publication, which writes 0, so a stale miss
++  // gates nothing.
 +  logic [SLOTS-1:0] drop_term;
 +  logic [SLOTS-1:0] miss;
 +
@@ -89,7 +91,7 @@
 +  end
 +
 +  always_ff @(posedge clk) begin
-+    if (tracker_update || tracker_reset) begin
++    if (tracker_update) begin
 +      miss <= drop_term & ~slot_load;
 +    end
    end

@@ -1,5 +1,5 @@
-# deliberate test bug: two free spare inverters in series carry eco_miss_enable_0 to one of
-# its miss flops, which takes change a from 28 to 30 spare cells.
+# deliberate test bug: eight free spare inverters in series carry eco_miss_next_0 to its miss
+# flop, which takes change a from 26 spare cells (diodes left out) to 34 or more.
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
@@ -15,26 +15,32 @@ foreach inst [$block getInsts] {
     lappend inverters $inst
   }
 }
-if {[llength $inverters] < 2} {
-  error "fewer than two free spare inverters"
+if {[llength $inverters] < 8} {
+  error "fewer than eight free spare inverters"
 }
-lassign $inverters first second
 
-set enable [$block findNet eco_miss_enable_0]
+set next [$block findNet eco_miss_next_0]
+if {$next eq "NULL"} {
+  error "no net eco_miss_next_0"
+}
 set flop NULL
-foreach iterm [$enable getITerms] {
-  if {[[$iterm getMTerm] getName] eq "DE"} {
+foreach iterm [$next getITerms] {
+  if {[[$iterm getMTerm] getName] eq "D"} {
     set flop [$iterm getInst]
   }
 }
-set inverted [odb::dbNet_create $block eco_miss_enable_0_n]
-set restored [odb::dbNet_create $block eco_miss_enable_0_again]
-foreach {inst input output} [list $first $enable $inverted $second $inverted $restored] {
+if {$flop eq "NULL"} {
+  error "eco_miss_next_0 reaches no D pin"
+}
+set input $next
+foreach inst [lrange $inverters 0 7] index {0 1 2 3 4 5 6 7} {
+  set output [odb::dbNet_create $block eco_miss_next_0_fault_$index]
   [$inst findITerm A] disconnect
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
+  set input $output
 }
-[$flop findITerm DE] disconnect
-[$flop findITerm DE] connect $restored
-puts "[$first getName] and [$second getName] carry eco_miss_enable_0 to [$flop getName]/DE"
+[$flop findITerm D] disconnect
+[$flop findITerm D] connect $input
+puts "eight spare inverters carry eco_miss_next_0 to [$flop getName]/D"
 write_db $::env(FAULTY)
