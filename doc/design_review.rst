@@ -15,7 +15,7 @@ been run yet, which is the case for every gate-level simulation and every
 check on the routed layout. Findings R13 to R16 came after the design work,
 on the specification as it then stood. Findings R18 to R22 came from a second
 review of the respin alone, after change a was moved ahead of the
-``slot_drop`` register (commit a98eb1a). That review also proved that gating
+``slot_drop`` register. That review also proved that gating
 the drop term ahead of the register gives the same drops as gating it behind,
 for any input sequence and any reset, with the clock gate taken as the plain
 clock.

@@ -1,6 +1,13 @@
 Run 20: A1 with the drop muxes nearest and pin vias left in place
 =================================================================
 
+.. note::
+
+   The commit that this record names (4755d28) was lost with the machine
+   that made the run, before it reached the repository. The working files
+   were recovered from that machine's checkout and committed as fd82199 to
+   6359d26. Nothing here could be compared with the lost commit.
+
 ``make a1`` with the script of commit 72f999c on a copy of run 18's final
 database, the final report and the GDS in variant ``a1``, then
 ``signoff run signoff/channel_estimator_a1.toml --record`` and ``make a1-xor``.

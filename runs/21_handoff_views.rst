@@ -1,6 +1,13 @@
 Run 21: hand-off views of runs 18 and 20
 ========================================
 
+.. note::
+
+   The commit that this record names (4916ff5) was lost with the machine
+   that made the run, before it reached the repository. The working files
+   were recovered from that machine's checkout and committed as fd82199 to
+   6359d26. Nothing here could be compared with the lost commit.
+
 ``make views`` on run 18's final layout (A0) and ``make views-a1`` on run 20's
 (A1), with the view scripts of commit 4916ff5, each with ``VIEW_RESULTS``
 pointing at the layout of that run, which was only read. Each build wrote

@@ -1,6 +1,13 @@
 Run 22: A1 routed with every other net held, on run 18's A0
 ===========================================================
 
+.. note::
+
+   The commit that this record names (ede04ce) was lost with the machine
+   that made the run, before it reached the repository. The working files
+   were recovered from that machine's checkout and committed as fd82199 to
+   6359d26. Nothing here could be compared with the lost commit.
+
 The li1 slivers of runs 17 and 20 come from vias that the ECO route moves, on
 the touched nets and on the neighbours that the detailed router rips up. This
 run tried to route the touched nets alone, with every other net held, as the

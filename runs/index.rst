@@ -231,7 +231,7 @@ means the stage did not produce the figure.
      - -
      - -
    * - `22 <22_a1_held_routing.rst>`__
-     - bbe78b0 with the A1 patch of a98eb1a
+     - bbe78b0 with the A1 patch of that time (commit lost with its machine)
      - A1 routing trial on run 18's layout with every other net held; not routed clean, no GDS
      - -
      - -
@@ -241,7 +241,7 @@ means the stage did not produce the figure.
      - -
      - -
    * - `23 <23_a0_one_commit.rst>`__
-     - bbe78b0, 10 lanes, flow 1c822f6 from an empty build folder
+     - bbe78b0, 10 lanes, flow 1c822f6 (lost with its machine; files in fd82199) from an empty build folder
      - GDS; whole sign-off, SIGNOFF PASS (30 checks)
      - +0.310
      - 0
@@ -251,7 +251,7 @@ means the stage did not produce the figure.
      - 63,343
      - 933,408
    * - `24 <24_a1_on_run23.rst>`__
-     - bbe78b0 with the A1 patch of c914f78
+     - bbe78b0 with the A1 patch of c914f78 (lost with its machine; files in 26a5a4f)
      - A1 GDS on run 23's layout; whole A1 sign-off, SIGNOFF FAIL (slack on a stale pending row; antenna 1 net, electrical 20 slew pins and frozen li1 open); A1 check passes but for the XOR (26 li1 slivers)
      - +0.310
      - 0
