@@ -18,7 +18,8 @@ review of the respin alone, after change a was moved ahead of the
 ``slot_drop`` register. That review also proved that gating
 the drop term ahead of the register gives the same drops as gating it behind,
 for any input sequence and any reset, with the clock gate taken as the plain
-clock.
+clock. Finding R23 came from a third review, of the miss flop written at
+publications only.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +247,8 @@ clock.
        tie outputs used as constants, would break the limit.
      - low
      - Every spare cell whose pins change counts, diodes and ties included.
-       Change a's enable muxes take the reset on A1 in place of a constant 1,
-       and antennas are repaired with layer jumpers first.
+       Change a's enable muxes have A1 and S on their cluster's low tie
+       (finding R23), and antennas are repaired with layer jumpers first.
      - the size line of the project's A1 check (``make check-a1``), which
        counts 29 and 10 cells on run 24, diodes included
    * - R21
@@ -267,3 +268,22 @@ clock.
      - The text says so. The merged flop carries the same value, so the
        respin may take either.
      - ``make check-kept``
+   * - R23
+     - The miss flop is now written at ``tracker_update`` alone, so after a
+       reset it holds its old value, or X after power-up, up to the first
+       publication. The specification and the integration notes still asked
+       for three reset cycles for A1's miss flops, and the Respin section
+       said that a reset never writes the miss, which a reset in the
+       ``tracker_update`` cycle does.
+     - low
+     - ``rst_n`` needs one cycle in both revisions, and the Respin section
+       says that a reset alone does not write the miss. The stale miss shows
+       in no output, because the slots stay invalid up to the first
+       publication, which writes 0. It shows only in a scan unload before
+       that publication.
+     - ``make prove-miss-reset``: a miter of the tracker against one whose
+       miss is also written in reset, from one arbitrary shared state with
+       free inputs, proves equal outputs by k-induction, reaches its four
+       covers, and fails at step 3 when the miss is never written. The
+       four-state reset check passes on a patched copy of the RTL, and the
+       A1 bench passes (15 of 15).

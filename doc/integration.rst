@@ -345,8 +345,8 @@ Reset at the boundary
 ---------------------
 
 ``rst_n`` is synchronous to ``clk_core``, active low and must reach the pin
-within 7.3 ns of the clock. It must stay low for at least three cycles, which
-A1 needs for its miss flops (one cycle is enough for A0). With ``rst_n``
+within 7.3 ns of the clock. It must stay low for at least one cycle, in
+both revisions. With ``rst_n``
 first low in cycle *c* and first high again in cycle *d*, the block is in
 reset from cycle *c* + 3 to cycle *d* + 2 (the specification, section Reset).
 
@@ -444,7 +444,7 @@ Status word 1, bit 31   reads 0                         late pilot flag, set whe
                                                         reports it
 Slot drop               at the first publication below  at the second consecutive
                         the threshold                   publication below it
-``rst_n`` low           one cycle suffices              three cycles needed
+``rst_n`` low           one cycle suffices              one cycle suffices 
 Spare cells in use      none                            37 (28 for the drop, 9 for
                                                         the flag)
 Sign-off                passes                          fails: setup -0.747 ns at ss

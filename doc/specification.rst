@@ -859,8 +859,7 @@ The block is in reset from cycle *c* + 3 to cycle *d* + 2. The gated outputs
 follow ``reset_q`` combinationally, so no transfer completes in the first
 reset cycle either. The interface specification, section Reset at each
 interface, gives what each port does in these cycles. ``rst_n`` must stay low
-for at least three cycles. One cycle is enough for A0, and the miss flops of
-the B stepping need three (section `Respin`_).
+for at least one cycle, in A0 and in A1.
 
 Reset returns the slots to invalid, the gain table to zero, the registers to
 their defaults and the counters to zero, and clears ``primed``. It does not
@@ -1225,10 +1224,12 @@ set. That is harmless, because an invalid slot has its drop term at 0, so
 ``slot_drop`` is 0 and the next publication clears ``miss``. ``miss_next``
 therefore needs no ``~miss[i]`` term, and one mux per slot still forms it.
 
-Reset does not write the miss. The slots are invalid from the first reset
-cycle on, and ``slot_valid`` changes only at ``tracker_update``, so the drop
-term is 0 up to the first publication after the reset, and so is
-``slot_drop``, whatever the miss holds. That publication writes
+A reset alone does not write the miss. ``slot_valid`` is cleared at the
+first edge with ``tracker_reset`` high and changes otherwise only at
+``tracker_update``, so the drop term is 0 from the next cycle up to the first
+publication after the reset, and so is ``slot_drop``, whatever the miss
+holds. The one ``slot_drop`` taken in between reads a miss that the reset has
+not touched. That publication writes
 ``drop_term & ~slot_load`` with the drop term still 0, so every miss is 0 from
 then on. The miss flop's DE therefore takes ``tracker_update`` alone. Run 24
 wrote the miss in reset as well, and its two enable muxes took the reset from

@@ -92,3 +92,9 @@ check-a1:
 
 check-a1-faults:
 	scripts/check_a1_faults $(A1_BASE_ODB) $(A1_ODB) $(A1_BASE_GDS) $(A1_FAULTS)
+
+# A1's miss is written at publications only: a miter of the tracker against one whose miss
+# is written in reset as well proves equal outputs, and must fail for a miss never written
+.PHONY: prove-miss-reset
+prove-miss-reset:
+	scripts/prove_miss_reset
