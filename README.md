@@ -74,10 +74,9 @@ The mutant check passes its bars with three survivors (14, 93 and 95). The
 testbench README argues that none of them can change an output, but the
 check's own proof stops undecided, so they stay listed as weaknesses of the
 bench. The case `reset_burst` resets the block during a primed burst of
-correlation results, and runs in the A1 list as well. The test command
-(`make ci`, commit da40fe6) took 6.7 minutes through `.ci/run` in a fresh
-worktree with an empty build folder and an empty HOME (18.5 minutes at commit
-692eb29, beside two flow runs).
+correlation results, and runs in the A1 list as well. The test command (`make ci`) took 12.3 minutes through `.ci/run` at commit
+7a0c079, in a fresh worktree with an empty build folder and an empty HOME,
+beside the A0 build of run 25.
 
 RTL freeze: the RTL is frozen at commit bbe78b0. The changes since the earlier
 freeze (commit 1715c45) come from review findings R14 and R16. A later RTL
@@ -196,7 +195,7 @@ registered.
 
 The project needs the `signoff` command, which makes the sign-off checks (only
 `SIGNOFF PASS` is signed off), OpenROAD and OpenROAD-flow-scripts
-(`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog, KLayout,
+(`$FLOW_HOME`), Yosys with `read_slang`, SymbiYosys with Yices, Verilator 5, Icarus Verilog, KLayout,
 Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 (`sky130_fd_sc_hd`, `sky130_sram_macros`).
 
@@ -213,6 +212,7 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make a1-xor` | the XOR of the A0 and A1 GDS on every layer below mcon (`scripts/gds_xor.py`) |
 | `make check-a1` | the respin targets that the sign-off does not measure (`scripts/check_a1.tcl` and the XOR): only spares rewired, each change under 30 spare cells, used spare flops on their A0 clock leaves and scan chains, nothing changed below mcon |
 | `make check-a1-faults` | the planted faults of the A1 check, each of which must fail its own line |
+| `make prove-miss-reset` | the proof that A1's miss, written at publications only, leaves every output of the delay tracker as a miss also written in reset would (SymbiYosys, k-induction), and that the miter catches a miss never written |
 | `make check-kept`, `check-li1`, `check-reset-x`, `check-scan`, `check-spares`, `clock-report`, `check` | the project's own checks one by one |
 | `make pictures` | the layout picture of A0 by unit and the picture of A1's changes, in `build/flow/pictures/` |
 | `make cell-counts` | synthesized cells by unit and final cells by kind |
