@@ -114,12 +114,30 @@ proc attach {inst pin net} {
 # cluster's tie.
 set ::taken {}
 
+# Some clock leaves clock spare flops alone. A spare flop is taken only from a leaf that also
+# clocks A0 registers, so that the change's flops sit where the tree balanced real sinks.
+proc on_register_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [[$other getMaster] isSequential] &&
+        ![string match spare_* [$other getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc spare_is_free {inst} {
   set master [[$inst getMaster] getName]
   if {[string match *sedfxtp* $master] || [string match *diode* $master]} {
     set pin [expr {[string match *diode* $master] ? "DIODE" : "D"}]
     set net [[$inst findITerm $pin] getNet]
-    return [expr {$net ne "NULL" && [string match spare_tie_low_* [$net getName]]}]
+    set tied [expr {$net ne "NULL" && [string match spare_tie_low_* [$net getName]]}]
+    return [expr {$tied && ([string match *diode* $master] || [on_register_leaf $inst])}]
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
