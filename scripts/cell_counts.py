@@ -22,6 +22,7 @@ FLOW_KINDS = [
     ("port buffers", r"^(input|output)\d+$"),
     ("SRAM pin, scan enable and scan port buffers", r"^(sram_pin_buffer_|scan_enable_buffer|scan_in_buffer|scan_out_buffer)"),
     ("tie cells at SRAM pins", r"^u_\w+\.u_macro_\d+(_\d+)?$"),
+    ("antenna buffers", r"^antenna_buffer_\d+$"),
 ]
 
 
@@ -95,7 +96,7 @@ def final_table(units, path):
                     unknown.append(name)
     order = ["logic from synthesis", "registers (scan flops)", "clock gates", "clock tree", "repair buffers",
              "port buffers", "SRAM pin, scan enable and scan port buffers", "tie cells at SRAM pins",
-             "antenna diodes", "taps", "spares"]
+             "antenna diodes", "antenna buffers", "taps", "spares"]
     rows = [[kind, "{:,}".format(kinds[kind])] for kind in order]
     rows.append(["total", "{:,}".format(sum(kinds[kind] for kind in order))])
     rows += [[kind, "{:,}".format(kinds[kind])] for kind in ("SRAM macros", "fill and decap (not counted)")]
