@@ -9,12 +9,12 @@ to met4, and on met5 it has only its supply straps, which are its power pins.
 The specification, section Floorplan, derives the outline and places the
 macros.
 
-Both revisions are handed over. A0 is signed off by run 18. A1 is the
-metal-only respin of run 20, which ``eco/a1.tcl`` makes from A0's routed
+Both revisions are handed over. A0 is signed off by run 25. A1 is the
+metal-only respin of run 26, which ``eco/a1.tcl`` makes from A0's routed
 database, and it is not signed off (see `A0 and A1`_). ``make views`` builds
 A0's views and ``make views-a1`` builds A1's, and the README lists them.
-Each figure below names the run that produced it, run 18 for A0 and run 20
-for A1, and the last section gives what differs between the two.
+Each figure below names the run that produced it, mostly run 25 for A0 and
+run 26 for A1, and the last section gives what differs between the two.
 
 
 West edge
@@ -28,7 +28,7 @@ Neighbouring pins are 8.16 um apart (12 met3 tracks) and the groups 40.8 um,
 except where the pin script rounded a pin onto the next track. Slot 52 and
 slots 54 to 124 therefore sit 0.68 um higher than the even pitch would put
 them. The tables give the centre of each pin as it stands in the abstract
-LEF, which is the same for runs 18 and 20. The FFT and equalizer block places
+LEF, which is the same for runs 18, 20, 25 and 26. The FFT and equalizer block places
 its east-edge pins at the same heights, so that each net crosses the boundary
 straight.
 
@@ -325,19 +325,22 @@ top:
 
 A model contains no path from register to register. It is only as good as
 the block's own sign-off, which A1 does not pass. The main figures of A0's
-models (run 18) are below. Clock-to-output is read from the tables at a
-10 fF load. A1's models (run 20) differ from these by at most 0.01 ns.
+models (run 25) are below, as ``scripts/liberty_figures.py`` reads them.
+Clock insertion is the rising arc of the clock tree paths, setup and hold are
+the larger of the rise and fall constraints, and clock-to-output is
+interpolated in the tables at a 10 fF load. A1's models (run 26) differ from
+these by at most 0.01 ns.
 
 ============  ================  ==============  ============  ===============
 Corner        Clock insertion   Largest setup   Largest hold  Clock to output
               min, max (ns)     (ns)            (ns)          at 10 fF (ns)
 ============  ================  ==============  ============  ===============
-ss_100C_1v60  4.62, 5.44        1.79 (scan_en)  3.42          6.28 to 10.91
-tt_025C_1v80  2.58, 3.05        0.98 (scan_en)  2.01          3.48 to 5.91
-ff_n40C_1v95  1.72, 2.04        0.51 (scan_en)  1.35          2.29 to 3.89
+ss_100C_1v60  4.66, 5.46        1.34 (scan_en)  3.48          6.24 to 10.94
+tt_025C_1v80  2.60, 3.07        0.79 (scan_en)  2.06          3.47 to 5.92
+ff_n40C_1v95  1.74, 2.05        0.40 (scan_en)  1.40          2.29 to 3.89
 ============  ================  ==============  ============  ===============
 
-The largest hold figure is that of ``response_out_ready`` at every corner,
+The largest hold figure is that of ``sample_in_data[13]`` at every corner,
 and the slowest output is ``scan_out[7]``.
 
 
@@ -382,10 +385,11 @@ Scan at the boundary
 --------------------
 
 The block has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``. In
-the final netlist of run 18, chains 0 to 2 hold 1,667 flops each and chains 3
-to 7 hold 1,666 each, 13,331 in all. The scan shift simulation of run 18
-shifted a pattern through every chain with these lengths, and A1 (run 20)
-has the same chains, because its spare flops were on them from the start.
+the final netlist of run 25, chains 0 to 2 hold 1,665 flops each and chains 3
+to 7 hold 1,664 each, 13,315 in all. The scan shift simulation of run 25
+shifted a pattern through every chain with these lengths, and A1 (run 26)
+has the same chains, because its spare flops were on them from the start
+(the scan line of the A1 check).
 ``scan_en`` is high for shift at 25 MHz and holds every clock gate open.
 Capture runs at the functional period with ``scan_en`` low. The SRAMs are not
 on the chains, and their contents are undefined after a scan test.

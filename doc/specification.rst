@@ -1087,10 +1087,10 @@ Layout by unit
 
 .. figure:: layout.png
 
-   Final layout of A0 (run 23) by unit, drawn by ``scripts/layout_picture.py``
+   Final layout of A0 (run 25) by unit, drawn by ``scripts/layout_picture.py``
    with ``make pictures``
 
-The picture shows the final layout of run 23 with routing, supplies and fill
+The picture shows the final layout of run 25 with routing, supplies and fill
 hidden. Each standard cell has the colour of its unit, found as in the
 section `Size`_. The gain solver fills most of the middle band. The response
 generator and the packet decoder sit in its north-west corner near their
@@ -1367,20 +1367,20 @@ A1 as built
 
 .. figure:: a1_changes.png
 
-   A1 (run 24) against A0 (run 23), drawn by ``scripts/layout_picture.py``
+   A1 (run 26) against A0 (run 25), drawn by ``scripts/layout_picture.py``
    with ``make pictures``
 
 ``make pictures`` compares the connectivity of A1's final database with A0's
-and draws every net whose pins differ on A0's placement. In run 24 there are
-89 such nets, among them the spares' tie nets, which only lose the pins that
-were taken. The new connections use 39 spares, 29 for change a (18 muxes, 8
-flops and 3 diodes) and 10 for change b, and no tie cell. Change a's cells lie
-in the clusters around the slot table, within about 140 um of the registers
-that they connect to, and change b's beside the decoder's status registers.
+and draws every net whose pins differ on A0's placement. In run 26 there are
+87 such nets, among them the spares' tie nets, which only lose the pins that
+were taken. The new connections use 36 spares, 26 for change a (18 muxes and
+8 flops) and 10 for change b, and no tie cell or diode. Change a's cells lie
+in the clusters around the slot table, between x = 831 and 1,080 um and
+y = 1,333 and 1,583 um, and change b's beside the decoder's status registers.
 The close view tags each cluster with its index, and the list beside it names
-each spare with the units it reaches through buffers. The enable muxes and
-the clearing gates reach ``u_sample_input``, because ``tracker_reset`` is
-driven by that unit's reset register.
+each spare with the units it reaches through buffers. Change b's clearing
+gates reach ``u_sample_input``, because ``tracker_reset`` is driven by that
+unit's reset register.
 
 Tests of the respin
 ~~~~~~~~~~~~~~~~~~~
@@ -1437,9 +1437,9 @@ Used spares form one group when one drives a functional input of the
 other. A group belongs to change a if the A0 nets that its outputs take over,
 or that the A0 inputs it now drives were on, name ``u_delay_tracker`` and not
 ``u_packet_decoder``, and to change b the other way round. A named A0
-register whose input a group now drives gives its unit too. On run 24 the 29
-cells of change a form two groups, one for each enable mux, which enter at
-the D pins of the ``slot_drop`` registers. The ten cells of change b form one
+register whose input a group now drives gives its unit too. On run 26 the 26
+cells of change a form two groups of 13, one for each enable buffer, which
+enter at the D pins of the ``slot_drop`` registers. The ten cells of change b form one
 group, which takes over ``sticky_status_bit``. A tie whose
 HI output a change takes is not counted, because it stood in A0 as its
 cluster's constant. The target that no instance is added, moved or resized

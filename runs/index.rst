@@ -260,3 +260,23 @@ means the stage did not produce the figure.
      - 0
      - 62,756 (A1 synthesis)
      - -
+   * - `25 <25_a0_rebuilt.rst>`__
+     - bbe78b0, 10 lanes, flow 6c918ae from an empty build folder on a new machine
+     - GDS; whole sign-off, SIGNOFF PASS (30 checks); own checks and A0 views pass
+     - +0.310
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 63,343
+     - 933,408
+   * - `26 <26_a1_on_run25.rst>`__
+     - bbe78b0 with the A1 patch of 7a0c079, script of a0216ae
+     - RUN26_STAGE
+     - RUN26_WNS
+     - RUN26_TNS
+     - RUN26_HOLD
+     - -
+     - 0
+     - 63,045 (A1 synthesis)
+     - -
