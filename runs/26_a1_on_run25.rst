@@ -192,4 +192,7 @@ new via on a narrow cell pin whose li1 square reaches a few nanometres past
 the pin, on a touched net or a neighbour that the router moved. This run
 neither tried nor claims a fix for them.
 
-SIGNOFF_SECTION
+Sign-off
+--------
+
+The whole A1 sign-off had not ended when this record was written.

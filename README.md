@@ -37,7 +37,8 @@ the wire length of the nets that A0's weak cells drive. It takes 26 spares
 antenna net and no slew pin over the limit, where run 24 had 1 and 20. The
 project's A1 check passes its lines for spares, attribution, size, clock
 leaves and scan chains, and its planted faults each fail their line.
-A1_VERDICT_PARAGRAPH
+A1's whole sign-off on this layout had not ended when this was written, and
+gives no verdict here yet.
 
 What is open stands in `signoff/pending` with its figure and cause:
 
@@ -97,7 +98,7 @@ sign-off's bench check. The respin row comes from run 26.
 | spares | 2 to 4% of cell area, kit in every 100 um square | 2.69% (386 clusters with a diode each), kit in 270 of 270 squares, every spare oriented as its row | spare check, run 25 |
 | SRAM clock pins | within 0.5 ns of the register mean | within +0.339 ns at ss (PI), on the final extraction | clock report, run 25 |
 | DRC and LVS | clean | no DRC marker, LVS clean (SRAMs as black boxes; density not checked) | run 25, drc and lvs |
-| respin | each change under 30 spares, layers through li1 unchanged, A1 signed off at the same targets | 26 and 10 spares, no diode; A1_RESPIN_CELL | run 26 |
+| respin | each change under 30 spares, layers through li1 unchanged, A1 signed off at the same targets | 26 and 10 spares, no diode; no antenna net or slew pin over; 17 li1 slivers differ; A1 sign-off not ended | run 26 |
 
 ## Hand-off
 
@@ -131,7 +132,12 @@ ff) and the via resistances of the PDK's nominal tech LEF. These are the
 rules and values that sign-off extracts with. The platform's single
 `rcx_patterns.rules` only feeds the flow's own `6_final.spef`.
 
-VIEWS_PARAGRAPH
+The views of run 25 and of run 26 took 12 and 13 minutes to build and read
+back, one OpenROAD session at a time. Timed with the views' own netlist, SDC
+and SPEF, both give their sign-off figures: setup +0.310 ns in `func` and
++15.258 ns in `shift` at ss, and hold +0.103 ns (A0) and +0.104 ns (A1) at ff
+in both modes. A1's abstract LEF is identical to A0's, and its timing models
+differ from A0's by at most 0.01 ns.
 
 ### Estimates from the SRAM model
 
