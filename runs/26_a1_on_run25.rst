@@ -185,12 +185,40 @@ layout (10 minutes). Each failed its own line, which passes on A1 itself:
    PASS a1_li1_shape: FAIL 67/20: 11304247 and 11304248 shapes, 1 differ, gds_xor: FAIL, 1 of 32 layers below mcon differ
    check_a1_faults: PASS
 
-The li1 XOR finds 17 slivers, all on layer 67/20 within (675.6, 1,434.2) to
-(1,037.8, 1,723.4) um, the area of the two changes. Their cause and the
-attempts on them are those of the pending row ``respin_li1_xor``: each is a
-new via on a narrow cell pin whose li1 square reaches a few nanometres past
-the pin, on a touched net or a neighbour that the router moved. This run
-neither tried nor claims a fix for them.
+The li1 XOR finds 17 slivers on layer 67/20, within (675.6, 1,434.2) to
+(1,037.8, 1,723.4) um, the area of the two changes. Each is 0.17 um long, the
+side of an mcon's li1 square, and 5 to 55 nm wide. A script outside the
+repository listed them from the XOR and found the cell pin under each in A1's
+database:
+
+.. list-table:: li1 slivers of run 26
+   :header-rows: 1
+
+   * - Pin
+     - Slivers
+     - Width
+   * - D of the eight miss flops (``sedfxtp_1``, on ``eco_miss_next``)
+     - 9
+     - 10 nm
+   * - D of ``spare_sedfxtp_286`` and ``spare_sedfxtp_302``, still on their ties
+     - 2
+     - 10 nm
+   * - D of ``slot_drop[2]``, ``[3]`` and ``[6]`` (``sdfxtp_1``, on ``eco_gated_drop``)
+     - 3
+     - 55 nm
+   * - SCD of ``request_waiting_q`` (``sdfxtp_1``, on ``status_read``)
+     - 2
+     - 5 nm
+   * - Y of ``spare_nand2_307``
+     - 1
+     - 5 nm
+
+Most of them are therefore on the D pin of a scan flop, where the router's
+new via on a touched net (or on a tie net that lost pins and was routed
+again) stands 10 nm off A0's and its li1 square passes the pin's edge. A
+next attempt can start there: land the via of a touched pin where A0 had it,
+or give A0's spare flops a D-pin via that the change can keep. This run
+tried neither.
 
 Sign-off
 --------
