@@ -98,3 +98,12 @@ check-a1-faults:
 .PHONY: prove-miss-reset
 prove-miss-reset:
 	scripts/prove_miss_reset
+
+# Each li1 shape that differs between A0 and A1, with the cell pin under it
+.PHONY: a1-slivers
+a1-slivers: $(RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(CHECK_REPORTS)
+	set -o pipefail; klayout -b -r scripts/li1_slivers.py -rd first=$(RESULTS)/6_final.gds \
+	  -rd second=$(ECO_RESULTS)/6_final.gds | tee $(CHECK_REPORTS)/a1_slivers.txt
+	DATABASE=$(ECO_RESULTS)/6_final.odb SLIVERS=$(CHECK_REPORTS)/a1_slivers.txt $(OPENROAD) scripts/sliver_pins.tcl \
+	  | tee $(CHECK_REPORTS)/a1_sliver_pins.txt

@@ -187,9 +187,9 @@ layout (10 minutes). Each failed its own line, which passes on A1 itself:
 
 The li1 XOR finds 17 slivers on layer 67/20, within (675.6, 1,434.2) to
 (1,037.8, 1,723.4) um, the area of the two changes. Each is 0.17 um long, the
-side of an mcon's li1 square, and 5 to 55 nm wide. A script outside the
-repository listed them from the XOR and found the cell pin under each in A1's
-database:
+side of an mcon's li1 square, and 5 to 55 nm wide. ``make a1-slivers``
+(``scripts/li1_slivers.py`` and ``scripts/sliver_pins.tcl``, 1.4 minutes)
+lists them and finds the cell pin under each in A1's database:
 
 .. list-table:: li1 slivers of run 26
    :header-rows: 1

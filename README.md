@@ -199,6 +199,7 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make a1-xor` | the XOR of the A0 and A1 GDS on every layer below mcon (`scripts/gds_xor.py`) |
 | `make check-a1` | the respin targets that the sign-off does not measure (`scripts/check_a1.tcl` and the XOR): only spares rewired, each change under 30 spare cells, used spare flops on their A0 clock leaves and scan chains, nothing changed below mcon |
 | `make check-a1-faults` | the planted faults of the A1 check, each of which must fail its own line |
+| `make a1-slivers` | each li1 shape that differs between A0 and A1, with the cell pin under it |
 | `make prove-miss-reset` | the proof that A1's miss, written at publications only, leaves every output of the delay tracker as a miss also written in reset would (SymbiYosys, k-induction), and that the miter catches a miss never written |
 | `make check-kept`, `check-li1`, `check-reset-x`, `check-scan`, `check-spares`, `clock-report`, `check` | the project's own checks one by one |
 | `make pictures` | the layout picture of A0 by unit and the picture of A1's changes, in `build/flow/pictures/` |
