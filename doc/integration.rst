@@ -243,27 +243,25 @@ The IR drops of the two levels add, so the specification's limit of 3% per
 rail is shared between the chip grid and the block. Sign-off analyses the
 block alone, fed on its straps, with the logic at the activity of the
 sustained workload. Each SRAM is taken at the specification's 4 mW on top of
-the power of its typical Liberty view, which comes to 5.43 mW for each
-1 kbyte macro and 6.11 mW for the header window in run 18.
+the power of its typical Liberty view, which came to 5.43 mW for each
+1 kbyte macro and 6.11 mW for the header window in run 18. The block draws
+85.7 mW on the workload in run 25, 49.6 mW of it in the SRAMs.
 
 The worst drops are:
 
 =====  ==========================  ==========================
-Rail   Worst drop, A0 (run 18)     Worst drop, A1 (run 20)
+Rail   Worst drop, A0 (run 25)     Worst drop, A1 (run 26)
 =====  ==========================  ==========================
-VDD    2.20 mV, 0.12% of 1.80 V    2.20 mV, 0.12%
-VSS    2.11 mV, 0.12%              2.11 mV, 0.12%
+VDD    2.21 mV, 0.12% of 1.80 V    not ended
+VSS    2.02 mV, 0.11%              not ended
 =====  ==========================  ==========================
 
 The block's share is therefore 0.12% of the 3% on each rail, and the chip
 grid may drop up to 2.88% from the pads to the strap ends. Two caveats apply.
 The block's own sign-off holds it to the full 3%, so a later revision could
 take a larger share and still pass, and the chip must take the figure from
-each revision's run record. Also, the analysis fed each strap at its west end
-and at x = 1,605.12 to 1,607.70 um, which is 27.6 um short of its east end,
-because the list of feed points in the sign-off configuration was written
-from an earlier, narrower core. We have not analysed the block with the feeds
-at the east ends.
+each revision's run record. The analysis feeds each strap at both of its
+ends, x = 10.92 and 1,634.50 um, as the chip grid must.
 
 
 Timing at the boundary
@@ -438,24 +436,22 @@ specification, section Respin). Its ports, pin positions and abstract LEF
 are those of A0, and the two LEF views are identical. What differs:
 
 ======================  ==============================  ==============================
-Item                    A0 (run 18)                     A1 (run 20)
+Item                    A0 (run 25)                     A1 (run 26)
 ======================  ==============================  ==============================
 Status word 1, bit 31   reads 0                         late pilot flag, set when the
                                                         first word of a pilot frame is
-                                                        taken while a solve runs, and
-                                                        cleared by the next status
-                                                        read, whose reply normally
-                                                        reports it
+                                                        taken while the frame before
+                                                        is still held for its solve,
+                                                        and cleared when a status
+                                                        reply takes its snapshot,
+                                                        which reports it
 Slot drop               at the first publication below  at the second consecutive
                         the threshold                   publication below it
-``rst_n`` low           one cycle suffices              one cycle suffices 
-Spare cells in use      none                            37 (28 for the drop, 9 for
-                                                        the flag)
-Sign-off                passes                          fails: setup -0.747 ns at ss
-                                                        inside the delay tracker, 57
-                                                        pins over the slew limit, 6
-                                                        nets over the antenna ratio
-GDS                     A0                              metal layers changed, and 29
+``rst_n`` low           one cycle suffices              one cycle suffices
+Spare cells in use      none                            36 (26 for the drop, 10 for
+                                                        the flag), no diode
+Sign-off                passes                          not ended when this was written
+GDS                     A0                              metal layers changed, and 17
                                                         li1 slivers differ from A0
 Netlists, SPEF, SDC     A0                              own, with the same instance
                                                         names and scan chains
@@ -463,7 +459,6 @@ Liberty                 as above                        within 0.01 ns of A0
 ======================  ==============================  ==============================
 
 The slot drop shows at the ports only through the delays and ``slot_valid``
-in status words 1 to 3 and through the responses. Because the models hold no
-internal path, A1's Liberty views look as good as A0's, while A1 itself
-misses setup at ss by 0.747 ns. The run record of run 20 and the open items
-in ``signoff/pending`` give the details.
+in status words 1 to 3 and through the responses. The models hold no
+internal path, so they say nothing about A1's own closure. The run record of
+run 26 and the open items in ``signoff/pending`` give the details.
