@@ -450,7 +450,7 @@ Slot drop               at the first publication below  at the second consecutiv
 ``rst_n`` low           one cycle suffices              one cycle suffices
 Spare cells in use      none                            36 (26 for the drop, 10 for
                                                         the flag), no diode
-Sign-off                passes                          not ended when this was written
+Sign-off                passes                          not ended at this writing
 GDS                     A0                              metal layers changed, and 17
                                                         li1 slivers differ from A0
 Netlists, SPEF, SDC     A0                              own, with the same instance

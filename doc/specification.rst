@@ -1418,6 +1418,25 @@ whose expected outputs follow the A0 rules.
                                    the previous snapshot.
    ==============================  ==============================================
 
+The last three run in ``late_pilot_flag``. The patched RTL with the set term on
+``solve_busy`` fails its fourth and fifth replies, and with the clear on
+``status_read`` it fails the fourth.
+
+Checking the layout
+~~~~~~~~~~~~~~~~~~~
+
+``make check-a1`` holds A1's final layout to the respin targets that the
+sign-off command does not measure, with A0's final layout beside it. It runs
+in ``make signoff`` after A1's sign-off and fails if any line fails. A pin
+counts as changed when its net has another name or another driver than in
+A0. A pin on a renamed or new net has changed, and so has a pin whose net
+keeps its name but gets a new driver. A spare is an A0 instance named
+``spare_KIND_INDEX`` with the same master in both layouts, and it is used
+when a pin other than ``SCD`` and ``SCE`` changed.
+
+.. table:: Lines of the A1 check
+
+   ===============  ============================================================
    Line             Passes when
    ===============  ============================================================
    ``spares``       every cell with a changed pin is a spare or an A0 cell whose
@@ -1469,26 +1488,6 @@ side, so the fault shows even while A1's own XOR finds differences.
    ``a1_flop_off_chain``      a miss flop takes its scan data from its tie        ``scan``
    ``a1_li1_shape``           one li1 square added to A0's GDS                    ``gds_xor``
    =========================  ==================================================  ===============
-=======
-All three run in ``late_pilot_flag``. The patched RTL with the set term on
-``solve_busy`` fails its fourth and fifth replies, and with the clear on
-``status_read`` it fails the fourth.
-
-Checking the layout
-~~~~~~~~~~~~~~~~~~~
-
-``make check-a1`` holds A1's final layout to the respin targets that the
-sign-off command does not measure, with A0's final layout beside it. It runs
-in ``make signoff`` after A1's sign-off and fails if any line fails. A pin
-counts as changed when its net has another name or another driver than in
-A0. A pin on a renamed or new net has changed, and so has a pin whose net
-keeps its name but gets a new driver. A spare is an A0 instance named
-``spare_KIND_INDEX`` with the same master in both layouts, and it is used
-when a pin other than ``SCD`` and ``SCE`` changed.
-
-.. table:: Lines of the A1 check
-
-   ===============  =====================================================
 
 Verification figures
 --------------------
