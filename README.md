@@ -42,10 +42,12 @@ gives no verdict here yet.
 
 What is open stands in `signoff/pending` with its figure and cause:
 
-- A1's XOR through li1: 17 slivers, each a few nanometres wide, where the ECO
-  route's vias reach past narrow pins (26 in run 24, 29 in run 20). Three
-  different attempts missed this target (runs 19, 20 to 26, and 22), and the
-  next one needs A0 to give each spare input a tie stub of its own;
+- A1's XOR through li1: 17 slivers, 5 to 55 nm wide, where a new via on a
+  touched pin stands a few nanometres off A0's and its li1 square passes the
+  pin's edge, 11 of them on the D pins of spare scan flops (`make a1-slivers`;
+  26 in run 24, 29 in run 20). Three different attempts missed this target
+  (runs 19, 20 to 26, and 22). The next one can land each touched pin's via
+  where A0 had it, or give A0's spare flops a D-pin via that a change keeps;
 - A1's frozen check on li1, open for those slivers and, beyond them, because
   the sign-off command counts every mcon via on a cell pin as a change on
   li1 even where the merged li1 mask is A0's. The GDS XOR in `make check-a1`
