@@ -151,9 +151,45 @@ The enable buffers are ``spare_mux2_160`` (1,053.9, 1,457.9), which drives
      - (729.6, 1,632.0)
      - ``eco_words_0_3_bit_31_n``, into the reply's bit-31 gate ``_091191_``
 
-The 87 nets that the change rewired are listed in
-``build/flow/pictures/a1_changed_nets.txt`` and drawn in
-``doc/a1_changes.png``.
+The change rewired 87 nets, which ``make pictures`` lists in
+``build/flow/pictures/a1_changed_nets.txt`` and draws in
+``doc/a1_changes.png``:
+
+.. list-table:: Nets whose pins A1 changed
+   :header-rows: 1
+
+   * - Nets
+     - Count
+     - What changed
+   * - ``eco_*``
+     - 26
+     - new: gated drop, miss next state and miss enable of change a, and the
+       flag, its set, clear and enable, the held bank, the snapshot load and
+       bit 31 of words 0 to 3 of change b
+   * - ``spare_sedfxtp_*_Q``
+     - 9
+     - the used spare flops' outputs, which keep their scan successor
+   * - ``spare_tie_low_*``
+     - 22
+     - the ties of the clusters whose spares were taken, which lose those pins
+   * - drop terms ``_019289_`` to ``_019296_``
+     - 8
+     - leave the ``slot_drop`` D pins for the gate and next-state muxes
+   * - ``u_delay_tracker.slot_load[0]`` to ``[7]``, ``tracker_update``
+     - 9
+     - gain a next-state mux or an enable buffer
+   * - ``u_packet_decoder.bank_held_q[0]``, ``[1]``, ``fill_bank_q``,
+       ``pilot_start``, ``sticky_status_bit``
+     - 5
+     - read by change b's cells, and the flag's net taken over from A0's tie
+       buffer
+   * - ``u_response_generator.copy_word_q[0]`` to ``[2]``
+     - 3
+     - select bit 31 of the reply
+   * - ``_034888_``, ``_043390_``, ``_043511_``, ``net16187``, ``net16188``
+     - 5
+     - the snapshot hold term, the reply gate's inputs and two copies of
+       ``tracker_reset`` for the clearing gates
 
 Own A1 check
 ------------
