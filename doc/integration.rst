@@ -252,8 +252,8 @@ The worst drops are:
 =====  ==========================  ==========================
 Rail   Worst drop, A0 (run 25)     Worst drop, A1 (run 26)
 =====  ==========================  ==========================
-VDD    2.21 mV, 0.12% of 1.80 V    not ended
-VSS    2.02 mV, 0.11%              not ended
+VDD    2.21 mV, 0.12% of 1.80 V    2.21 mV, 0.12%
+VSS    2.02 mV, 0.11%              2.02 mV, 0.11%
 =====  ==========================  ==========================
 
 The block's share is therefore 0.12% of the 3% on each rail, and the chip
@@ -322,7 +322,7 @@ top:
   Without the driver the hold figure of the same pin rose by 0.047 ns.
 
 A model contains no path from register to register. It is only as good as
-the block's own sign-off, which A1 does not pass. The main figures of A0's
+the block's own sign-off, which A1 passes but for li1. The main figures of A0's
 models (run 25) are below, as ``scripts/liberty_figures.py`` reads them.
 Clock insertion is the rising arc of the clock tree paths, setup and hold are
 the larger of the rise and fall constraints, and clock-to-output is
@@ -450,7 +450,7 @@ Slot drop               at the first publication below  at the second consecutiv
 ``rst_n`` low           one cycle suffices              one cycle suffices
 Spare cells in use      none                            36 (26 for the drop, 10 for
                                                         the flag), no diode
-Sign-off                passes                          not ended at this writing
+Sign-off                passes                          open on li1 alone (29 passed)
 GDS                     A0                              metal layers changed, and 17
                                                         li1 slivers differ from A0
 Netlists, SPEF, SDC     A0                              own, with the same instance

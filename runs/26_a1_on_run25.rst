@@ -259,4 +259,39 @@ tried neither.
 Sign-off
 --------
 
-The whole A1 sign-off had not ended when this record was written.
+The whole A1 sign-off (``signoff run signoff/channel_estimator_a1.toml
+--record -j 6``, 77 minutes) ran at commit a0216ae, with the antenna and
+electrical rows of run 24 taken out of ``signoff/pending`` after a run of
+those two checks alone had passed on this layout:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 363 s
+   PASS  slack        36 of 36 items passed, 378 s
+   PASS  antenna      1 of 1 items passed, 395 s
+   OPEN  frozen       7 of 8 items passed, 580 s
+           fail layer/li1: 86 changes: _009960_ (L1M1_PR_MR new at 674.13 1745.39), ... and 81 more [open: ...]
+   PASS  equiv        6 of 6 items passed, 719 s
+   PASS  ir           2 of 2 items passed, 1251 s
+   PASS  lvs          12 of 12 items passed, 1808 s
+   PASS  drc          3 of 3 items passed, 3084 s
+   PASS  rtl          7 of 7 items passed, 4444 s
+   SIGNOFF OPEN channel_estimator-a1 (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+
+Every check passes but the frozen check's li1 item, which its pending row
+holds open: the 17 slivers above, and the sign-off command's counting of
+every new mcon via as a change on li1. Setup is +0.310 ns at ss in ``func``
+(+15.258 ns in ``shift``) and hold +0.104 ns at ff, as in A0. The register
+skew is 0.795 ns, the power 85.7 mW and the IR drop 0.12% and 0.11%. The RTL
+comparison of the patched RTL proved 12,998 of 13,052 next states, and the
+rest (54 compare points) showed no difference in 64 random runs of 100,000
+cycles. A1's synthesis for the equivalence check has 63,036 cells.
+
+``make views-a1`` built A1's views from this layout in 13 minutes and read
+them back. Timed from their own netlist, SDC and SPEF they give setup
++0.310 ns in ``func`` and +15.258 ns in ``shift`` at ss, and hold +0.104 ns
+at ff. The abstract LEF is identical to A0's, and the timing models differ
+from A0's by at most 0.01 ns (``scripts/liberty_figures.py``).
+
+Not checked here: density (the DRC deck's note), the inside of the SRAM
+macros, and a fix for the li1 slivers, which this run did not try.

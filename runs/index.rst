@@ -272,10 +272,10 @@ means the stage did not produce the figure.
      - 933,408
    * - `26 <26_a1_on_run25.rst>`__
      - bbe78b0 with the A1 patch of 7a0c079, script of a0216ae
-     - A1 GDS on run 25's layout; A1 check passes but for the XOR (17 li1 slivers); whole A1 sign-off not ended
-     - -
-     - -
-     - -
+     - A1 GDS on run 25's layout; whole A1 sign-off, SIGNOFF OPEN (29 passed, frozen li1 open); A1 check passes but for the XOR (17 li1 slivers)
+     - +0.310
+     - 0
+     - +0.104
      - -
      - 0
      - 63,045 (A1 synthesis)

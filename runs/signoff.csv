@@ -22,10 +22,10 @@ channel_estimator-a1,core_area_um2,4.0138e+06
 channel_estimator-a1,die_area_um2,4.09341e+06
 channel_estimator-a1,excepted_endpoints,0
 channel_estimator-a1,exceptions,2
-channel_estimator-a1,hold_slack_ns,0.103938
+channel_estimator-a1,hold_slack_ns,0.103723
 channel_estimator-a1,period_ns,13.227
-channel_estimator-a1,power_mw,85.6832
-channel_estimator-a1,setup_slack_ns,0.30963
-channel_estimator-a1,synth_cells,62756
+channel_estimator-a1,power_mw,85.6829
+channel_estimator-a1,setup_slack_ns,0.309631
+channel_estimator-a1,synth_cells,63036
 channel_estimator-a1,timed_endpoints,53174
-channel_estimator-a1,wire_length_um,3.21309e+06
+channel_estimator-a1,wire_length_um,3.21312e+06

@@ -37,8 +37,11 @@ the wire length of the nets that A0's weak cells drive. It takes 26 spares
 antenna net and no slew pin over the limit, where run 24 had 1 and 20. The
 project's A1 check passes its lines for spares, attribution, size, clock
 leaves and scan chains, and its planted faults each fail their line.
-A1's whole sign-off on this layout had not ended when this was written, and
-gives no verdict here yet.
+Its whole sign-off ended in `SIGNOFF OPEN channel_estimator-a1: 29 passed;
+open: frozen`, with setup +0.310 ns at ss and hold +0.104 ns at ff, DRC and
+LVS clean, and the patched RTL matched by the layout's netlist. The one open
+item is the frozen check's li1 layer, because the XOR through li1 is not
+empty (below).
 
 What is open stands in `signoff/pending` with its figure and cause:
 
@@ -100,12 +103,12 @@ sign-off's bench check. The respin row comes from run 26.
 | spares | 2 to 4% of cell area, kit in every 100 um square | 2.69% (386 clusters with a diode each), kit in 270 of 270 squares, every spare oriented as its row | spare check, run 25 |
 | SRAM clock pins | within 0.5 ns of the register mean | within +0.339 ns at ss (PI), on the final extraction | clock report, run 25 |
 | DRC and LVS | clean | no DRC marker, LVS clean (SRAMs as black boxes; density not checked) | run 25, drc and lvs |
-| respin | each change under 30 spares, layers through li1 unchanged, A1 signed off at the same targets | 26 and 10 spares, no diode; no antenna net or slew pin over; 17 li1 slivers differ; A1 sign-off not ended | run 26 |
+| respin | each change under 30 spares, layers through li1 unchanged, A1 signed off at the same targets | 26 and 10 spares, no diode; setup +0.310 ns, hold +0.104 ns, no antenna net or slew pin over; 17 li1 slivers differ; `SIGNOFF OPEN` on frozen li1 alone (29 passed) | run 26 |
 
 ## Hand-off
 
 Chip integration gets both revisions: A0 from run 25 and A1 from run 26. A1 is
-not signed off (see Status). `make views` writes A0's views into
+not signed off: its sign-off is open on li1 alone (see Status). `make views` writes A0's views into
 `build/views/a0/` and `make views-a1` writes A1's into `build/views/a1/`. Both
 were built and read back from runs 25 and 26. Each file is also a target of its
 own, for example `make build/views/a0/channel_estimator.lef` or
