@@ -190,13 +190,26 @@ power-sources: $(RESULTS)/2_floorplan.odb
 early: $(RESULTS)/$(PLACE_STEP).odb
 	signoff run signoff/channel_estimator.toml --early $<
 
-# The whole sign-off of A0, the project's own checks on the same build, then the A1 respin,
-# its sign-off, its own targets with the XOR of the two layouts through li1, and the planted
-# faults of that check
+# The whole sign-off of A0 with the project's own checks on the same build, and beside it the
+# A1 respin: its build on A0's final database, its sign-off, its own targets with the XOR of the
+# two layouts through li1, and the planted faults of that check. Neither lane reads what the
+# other writes (A1 reads only A0's final database and GDS), so the two run side by side; A0's
+# lane logs to build/signoff_a0.log, which is printed when both have ended. The command fails
+# if either lane fails.
+.PHONY: signoff-a0 signoff-a1
+
 signoff: $(RESULTS)/6_final.gds
+	$(MAKE) signoff-a0 > build/signoff_a0.log 2>&1 & a0=$$!; \
+	status=0; $(MAKE) signoff-a1 || status=1; \
+	wait $$a0 || { status=1; echo "signoff: A0's lane failed"; }; \
+	cat build/signoff_a0.log; echo "signoff: $$([ $$status = 0 ] && echo both lanes passed || echo FAIL)"; exit $$status
+
+signoff-a0: $(RESULTS)/6_final.gds
 	status=0; signoff run signoff/channel_estimator.toml || status=1; \
-	$(MAKE) -k check-kept check-li1 check-reset-x check-scan targets || status=1; \
-	$(MAKE) eco-synth a1 && signoff run signoff/channel_estimator_a1.toml || status=1; \
+	$(MAKE) -k check-kept check-li1 check-reset-x check-scan targets || status=1; exit $$status
+
+signoff-a1: $(RESULTS)/6_final.gds
+	status=0; { $(MAKE) eco-synth a1 && signoff run signoff/channel_estimator_a1.toml; } || status=1; \
 	$(MAKE) check-a1 || status=1; $(MAKE) check-a1-faults || status=1; exit $$status
 
 # The test command stops after global placement, which is not timing-driven there. That

@@ -198,7 +198,7 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make ci` | the test command (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; the flow through global placement in variant `ci` (not timing-driven); the floorplan and scan check, the kept-net check and the four-state reset check; `signoff run --early` on the globally placed database |
 | `make final` | the flow to GDS in `build/flow/results/sky130hd/channel_estimator/base/`, with the post-route ECO stage and the slew stage after it (`make eco`) |
 | `make views`, `views-a1` | the hand-off views of A0 and A1, read back (see Hand-off) |
-| `make signoff` | the whole sign-off on the final layout, every own check and the targets table, then A1, its sign-off, the A1 check and its planted faults |
+| `make signoff` | two lanes side by side: the whole sign-off on the final A0 layout, every own check and the targets table (log in `build/signoff_a0.log`); and A1 on A0's final database, its sign-off, the A1 check and its planted faults |
 | `make eco-rtl`, `eco-synth` | the patched RTL of A1 in `build/eco/rtl`, and its synthesis in variant `a1` |
 | `make a1` | the A1 layout: `eco/a1.tcl` on a copy of A0's final database, final report and GDS in variant `a1` |
 | `make a1-xor` | the XOR of the A0 and A1 GDS on every layer below mcon (`scripts/gds_xor.py`) |
