@@ -195,7 +195,8 @@ early: $(RESULTS)/$(PLACE_STEP).odb
 # two layouts through li1, and the planted faults of that check. Neither lane reads what the
 # other writes (A1 reads only A0's final database and GDS), so the two run side by side; A0's
 # lane logs to build/signoff_a0.log, which is printed when both have ended. The command fails
-# if either lane fails.
+# if either lane fails. The lanes name no A0 stage as a prerequisite: the stamps of its stages
+# are written anew by each make that weighs them, and two makes doing so at once would race.
 .PHONY: signoff-a0 signoff-a1
 
 signoff: $(RESULTS)/6_final.gds
@@ -204,11 +205,11 @@ signoff: $(RESULTS)/6_final.gds
 	wait $$a0 || { status=1; echo "signoff: A0's lane failed"; }; \
 	cat build/signoff_a0.log; echo "signoff: $$([ $$status = 0 ] && echo both lanes passed || echo FAIL)"; exit $$status
 
-signoff-a0: $(RESULTS)/6_final.gds
+signoff-a0:
 	status=0; signoff run signoff/channel_estimator.toml || status=1; \
 	$(MAKE) -k check-kept check-li1 check-reset-x check-scan targets || status=1; exit $$status
 
-signoff-a1: $(RESULTS)/6_final.gds
+signoff-a1:
 	status=0; { $(MAKE) eco-synth a1 && signoff run signoff/channel_estimator_a1.toml; } || status=1; \
 	$(MAKE) check-a1 || status=1; $(MAKE) check-a1-faults || status=1; exit $$status
 
