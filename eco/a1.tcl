@@ -734,10 +734,10 @@ foreach net $::touched {
 }
 
 # Routing of the touched nets
-# The metal fill is taken out first and written again after routing, because new wires run
-# where A0 had fill. The router's vias can reach a few nanometres past a narrow pin on li1,
-# which the XOR of A0 and A1 then shows. Moving them back after routing broke the routing
-# rules in run 19, so they stay where the router puts them.
+# The metal fill is taken out first and written again after routing (eco/a1_fill.tcl), because
+# new wires run where A0 had fill. The router's pin contacts can reach a few nanometres past a
+# narrow pin on li1, which the XOR of A0 and A1 then shows: eco/via_return.py moves those
+# contacts back to A0's points, or inside the pin, between this script and the fill.
 set fills [$block getFills]
 foreach fill $fills {
   odb::dbFill_destroy $fill
@@ -846,5 +846,4 @@ if {[llength $cells_a] >= 30 || [llength $cells_b] >= 30} {
   error "A1: a change takes 30 or more cells"
 }
 
-density_fill -rules $::env(FILL_CONFIG)
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_db $::env(RESULTS_DIR)/6_0_a1_routed.odb

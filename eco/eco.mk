@@ -34,7 +34,9 @@ $(ECO_RESULTS)/1_synth.odb: $(ECO_STAMP) | macros
 
 # A1 layout: the ECO script on A0's final database, then the final report and the GDS
 # The script reads a copy of A0's database in its own variant, so that A0 stays as built.
-$(eval $(call content_stamp,a1,eco/a1.tcl flow/objects.tcl flow/route.tcl flow/placement_rules.tcl))
+$(eval $(call content_stamp,a1,eco/a1.tcl eco/via_return.py eco/a1_fill.tcl flow/objects.tcl flow/route.tcl \
+  flow/placement_rules.tcl))
+ECO_REPORTS := $(WORK)/reports/sky130hd/channel_estimator/$(ECO_VARIANT)
 
 a1: $(ECO_RESULTS)/1_synth.odb $(ECO_RESULTS)/6_final.gds
 
@@ -43,8 +45,14 @@ $(ECO_RESULTS)/a0_final.odb: $(RESULTS)/6_final.gds
 	cp $(RESULTS)/6_final.odb $@
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/a0_final.sdc
 
+# The ECO script routes the change; the pin contacts that it lands elsewhere than A0 then move
+# back (eco/via_return.py, its report in via_return.txt), and the fill comes last.
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/a0_final.odb $(STAMPS)/a1
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/eco/a1.tcl RUN_LOG_NAME_STEM=6_0_a1 run
+	mkdir -p $(ECO_REPORTS)
+	A1_DB=$(ECO_RESULTS)/6_0_a1_routed.odb A0_DEF=$(RESULTS)/6_final.def OUTPUT=$(ECO_RESULTS)/6_0_a1_contacts.odb \
+	  REPORT=$(ECO_REPORTS)/via_return.txt openroad -python -exit eco/via_return.py
+	DATABASE=$(ECO_RESULTS)/6_0_a1_contacts.odb FILL_CONFIG=$(MACROS)/fill.json OUTPUT=$@ $(OPENROAD) eco/a1_fill.tcl
 	cp $(ECO_RESULTS)/a0_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb | macros

@@ -1,0 +1,490 @@
+# A1: li1 as A0 drew it, at the pins that the ECO route reached
+#
+# openroad -python eco/via_return.py, with A1_DB (A1 routed, before fill), A0_DEF (A0's final
+# DEF), OUTPUT (the database to write) and REPORT (one line for each change and a summary).
+#
+# The li1 of a pin contact (mcon) is a 0.17 um square, and on a narrow pin it can reach a few
+# nanometres past the pin. Where the ECO route lands a pin's contact at another point than A0
+# did, the li1 of A0 and A1 differs in slivers (section Respin of the specification). The route
+# is left as it is, and at each pin where the contacts of A0 and A1 differ:
+#   - a contact of A0 whose square leaves the pin, and which A1 no longer has, is drawn again as
+#     its li1 square alone, on the net that the pin has in A1. li1 is then A0's there, and its
+#     rules hold as in A0, since no other li1 changes;
+#   - a contact of A1 whose square leaves the pin moves to the nearest point inside the pin, and a
+#     met1 patch around its old and new pads joins it to the route. The patch must keep the met1
+#     spacing from every other net, the rails and the cells' own met1, and the cut its spacing
+#     from every other contact; where none does, the contact stays and is reported.
+# Each net that changes is written again from its DEF text with these shapes added, and nothing
+# else of it changes. A route that holds a construct that this script does not write (a mask,
+# taper, style or virtual wire) is left as it is and reported.
+#
+# The result is judged by the XOR of the two layouts below mcon (make check-a1) and by the
+# sign-off's design-rule check of A1. This script checks the met1 and cut spacing of what it
+# adds, and nothing else.
+
+import math
+import os
+import re
+import sys
+
+import odb
+
+A1_DB = os.environ["A1_DB"]
+A0_DEF = os.environ["A0_DEF"]
+OUTPUT = os.environ["OUTPUT"]
+REPORT = os.environ["REPORT"]
+HALF = 85  # half the li1 square of a pin contact, in database units (nm)
+HALF_WIDTH = 70  # half the default met1 wire width
+MET1_SPACE = 140  # sky130 m1.2
+MCON_SPACE = 190  # sky130 ct.2 (mcon to mcon)
+
+db = odb.dbDatabase.create()
+odb.read_db(db, A1_DB)
+block = db.getChip().getBlock()
+tech = db.getTech()
+layers = {layer.getName() for layer in tech.getLayers()}
+
+
+def contact_via(name):
+    """True for a via whose bottom layer is li1."""
+    via = tech.findVia(name)
+    if via is None:
+        via = block.findVia(name)
+    return via is not None and via.getBottomLayer().getName() == "li1"
+
+
+def read_routes(path):
+    """Net name -> its ROUTED text, from the NETS section of a DEF."""
+    routes = {}
+    net = None
+    text = []
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                if net is not None:
+                    routes[net] = " ".join(text)
+                net = stripped.split()[1]
+                text = [stripped]
+            else:
+                text.append(stripped)
+    if net is not None:
+        routes[net] = " ".join(text)
+    return routes
+
+
+def routed_tokens(statement):
+    """The tokens of a net's ROUTED part, up to its end or the next '+'."""
+    tokens = statement.replace("(", " ( ").replace(")", " ) ").replace(";", " ; ").split()
+    if "ROUTED" not in tokens:
+        return None
+    start = tokens.index("ROUTED") + 1
+    end = start
+    while end < len(tokens) and tokens[end] not in (";", "+"):
+        end += 1
+    return tokens[start:end]
+
+
+def parse_paths(tokens):
+    """A ROUTED part as paths: [layer, items], each item ('point', x, y, ext),
+    ('via', name) or ('rect', a, b, c, d). None where a construct is not written here."""
+    paths = []
+    items = None
+    last = None
+    i = 0
+    while i < len(tokens):
+        token = tokens[i]
+        if token == "NEW" or (items is None and token in layers):
+            if token == "NEW":
+                i += 1
+            items = []
+            paths.append([tokens[i], items])
+            last = None
+            i += 1
+        elif token == "(":
+            close = tokens.index(")", i)
+            values = tokens[i + 1:close]
+            if len(values) not in (2, 3):
+                return None
+            x = last[0] if values[0] == "*" else int(values[0])
+            y = last[1] if values[1] == "*" else int(values[1])
+            ext = None if len(values) == 2 else (last[2] if values[2] == "*" else int(values[2]))
+            items.append(("point", x, y, ext))
+            last = (x, y, ext)
+            i = close + 1
+        elif token == "RECT":
+            close = tokens.index(")", i)
+            values = [int(value) for value in tokens[i + 2:close]]
+            items.append(("rect", *values))
+            i = close + 1
+        elif token in ("MASK", "TAPER", "TAPERRULE", "STYLE", "VIRTUAL", "SHAPE"):
+            return None
+        else:
+            items.append(("via", token))
+            i += 1
+    return paths
+
+
+def contacts(routes):
+    """(x, y) -> (net, via) for every contact that stands alone as a li1 path."""
+    found = {}
+    for net, statement in routes.items():
+        tokens = routed_tokens(statement)
+        if tokens is None:
+            continue
+        paths = parse_paths(tokens)
+        if paths is None:
+            continue
+        for layer, items in paths:
+            if (layer == "li1" and len(items) == 2 and items[0][0] == "point"
+                    and items[1][0] == "via" and contact_via(items[1][1])):
+                found[(items[0][1], items[0][2])] = (net, items[1][1])
+    return found
+
+
+def li1_rects(iterm):
+    return [(r.xMin(), r.yMin(), r.xMax(), r.yMax())
+            for layer, r in iterm.getGeometries() if layer.getName() == "li1"]
+
+
+def covered(rects, x, y):
+    """True where the contact's li1 square at (x, y) lies inside the pin, sampled every 5 nm."""
+    for px in range(x - HALF, x + HALF + 1, 5):
+        for py in range(y - HALF, y + HALF + 1, 5):
+            if not any(a <= px <= c and b <= py <= d for a, b, c, d in rects):
+                return False
+    return True
+
+
+def inside_point(rects, x, y, reach=400):
+    """The point nearest (x, y), on the 5 nm grid and within reach, where the contact's square
+    lies in the pin (its rectangles taken together)."""
+    candidates = sorted(((abs(dx) + abs(dy), dx, dy) for dx in range(-reach, reach + 1, 5)
+                         for dy in range(-reach, reach + 1, 5)))
+    for _, dx, dy in candidates:
+        px, py = x + dx, y + dy
+        if not any(a <= px <= c and b <= py <= d for a, b, c, d in rects):
+            continue
+        if covered(rects, px, py):
+            return px, py
+    return None
+
+
+# The contacts of both layouts
+a1_def = OUTPUT + ".routed.def"
+odb.write_def(block, a1_def)
+a0_routes = read_routes(A0_DEF)
+a1_routes = read_routes(a1_def)
+a0 = contacts(a0_routes)
+a1 = contacts(a1_routes)
+only_a0 = {point: value for point, value in a0.items() if point not in a1}
+only_a1 = {point: value for point, value in a1.items() if point not in a0}
+
+report = open(REPORT, "w")
+report.write(f"via_return: {len(a0)} contacts in A0, {len(a1)} in A1, {len(only_a0)} only in A0, "
+             f"{len(only_a1)} only in A1\n")
+
+# Instances by 20 um bins, to find the pin under a point
+BIN = 20000
+bins = {}
+for inst in block.getInsts():
+    box = inst.getBBox()
+    for bx in range(box.xMin() // BIN, box.xMax() // BIN + 1):
+        for by in range(box.yMin() // BIN, box.yMax() // BIN + 1):
+            bins.setdefault((bx, by), []).append(inst)
+
+
+def pin_at(x, y):
+    """The instance pin whose li1 holds (x, y), with its li1 rectangles."""
+    for inst in bins.get((x // BIN, y // BIN), []):
+        box = inst.getBBox()
+        if not (box.xMin() <= x <= box.xMax() and box.yMin() <= y <= box.yMax()):
+            continue
+        for iterm in inst.getITerms():
+            rects = li1_rects(iterm)
+            if any(a <= x <= c and b <= y <= d for a, b, c, d in rects):
+                return iterm, rects
+    return None, []
+
+
+def pin_name(iterm):
+    return f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+
+
+# The contacts that differ, by pin. Only a contact whose square leaves its pin changes li1:
+# each such contact of A0 needs a contact of A1 at its point, and each such contact of A1 that
+# takes no point of A0 goes inside its pin.
+pins = {}
+for side, points in (("a0", only_a0), ("a1", only_a1)):
+    for (x, y), (net, via) in sorted(points.items()):
+        iterm, rects = pin_at(x, y)
+        if iterm is None:
+            report.write(f"off-pin {side} {net} {x} {y}: the contact lies on no pin, left\n")
+            continue
+        entry = pins.setdefault(pin_name(iterm), {"iterm": iterm, "rects": rects, "a0": [], "a1": []})
+        entry[side].append((x, y, net, via, covered(rects, x, y)))
+
+moves = {}  # net -> [(x1, y1, x0, y0, via)]: contacts of A1 that move inside their pin
+squares = {}  # net -> [(x0, y0, via)]: li1 squares of A0's contacts, drawn again
+remaining = 0
+for name, entry in sorted(pins.items()):
+    rects = entry["rects"]
+    for x0, y0, net0, via0, inside in entry["a0"]:
+        if inside:
+            continue
+        net = entry["iterm"].getNet()
+        if net is None:
+            remaining += 1
+            report.write(f"a0-only {name} ({net0} in A0) {x0} {y0}: the pin has no net in A1, "
+                         f"a sliver remains\n")
+            continue
+        squares.setdefault(net.getName(), []).append((x0, y0, via0))
+        report.write(f"square {name} on {net.getName()}: A0's contact at {x0} {y0} ({net0} in A0)\n")
+    for x1, y1, net1, via1, inside in entry["a1"]:
+        if inside:
+            continue
+        point = inside_point(rects, x1, y1)
+        if point is None:
+            remaining += 1
+            report.write(f"unplaced {name} on {net1}: {x1} {y1}, no point of the pin holds the "
+                         f"contact, a sliver remains\n")
+            continue
+        moves.setdefault(net1, []).append((x1, y1, point[0], point[1], via1))
+        report.write(f"inside {name} on {net1}: {x1} {y1} -> {point[0]} {point[1]}\n")
+
+
+def via_li1(name):
+    via = tech.findVia(name) or block.findVia(name)
+    return [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in via.getBoxes()
+            if box.getTechLayer() is not None and box.getTechLayer().getName() == "li1"]
+
+
+def via_met1(name):
+    via = tech.findVia(name) or block.findVia(name)
+    return [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in via.getBoxes()
+            if box.getTechLayer() is not None and box.getTechLayer().getName() == "met1"]
+
+
+def net_met1(paths):
+    """The met1 rectangles of a route: wires at the default width of 0.14 um, the met1 of its
+    vias, and its patches."""
+    rects = []
+    for layer, items in paths:
+        point = None
+        for item in items:
+            if item[0] == "point":
+                if point is not None and layer == "met1":
+                    (x, y, ext), (u, v, ext2) = point, item[1:]
+                    e1 = HALF_WIDTH if ext is None else ext
+                    e2 = HALF_WIDTH if ext2 is None else ext2
+                    if y == v:
+                        rects.append((min(x, u) - (e1 if x < u else e2), y - HALF_WIDTH,
+                                      max(x, u) + (e2 if x < u else e1), y + HALF_WIDTH))
+                    else:
+                        rects.append((x - HALF_WIDTH, min(y, v) - (e1 if y < v else e2),
+                                      x + HALF_WIDTH, max(y, v) + (e2 if y < v else e1)))
+                point = item[1:]
+            elif item[0] == "via":
+                rects += [(point[0] + a, point[1] + b, point[0] + c, point[1] + d)
+                          for a, b, c, d in via_met1(item[1])]
+            elif item[0] == "rect" and layer == "met1":
+                rects.append((point[0] + item[1], point[1] + item[2], point[0] + item[3], point[1] + item[4]))
+    return rects
+
+
+def gap(r, q):
+    """The Euclidean distance between two rectangles, 0 where they touch or overlap."""
+    dx = max(0, q[0] - r[2], r[0] - q[2])
+    dy = max(0, q[1] - r[3], r[1] - q[3])
+    return math.hypot(dx, dy)
+
+
+def candidates(paths, x1, y1, x0, y0, via0):
+    """met1 patches that join the old point to the new one, in the order tried: the box around
+    the met1 of the net's vias at the old point and of the contact at the new one, then the two
+    L shapes of the same pads. Each covers both pads whole, so that no notch opens between them."""
+    old = [(x1 + a, y1 + b, x1 + c, y1 + d) for layer, items in paths
+           if len(items) == 2 and items[0][0] == "point" and items[0][1:3] == (x1, y1)
+           and items[1][0] == "via" for a, b, c, d in via_met1(items[1][1])]
+    new = [(x0 + a, y0 + b, x0 + c, y0 + d) for a, b, c, d in via_met1(via0)]
+    o = (min(r[0] for r in old), min(r[1] for r in old), max(r[2] for r in old), max(r[3] for r in old))
+    n = (min(r[0] for r in new), min(r[1] for r in new), max(r[2] for r in new), max(r[3] for r in new))
+    box = (min(o[0], n[0]), min(o[1], n[1]), max(o[2], n[2]), max(o[3], n[3]))
+    shapes = [[box]]
+    if x1 != x0 and y1 != y0:
+        # corner at (x0, y1): along the old pad's rows, then up the new pad's columns
+        shapes.append([(box[0], o[1], box[2], o[3]), (n[0], box[1], n[2], box[3])])
+        # corner at (x1, y0): up the old pad's columns, then along the new pad's rows
+        shapes.append([(o[0], box[1], o[2], box[3]), (box[0], n[1], box[2], n[3])])
+    return shapes
+
+
+def room(shape, x0, y0, net):
+    """True where the patch keeps 0.14 um of met1 from every other net and the rails, and the new
+    contact's cut keeps 0.19 um from every other net's contact (sky130 rules m1.2 and ct.2 for
+    mcon)."""
+    for rect in shape:
+        for other, q in near_met1(rect):
+            if other != net and gap(rect, q) < MET1_SPACE:
+                return False
+    cut = (x0 - 85, y0 - 85, x0 + 85, y0 + 85)
+    for (x, y), (other, _) in a1.items():
+        if other != net and abs(x - x0) < 1000 and abs(y - y0) < 1000:
+            if gap(cut, (x - 85, y - 85, x + 85, y + 85)) < MCON_SPACE:
+                return False
+    return True
+
+
+def encode(net, paths):
+    wire = net.getWire()
+    if wire is not None:
+        odb.dbWire.destroy(wire)
+    wire = odb.dbWire.create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for layer_name, items in paths:
+        encoder.newPath(tech.findLayer(layer_name), "ROUTED")
+        for item in items:
+            if item[0] == "point":
+                if item[3] is None:
+                    encoder.addPoint(item[1], item[2])
+                else:
+                    encoder.addPoint(item[1], item[2], item[3])
+            elif item[0] == "rect":
+                encoder.addRect(*item[1:])
+            else:
+                via = tech.findVia(item[1])
+                if via is not None:
+                    encoder.addTechVia(via)
+                else:
+                    encoder.addVia(block.findVia(item[1]))
+    encoder.end()
+
+
+# The met1 of every net and the rails near the points that move, by 1 um bins
+points = [(x, y) for changes in moves.values() for x1, y1, x0, y0, _ in changes for x, y in ((x1, y1), (x0, y0))]
+GRID = 1000
+wanted = {((x + dx) // GRID, (y + dy) // GRID) for x, y in points
+          for dx in range(-3000, 3001, GRID) for dy in range(-3000, 3001, GRID)}
+met1_bins = {}
+
+
+def index_met1(net, rect):
+    for bx in range(rect[0] // GRID, rect[2] // GRID + 1):
+        for by in range(rect[1] // GRID, rect[3] // GRID + 1):
+            if (bx, by) in wanted:
+                met1_bins.setdefault((bx, by), []).append((net, rect))
+
+
+def near_met1(rect):
+    seen = set()
+    for bx in range((rect[0] - MET1_SPACE) // GRID, (rect[2] + MET1_SPACE) // GRID + 1):
+        for by in range((rect[1] - MET1_SPACE) // GRID, (rect[3] + MET1_SPACE) // GRID + 1):
+            for entry in met1_bins.get((bx, by), []):
+                if entry not in seen:
+                    seen.add(entry)
+                    yield entry
+
+
+unread = 0
+for name, statement in a1_routes.items():
+    tokens = routed_tokens(statement)
+    if tokens is None:
+        continue
+    paths = parse_paths(tokens)
+    if paths is None:
+        unread += 1
+        continue
+    for rect in net_met1(paths):
+        index_met1(name, rect)
+with open(a1_def) as stream:
+    for line in stream:
+        match = re.search(r"met1 (\d+) \+ SHAPE FOLLOWPIN \( (\d+) (\d+) \) \( (\d+) \S+ \)", line)
+        if match:
+            width, x, y, u = (int(value) for value in match.groups())
+            index_met1("rail", (min(x, u), y - width // 2, max(x, u), y + width // 2))
+# The cells' own met1 (their obstructions and any met1 of their pins)
+for bin_key in {(x // BIN, y // BIN) for x, y in points}:
+    for inst in bins.get(bin_key, []):
+        box = inst.getBBox()
+        if not any(box.xMin() - 3000 <= x <= box.xMax() + 3000 and box.yMin() - 3000 <= y <= box.yMax() + 3000
+                   for x, y in points):
+            continue
+        ox, oy = inst.getLocation()
+        width = inst.getMaster().getWidth()
+        height = inst.getMaster().getHeight()
+        orient = inst.getOrient()
+        if orient not in ("R0", "MX", "MY", "R180"):
+            raise SystemExit(f"via_return: {inst.getName()} has orientation {orient}")
+        shapes = list(inst.getMaster().getObstructions())
+        for mterm in inst.getMaster().getMTerms():
+            for mpin in mterm.getMPins():
+                shapes += list(mpin.getGeometry())
+        for shape in shapes:
+            if shape.getTechLayer() is None or shape.getTechLayer().getName() != "met1":
+                continue
+            a, b, c, d = shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()
+            if orient in ("MY", "R180"):
+                a, c = width - c, width - a
+            if orient in ("MX", "R180"):
+                b, d = height - d, height - b
+            index_met1("cell " + inst.getName(), (ox + a, oy + b, ox + c, oy + d))
+if unread:
+    report.write(f"via_return: {unread} routes not read for spacing, so no move is made\n")
+    moves = {}
+
+moved = 0
+drawn = 0
+for name in sorted(set(moves) | set(squares)):
+    tokens = routed_tokens(a1_routes[name]) if name in a1_routes else None
+    paths = parse_paths(tokens) if tokens is not None else None
+    changes = moves.get(name, [])
+    if paths is None:
+        report.write(f"kept {name}: its route holds a construct that is not written here\n")
+        remaining += len(changes) + len(squares.get(name, []))
+        continue
+    net = block.findNet(name)
+    changed = False
+    for x1, y1, x0, y0, via0 in changes:
+        patch = next((shape for shape in candidates(paths, x1, y1, x0, y0, via0) if room(shape, x0, y0, name)), None)
+        if patch is None:
+            remaining += 1
+            report.write(f"no room {name}: {x1} {y1} -> {x0} {y0}, no met1 patch keeps its spacing, "
+                         f"the contact stays and a sliver remains\n")
+            continue
+        for path in paths:
+            layer, items = path
+            if (layer == "li1" and len(items) == 2 and items[0][1:3] == (x1, y1)
+                    and items[1][0] == "via"):
+                path[1] = [("point", x0, y0, None), ("via", via0)]
+                break
+        else:
+            raise SystemExit(f"via_return: no contact of {name} at {x1} {y1}")
+        for rect in patch:
+            paths.append(["met1", [("point", x1, y1, None),
+                                   ("rect", rect[0] - x1, rect[1] - y1, rect[2] - x1, rect[3] - y1)]])
+            index_met1(name, rect)
+        a1.pop((x1, y1), None)
+        a1[(x0, y0)] = (name, via0)
+        report.write(f"moved {name}: {x1} {y1} -> {x0} {y0}, patch {patch}\n")
+        moved += 1
+        changed = True
+    for x0, y0, via0 in squares.get(name, []):
+        for a, b, c, d in via_li1(via0):
+            paths.append(["li1", [("point", x0, y0, None), ("rect", a, b, c, d)]])
+        drawn += 1
+        changed = True
+    if changed:
+        encode(net, paths)
+
+report.write(f"via_return: {moved} contacts moved inside their pins, {drawn} squares of A0 drawn again, {remaining} slivers remain\n")
+report.close()
+os.remove(a1_def)
+odb.write_db(db, OUTPUT)
+print(open(REPORT).read())
