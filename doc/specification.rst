@@ -1146,6 +1146,17 @@ A0's spare cells, fewer than 30 per change. Every spare cell whose pins
 change counts against that limit, diodes and tie cells included. No instance
 is added, moved or resized, and the layers through li1 stay as they are.
 
+The ECO route lands each pin contact (mcon) where its own pin access puts it,
+which can be a few nanometres off A0's point, and the contact's 0.17 um li1
+square can reach past a narrow pin. A step after the route
+(``eco/via_return.py``, before the fill) keeps li1 as A0 drew it. Where A0
+had a contact whose square leaves its pin and A1 has none at that point, the
+square is drawn again, alone, on the net that the pin has in A1. A contact of
+A1 whose square leaves its pin moves to the nearest point inside the pin, with
+a met1 patch around its old and new pads that keeps the met1 spacing from
+other nets, the rails and the cells' own met1, and the mcon spacing from other
+contacts; where no patch does, the contact stays and the step reports it.
+
 Flat synthesis keeps no hierarchical names for combinational nets. The A0
 RTL therefore marks each such net that a change taps with ``keep``. A
 register output keeps its name in the flat netlist without it, so the bank
