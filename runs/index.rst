@@ -280,3 +280,13 @@ means the stage did not produce the figure.
      - 0
      - 63,045 (A1 synthesis)
      - -
+   * - `28 <28_a1_li1_returned.rst>`__
+     - bbe78b0 with the A1 patch of 7a0c079, script of 5df0a6e
+     - A1 GDS on run 25's layout, pin contacts returned to A0's li1; whole A1 sign-off, SIGNOFF OPEN (29 passed, frozen li1 open as a tool row alone); A1 check passes, the XOR through li1 included (32 layers equal)
+     - +0.310
+     - 0
+     - +0.104
+     - -
+     - 0
+     - 63,036 (A1 synthesis)
+     - -
