@@ -134,3 +134,10 @@ at ss; the IR drop is 0.12% on VDD and 0.11% on VSS, and the power 85.7 mW.
 The RTL comparison of the patched RTL rests 54 of 39,417 compare points on
 100,000 random cycles and proves the rest. Density was not checked (the deck's
 note), nor the inside of the SRAM macros.
+
+``make views-a1`` built A1's views from this layout in 15 minutes and read
+them back. Timed from their own netlist, SDC and SPEF they give setup
++0.310 ns in ``func`` and +15.258 ns in ``shift`` at ss, and hold +0.104 ns
+at ff in both modes. The abstract LEF is identical to A0's (run 25), and the
+timing models differ from A0's by at most 0.01 ns at ss and ff
+(``scripts/liberty_figures.py``).

@@ -12,9 +12,11 @@ the frequency response on all 3,780 carriers. It is one flat block in sky130
 
 ## Status
 
-Figures below come from runs 25 and 26, the layouts of commit 6c918ae (A0)
-and a0216ae (A1). A0 is **signed off**. A1 is **open** on the XOR of its
-layers through li1 alone.
+Figures below come from run 25 (A0, the layout of commit 6c918ae) and run 28
+(A1, the script of commit 5df0a6e on run 25's layout). A0 is **signed off**.
+A1 passes every check but one item that the sign-off command cannot judge
+for this design, the frozen check's li1 layer, which stands open as a
+`tool:` row alone while the project's own XOR through li1 is empty.
 
 A0 rebuilds from one commit. Run 25 is `make final` at commit 6c918ae in a
 fresh worktree, from an empty build folder on a new machine, in 175 minutes.
@@ -29,37 +31,37 @@ The project's own checks pass on the same layout (kept nets, li1, four-state
 reset, scan shift through all eight chains, spares at 2.69% with the kit in
 270 of 270 squares).
 
-A1 (run 26) is `make a1` on run 25's layout. Change a now writes the miss at
+A1 (run 28) is `make a1` on run 25's layout. Change a writes the miss at
 publications only, which a proof shows to be invisible at the tracker's
 outputs (`make prove-miss-reset`, design review R23), and picks its spares by
 the wire length of the nets that A0's weak cells drive. It takes 26 spares
-(18 `mux2_2`, 8 `sedfxtp_1`) and change b 10, with no diode. The layout has no
-antenna net and no slew pin over the limit, where run 24 had 1 and 20. The
-project's A1 check passes its lines for spares, attribution, size, clock
-leaves and scan chains, and its planted faults each fail their line.
-Its whole sign-off ended in `SIGNOFF OPEN channel_estimator-a1: 29 passed;
-open: frozen`, with setup +0.310 ns at ss and hold +0.104 ns at ff, DRC and
-LVS clean, and the patched RTL matched by the layout's netlist. The one open
-item is the frozen check's li1 layer, because the XOR through li1 is not
-empty (below).
+(18 `mux2_2`, 8 `sedfxtp_1`) and change b 10, with no diode. After the ECO
+route, `eco/via_return.py` keeps li1 as A0 drew it at the pins that the route
+reached: it draws 12 of A0's pin-contact squares again and moves 5 of A1's
+contacts inside their pins (specification, section Respin). The XOR of A0 and
+A1 through li1 is then empty, where run 26 had 17 slivers. The project's A1
+check passes every line, and its planted faults each fail their line. The
+whole A1 sign-off ended in `SIGNOFF OPEN channel_estimator-a1: 29 passed;
+open: frozen`, with setup +0.310 ns at ss and hold +0.104 ns at ff, no slew
+pin over the limit, no antenna net, DRC and LVS clean, and the patched RTL
+matched by the layout's netlist.
 
-What is open stands in `signoff/pending` with its figure and cause:
+What is open stands in `signoff/pending` with its cause:
 
-- A1's XOR through li1: 17 slivers, 5 to 55 nm wide, where a new via on a
-  touched pin stands a few nanometres off A0's and its li1 square passes the
-  pin's edge, 11 of them on the D pins of spare scan flops (`make a1-slivers`;
-  26 in run 24, 29 in run 20). Three different attempts missed this target
-  (runs 19, 20 to 26, and 22). The next one can land each touched pin's via
-  where A0 had it, or give A0's spare flops a D-pin via that a change keeps;
-- A1's frozen check on li1, open for those slivers and, beyond them, because
-  the sign-off command counts every mcon via on a cell pin as a change on
-  li1 even where the merged li1 mask is A0's. The GDS XOR in `make check-a1`
-  is the measure read for the target.
+- A1's frozen check on li1 (`tool:`): the sign-off command compares li1
+  objects net by net and lists every net with an mcon via where A0 had none
+  (86 nets in run 28), not the merged li1 mask, and a metal-only change on
+  this kit cannot connect a spare without such vias. The GDS XOR in
+  `make check-a1` compares the merged shapes and stands in for it: all 32
+  layers below mcon are equal.
 
-Release 1.0 is not made: the release run follows the closure of both levels,
-and A1 is open. The register skew is 0.80 ns at ss in run 25 (sign-off's
-clock figure, 0.809 ns in the project's clock report). A step that balances
-the gated branches halved it on run 18's placement (specification section
+Release 1.0 is being made: its release run (`make signoff` from a clean
+checkout and an empty build folder at commit eb5b2b4, then `signoff run
+--release` and the views) started before the li1 step above was written, so
+its A1 carries run 26's 17 slivers; A1 with an empty XOR is run 28, on top of
+the release. The register skew is 0.80 ns at ss in run 25 (sign-off's clock
+figure, 0.809 ns in the project's clock report). A step that balances the
+gated branches halved it on run 18's placement (specification section
 `Clock skew`) but is not in the flow, because it was never routed and signed
 off.
 
@@ -81,7 +83,7 @@ respin's RTL change is a patch in `eco/` that make applies to a copy.
 
 Figures come from run 25 (layout above) and its whole sign-off, and from the
 project's own checks on the same layout. The testbench figures are from that
-sign-off's bench check. The respin row comes from run 26.
+sign-off's bench check. The respin row comes from run 28.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -103,12 +105,13 @@ sign-off's bench check. The respin row comes from run 26.
 | spares | 2 to 4% of cell area, kit in every 100 um square | 2.69% (386 clusters with a diode each), kit in 270 of 270 squares, every spare oriented as its row | spare check, run 25 |
 | SRAM clock pins | within 0.5 ns of the register mean | within +0.339 ns at ss (PI), on the final extraction | clock report, run 25 |
 | DRC and LVS | clean | no DRC marker, LVS clean (SRAMs as black boxes; density not checked) | run 25, drc and lvs |
-| respin | each change under 30 spares, layers through li1 unchanged, A1 signed off at the same targets | 26 and 10 spares, no diode; setup +0.310 ns, hold +0.104 ns, no antenna net or slew pin over; 17 li1 slivers differ; `SIGNOFF OPEN` on frozen li1 alone (29 passed) | run 26 |
+| respin | each change under 30 spares, layers through li1 unchanged, A1 signed off at the same targets | 26 and 10 spares, no diode; setup +0.310 ns, hold +0.104 ns, no antenna net or slew pin over; XOR through li1 empty (32 layers equal); `SIGNOFF OPEN` on the frozen li1 `tool:` row alone (29 passed) | run 28 |
 
 ## Hand-off
 
-Chip integration gets both revisions: A0 from run 25 and A1 from run 26. A1 is
-not signed off: its sign-off is open on li1 alone (see Status). `make views` writes A0's views into
+Chip integration gets both revisions: A0 from run 25 and A1 from run 28. A1 is
+not signed off: its sign-off is open on the frozen li1 `tool:` row alone (see
+Status). `make views` writes A0's views into
 `build/views/a0/` and `make views-a1` writes A1's into `build/views/a1/`. Both
 were built and read back from runs 25 and 26. Each file is also a target of its
 own, for example `make build/views/a0/channel_estimator.lef` or
@@ -129,7 +132,7 @@ built from the final database of the current build, or from the one that
 | read-back of all of the above | `readback.txt` | `scripts/check_gds_view.py`, `scripts/check_views.tcl`, Yosys, `scripts/view_timing.tcl` |
 
 The ECO script (`eco/a1.tcl`, with `eco/rtl.patch`), the run records
-(`runs/25_a0_rebuilt.rst` for A0, `runs/26_a1_on_run25.rst` for A1) and the
+(`runs/25_a0_rebuilt.rst` for A0, `runs/28_a1_li1_returned.rst` for A1) and the
 integration notes (`doc/integration.rst`) go with the views from the
 repository. The SPEF of each corner is extracted with the PDK's OpenRCX rules
 for that corner (`rules.openrcx.sky130A.{max,nom,min}.calibre` at ss, tt and
@@ -137,7 +140,7 @@ ff) and the via resistances of the PDK's nominal tech LEF. These are the
 rules and values that sign-off extracts with. The platform's single
 `rcx_patterns.rules` only feeds the flow's own `6_final.spef`.
 
-The views of run 25 and of run 26 took 12 and 13 minutes to build and read
+The views of run 25 and of run 28 took 12 and 15 minutes to build and read
 back, one OpenROAD session at a time. Timed with the views' own netlist, SDC
 and SPEF, both give their sign-off figures: setup +0.310 ns in `func` and
 +15.258 ns in `shift` at ss, and hold +0.103 ns (A0) and +0.104 ns (A1) at ff
@@ -204,7 +207,7 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make a1-xor` | the XOR of the A0 and A1 GDS on every layer below mcon (`scripts/gds_xor.py`) |
 | `make check-a1` | the respin targets that the sign-off does not measure (`scripts/check_a1.tcl` and the XOR): only spares rewired, each change under 30 spare cells, used spare flops on their A0 clock leaves and scan chains, nothing changed below mcon |
 | `make check-a1-faults` | the planted faults of the A1 check, each of which must fail its own line |
-| `make a1-slivers` | each li1 shape that differs between A0 and A1, with the cell pin under it |
+| `make a1-slivers` | each li1 shape that differs between A0 and A1, with the cell pin under it (none since run 28) |
 | `make prove-miss-reset` | the proof that A1's miss, written at publications only, leaves every output of the delay tracker as a miss also written in reset would (SymbiYosys, k-induction), and that the miter catches a miss never written |
 | `make check-kept`, `check-li1`, `check-reset-x`, `check-scan`, `check-spares`, `clock-report`, `check` | the project's own checks one by one |
 | `make pictures` | the layout picture of A0 by unit and the picture of A1's changes, in `build/flow/pictures/` |
