@@ -10,11 +10,12 @@ The specification, section Floorplan, derives the outline and places the
 macros.
 
 Both revisions are handed over. A0 is signed off by run 25. A1 is the
-metal-only respin of run 26, which ``eco/a1.tcl`` makes from A0's routed
-database, and it is not signed off (see `A0 and A1`_). ``make views`` builds
+metal-only respin of run 28, which ``eco/a1.tcl`` and ``eco/via_return.py``
+make from A0's routed database, and its sign-off is open on one item that the
+sign-off command cannot judge for it (see `A0 and A1`_). ``make views`` builds
 A0's views and ``make views-a1`` builds A1's, and the README lists them.
 Each figure below names the run that produced it, mostly run 25 for A0 and
-run 26 for A1, and the last section gives what differs between the two.
+run 28 for A1, and the last section gives what differs between the two.
 
 
 West edge
@@ -28,7 +29,7 @@ Neighbouring pins are 8.16 um apart (12 met3 tracks) and the groups 40.8 um,
 except where the pin script rounded a pin onto the next track. Slot 52 and
 slots 54 to 124 therefore sit 0.68 um higher than the even pitch would put
 them. The tables give the centre of each pin as it stands in the abstract
-LEF, which is the same for runs 18, 20, 25 and 26. The FFT and equalizer block places
+LEF, which is the same for runs 18, 20, 25, 26 and 28. The FFT and equalizer block places
 its east-edge pins at the same heights, so that each net crosses the boundary
 straight.
 
@@ -250,7 +251,7 @@ the power of its typical Liberty view, which came to 5.43 mW for each
 The worst drops are:
 
 =====  ==========================  ==========================
-Rail   Worst drop, A0 (run 25)     Worst drop, A1 (run 26)
+Rail   Worst drop, A0 (run 25)     Worst drop, A1 (run 28)
 =====  ==========================  ==========================
 VDD    2.21 mV, 0.12% of 1.80 V    2.21 mV, 0.12%
 VSS    2.02 mV, 0.11%              2.02 mV, 0.11%
@@ -322,11 +323,11 @@ top:
   Without the driver the hold figure of the same pin rose by 0.047 ns.
 
 A model contains no path from register to register. It is only as good as
-the block's own sign-off, which A1 passes but for li1. The main figures of A0's
+the block's own sign-off, which A1 passes but for the frozen check's li1 item. The main figures of A0's
 models (run 25) are below, as ``scripts/liberty_figures.py`` reads them.
 Clock insertion is the rising arc of the clock tree paths, setup and hold are
 the larger of the rise and fall constraints, and clock-to-output is
-interpolated in the tables at a 10 fF load. A1's models (run 26) differ from
+interpolated in the tables at a 10 fF load. A1's models (run 28) differ from
 these by at most 0.01 ns.
 
 ============  ================  ==============  ============  ===============
@@ -385,7 +386,7 @@ Scan at the boundary
 The block has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``. In
 the final netlist of run 25, chains 0 to 2 hold 1,665 flops each and chains 3
 to 7 hold 1,664 each, 13,315 in all. The scan shift simulation of run 25
-shifted a pattern through every chain with these lengths, and A1 (run 26)
+shifted a pattern through every chain with these lengths, and A1 (run 28)
 has the same chains, because its spare flops were on them from the start
 (the scan line of the A1 check).
 ``scan_en`` is high for shift at 25 MHz and holds every clock gate open.
@@ -436,7 +437,7 @@ specification, section Respin). Its ports, pin positions and abstract LEF
 are those of A0, and the two LEF views are identical. What differs:
 
 ======================  ==============================  ==============================
-Item                    A0 (run 25)                     A1 (run 26)
+Item                    A0 (run 25)                     A1 (run 28)
 ======================  ==============================  ==============================
 Status word 1, bit 31   reads 0                         late pilot flag, set when the
                                                         first word of a pilot frame is
@@ -450,9 +451,12 @@ Slot drop               at the first publication below  at the second consecutiv
 ``rst_n`` low           one cycle suffices              one cycle suffices
 Spare cells in use      none                            36 (26 for the drop, 10 for
                                                         the flag), no diode
-Sign-off                passes                          open on li1 alone (29 passed)
-GDS                     A0                              metal layers changed, and 17
-                                                        li1 slivers differ from A0
+Sign-off                passes                          open on the frozen check's li1
+                                                        item alone, a ``tool:`` row
+                                                        (29 passed)
+GDS                     A0                              mcon and the metal layers
+                                                        changed; every layer below
+                                                        mcon equal to A0's (XOR)
 Netlists, SPEF, SDC     A0                              own, with the same instance
                                                         names and scan chains
 Liberty                 as above                        within 0.01 ns of A0
@@ -461,4 +465,4 @@ Liberty                 as above                        within 0.01 ns of A0
 The slot drop shows at the ports only through the delays and ``slot_valid``
 in status words 1 to 3 and through the responses. The models hold no
 internal path, so they say nothing about A1's own closure. The run record of
-run 26 and the open items in ``signoff/pending`` give the details.
+run 28 and the open items in ``signoff/pending`` give the details.
