@@ -9,7 +9,9 @@ to met4, and on met5 it has only its supply straps, which are its power pins.
 The specification, section Floorplan, derives the outline and places the
 macros.
 
-Both revisions are handed over. A0 is signed off by run 25. A1 is the
+Both revisions are handed over. A0 is signed off by run 27, the release run of
+release 1.0, whose layout and views are run 25's bit for bit, so figures of run
+25 below hold for it. A1 is the
 metal-only respin of run 28, which ``eco/a1.tcl`` and ``eco/via_return.py``
 make from A0's routed database, and its sign-off is open on one item that the
 sign-off command cannot judge for it (see `A0 and A1`_). ``make views`` builds

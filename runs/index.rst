@@ -280,6 +280,16 @@ means the stage did not produce the figure.
      - 0
      - 63,045 (A1 synthesis)
      - -
+   * - `27 <27_release_1_0.rst>`__
+     - bbe78b0, 10 lanes, release 1.0 at eb5b2b4 from a clean clone and an empty build folder
+     - GDS, every stage database equal to run 25's; A0 SIGNOFF PASS (31 checks) and own checks pass; A1 SIGNOFF OPEN (30 passed, frozen li1), A1 check fails its XOR line (17 li1 slivers); views of both revisions
+     - +0.310
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 63,343
+     - 933,408
    * - `28 <28_a1_li1_returned.rst>`__
      - bbe78b0 with the A1 patch of 7a0c079, script of 5df0a6e
      - A1 GDS on run 25's layout, pin contacts returned to A0's li1; whole A1 sign-off, SIGNOFF OPEN (29 passed, frozen li1 open as a tool row alone); A1 check passes, the XOR through li1 included (32 layers equal)
