@@ -16,7 +16,8 @@ the frequency response on all 3,780 carriers. It is one flat block in sky130
 clean clone with an empty build folder (5 h 8 min), then
 `signoff run signoff/channel_estimator.toml --release` and the views of both
 revisions. In it A0 is **signed off**: `SIGNOFF PASS channel_estimator: 31
-passed`, and the release sign-off, under whose bars nothing may be open, ended in `SIGNOFF PASS channel_estimator: 31 passed` as well. Every stage database of
+passed`, and the release sign-off, under whose bars nothing may be open,
+ended in `SIGNOFF PASS channel_estimator: 31 passed` as well. Every stage database of
 A0 is bit for bit that of run 25, the earlier one-commit build, and its views
 are identical to run 25's. Setup is +0.310 ns at ss and hold +0.103 ns at ff
 in both modes, no slew pin is over the limit, no net breaks an antenna rule,
@@ -45,17 +46,19 @@ frozen check's li1 item alone, a `tool:` row, with setup +0.310 ns, hold
 takes 26 spares for change a (18 `mux2_2`, 8 `sedfxtp_1`) and 10 for change
 b, with no diode. A1 is handed over from run 28.
 
-What is open stands in `signoff/pending` with its cause:
+What is open, with its cause:
 
-- A1's frozen check on li1 (`tool:`): the sign-off command compares li1
+- A1's frozen check on li1, a `tool:` row in `signoff/pending`: the sign-off command compares li1
   objects net by net and lists every net with an mcon via where A0 had none
   (86 nets in runs 27 and 28), not the merged li1 mask, and a metal-only
   change on this kit cannot connect a spare without such vias. The GDS XOR in
   `make check-a1` compares the merged shapes and stands in for it: empty in
   run 28.
 - `make signoff` has not yet run from an empty build folder at a commit that
-  carries the li1 step; run 28 built A1 in the working build on run 25's
-  layout, which the release run reproduced bit for bit.
+  carries the li1 step, so A1 with an empty XOR is not yet part of a release;
+  run 28 built it in the working build on run 25's layout, which the release
+  run reproduced bit for bit.
+- The register skew and the mutant survivors below.
 
 The register skew is 0.795 ns at ss in run 28 and 0.80 ns in the release
 (sign-off's clock figure; 0.809 ns in the project's clock report). A step
