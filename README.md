@@ -71,9 +71,9 @@ testbench README argues that none of them can change an output, but the
 check's own proof stops undecided, so they stay listed as weaknesses of the
 bench. The case `reset_burst` resets the block during a primed burst of
 correlation results, and runs in the A1 list as well. The test command
-(`make ci`) passed through `.ci/run` at commit 6c759d6 in 10.4 minutes, in a
+(`make ci`) passed through `.ci/run` at commit cbbd0fd in 8.9 minutes, in a
 fresh worktree with an empty build folder and an empty HOME, with nothing else
-running (10.9 minutes at commit ce1d748 beside A1's sign-off).
+running.
 
 RTL freeze: the RTL is frozen at commit bbe78b0. The changes since the earlier
 freeze (commit 1715c45) come from review findings R14 and R16. A later RTL
