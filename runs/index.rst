@@ -300,3 +300,13 @@ means the stage did not produce the figure.
      - 0
      - 63,036 (A1 synthesis)
      - -
+   * - `29 <29_density_frozen_retry.rst>`__
+     - bbe78b0, layouts of runs 25 and 28
+     - sign-off DRC with the kit's density deck on A0 and A1 (pass, no marker), and A1's frozen check again (li1 open on the same 86 nets)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -

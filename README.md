@@ -106,7 +106,7 @@ sign-off's bench check. The respin row comes from run 28.
 | power | (no limit) | 85.7 mW on the workload (estimate, typical SRAM model) | run 27, power |
 | spares | 2 to 4% of cell area, kit in every 100 um square | 2.69% (386 clusters with a diode each), kit in 270 of 270 squares, every spare oriented as its row | spare check, run 27 |
 | SRAM clock pins | within 0.5 ns of the register mean | within +0.339 ns at ss (PI), on the final extraction | clock report, run 27 |
-| DRC and LVS | clean | no DRC marker, LVS clean (SRAMs as black boxes; density not checked) | run 27, drc and lvs |
+| DRC and LVS | clean | no DRC marker, LVS clean (SRAMs as black boxes); the kit's density deck, which bounds each metal from above only, passed on the same layout | run 27, drc and lvs; run 29, density |
 | respin | each change under 30 spares, layers through li1 unchanged, A1 signed off at the same targets | 26 and 10 spares, no diode; setup +0.310 ns, hold +0.104 ns, no antenna net or slew pin over; XOR through li1 empty (32 layers equal); `SIGNOFF OPEN` on the frozen li1 `tool:` row alone (29 passed) | run 28 |
 
 ## Hand-off
