@@ -1,9 +1,9 @@
 Run 29: metal density, and the frozen li1 item again
 ====================================================
 
-Two partial sign-off runs on the layouts of runs 25 (A0, the layout of
-release 1.0) and 28 (A1), with signoff 1.6d, in the working build while run 30, the release run of release 1.1, used
-10 threads beside them:
+Three partial sign-off runs on the layouts of runs 25 (A0, the layout of
+release 1.0) and 28 (A1), with signoff 1.6d, in the working build, while run
+30, the release run of release 1.1, used 10 threads beside them:
 
 .. code-block:: text
 
