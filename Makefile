@@ -236,7 +236,7 @@ clean:
 SCAN_DATABASE ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,$(RESULTS)/$(stage).odb)) \
   $(RESULTS)/3_place.odb)
 
-.PHONY: check-kept check-li1 check-reset-x check-scan
+.PHONY: check-kept check-li1 check-reset-x check-scan prove-survivors
 
 # The checks read what is built and build nothing themselves, so that a check of a damaged
 # file sees that file. A missing input fails the check.
@@ -251,6 +251,10 @@ check-reset-x:
 
 check-scan:
 	scripts/scan_shift_sim $(SCAN_DATABASE)
+
+# Survivors 14, 93 and 95 of the mutant check, each against the RTL on its own module
+prove-survivors:
+	scripts/prove_survivors
 
 
 # Spare cells, clock tree figures and the table of targets

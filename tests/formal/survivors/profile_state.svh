@@ -1,0 +1,47 @@
+// Tracker registers that the read data cannot reach
+assign same_state =
+    u_rtl.tracker_reset == u_mutant.tracker_reset &&
+    u_rtl.tracker_update == u_mutant.tracker_update &&
+    u_rtl.slot_drop == u_mutant.slot_drop &&
+    u_rtl.slot_load == u_mutant.slot_load &&
+    u_rtl.primed == u_mutant.primed &&
+    u_rtl.frame_threshold == u_mutant.frame_threshold &&
+    u_rtl.frame_average_shift == u_mutant.frame_average_shift &&
+    u_rtl.frame_margin_shift == u_mutant.frame_margin_shift &&
+    u_rtl.pending_valid == u_mutant.pending_valid &&
+    u_rtl.pending_read == u_mutant.pending_read &&
+    u_rtl.pending_lag == u_mutant.pending_lag &&
+    u_rtl.pending_power == u_mutant.pending_power &&
+    u_rtl.difference_valid == u_mutant.difference_valid &&
+    u_rtl.increment_valid == u_mutant.increment_valid &&
+    u_rtl.average_valid == u_mutant.average_valid &&
+    u_rtl.difference_lag == u_mutant.difference_lag &&
+    u_rtl.increment_lag == u_mutant.increment_lag &&
+    u_rtl.average_lag == u_mutant.average_lag &&
+    u_rtl.pr_enable == u_mutant.pr_enable &&
+    u_rtl.pr_write == u_mutant.pr_write &&
+    u_rtl.pr_address == u_mutant.pr_address &&
+    u_rtl.level == u_mutant.level &&
+    u_rtl.below == u_mutant.below &&
+    u_rtl.previous == u_mutant.previous &&
+    u_rtl.before_previous == u_mutant.before_previous &&
+    u_rtl.previous_lag == u_mutant.previous_lag &&
+    u_rtl.previous_hit == u_mutant.previous_hit &&
+    u_rtl.candidate_valid == u_mutant.candidate_valid &&
+    u_rtl.candidate_power == u_mutant.candidate_power &&
+    u_rtl.candidate_lag == u_mutant.candidate_lag &&
+    u_rtl.list_valid == u_mutant.list_valid &&
+    u_rtl.list_power == u_mutant.list_power &&
+    u_rtl.list_lag == u_mutant.list_lag &&
+    u_rtl.done_seen == u_mutant.done_seen &&
+    u_rtl.publishing == u_mutant.publishing &&
+    u_rtl.publish_step == u_mutant.publish_step &&
+    u_rtl.weakest_level == u_mutant.weakest_level &&
+    u_rtl.weakest_slot == u_mutant.weakest_slot &&
+    u_rtl.limit == u_mutant.limit &&
+    u_rtl.slot_valid == u_mutant.slot_valid &&
+    u_rtl.slot_delay == u_mutant.slot_delay &&
+    u_rtl.slot_new == u_mutant.slot_new &&
+    u_rtl.publish == u_mutant.publish &&
+    u_rtl.u_clock_gate.u_cell.enable_latch == u_mutant.u_clock_gate.u_cell.enable_latch &&
+    u_rtl_ram.u_macro.read_done == u_mutant_ram.u_macro.read_done;
