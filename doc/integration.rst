@@ -9,15 +9,16 @@ to met4, and on met5 it has only its supply straps, which are its power pins.
 The specification, section Floorplan, derives the outline and places the
 macros.
 
-Both revisions are handed over. A0 is signed off by run 27, the release run of
-release 1.0, whose layout and views are run 25's bit for bit, so figures of run
-25 below hold for it. A1 is the
-metal-only respin of run 28, which ``eco/a1.tcl`` and ``eco/via_return.py``
-make from A0's routed database, and its sign-off is open on one item that the
-sign-off command cannot judge for it (see `A0 and A1`_). ``make views`` builds
-A0's views and ``make views-a1`` builds A1's, and the README lists them.
-Each figure below names the run that produced it, mostly run 25 for A0 and
-run 28 for A1, and the last section gives what differs between the two.
+Both revisions are handed over from release 1.1, whose release run (run 30)
+built them from an empty build folder. A0 is signed off there, and its layout
+and views are run 25's bit for bit, so figures of run 25 below hold for it. A1
+is the metal-only respin that ``eco/a1.tcl`` and ``eco/via_return.py`` make
+from A0's routed database, bit for bit run 28's, and its sign-off is open on
+one item that the sign-off command cannot judge for it (see `A0 and A1`_).
+``make views`` builds A0's views and ``make views-a1`` builds A1's, and the
+README lists them. Each figure below names the run that produced it, mostly
+run 25 for A0 and run 28 for A1, and the last section gives what differs
+between the two.
 
 
 West edge

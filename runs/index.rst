@@ -310,3 +310,13 @@ means the stage did not produce the figure.
      - 0
      - -
      - -
+   * - `30 <30_release_1_1.rst>`__
+     - bbe78b0 with the A1 patch, release 1.1 at 8302b1b from a clean clone and an empty build folder
+     - GDS of A0 and A1, every database equal to runs 25 and 28; A0 SIGNOFF PASS (31 checks) and own checks pass; A1 SIGNOFF OPEN (30 passed, frozen li1 as a tool row alone), A1 check passes with the XOR through li1 empty; make signoff passed both lanes; views of both revisions
+     - +0.310
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - 63,343
+     - 933,408
