@@ -219,6 +219,7 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make check-a1-faults` | the planted faults of the A1 check, each of which must fail its own line |
 | `make a1-slivers` | each li1 shape that differs between A0 and A1, with the cell pin under it (none since run 28) |
 | `make prove-miss-reset` | the proof that A1's miss, written at publications only, leaves every output of the delay tracker as a miss also written in reset would (SymbiYosys, k-induction), and that the miter catches a miss never written |
+| `make prove-survivors` | the proofs that mutant survivors 14, 93 and 95 leave every output of their module as the RTL does (SymbiYosys, k-induction), and that each miter catches a real change; fails on survivor 95, whose proof stops undecided |
 | `make check-kept`, `check-li1`, `check-reset-x`, `check-scan`, `check-spares`, `clock-report`, `check` | the project's own checks one by one |
 | `make pictures` | the layout picture of A0 by unit and the picture of A1's changes, in `build/flow/pictures/` |
 | `make cell-counts` | synthesized cells by unit and final cells by kind |
