@@ -21,9 +21,8 @@ A0 is **signed off**. Its lane of `make signoff` ended in `SIGNOFF PASS
 channel_estimator: 31 passed`, and the release sign-off, under whose bars
 nothing may be open, ended in `SIGNOFF PASS channel_estimator: 31 passed`
 as well. Every stage database of A0 is bit for bit that of runs 25 and 27
-(release 1.0). Setup is +0.310 ns at ss and hold
-+0.103 ns at ff in both modes, no slew pin is over the limit, no net breaks an
-antenna rule, DRC and LVS are clean, IR drop is 0.12% and 0.11%, all six
+(release 1.0). Setup is +0.310 ns at ss and hold +0.103 ns at ff in both
+modes, no slew pin is over the limit, no net breaks an antenna rule, DRC and LVS are clean, IR drop is 0.12% and 0.11%, all six
 planted faults are caught, and the die is 4,093,410 um2, under the locked goal
 of 4,094,000. The project's own checks pass on the same layout (kept nets,
 li1, four-state reset, scan shift through all eight chains, spares at 2.69%
@@ -76,8 +75,8 @@ What is open, with its cause:
 
 The case `reset_burst` resets the block during a primed burst of correlation
 results, and runs in the A1 list as well. The test command (`make ci`) passed
-through `.ci/run` at commit eab2334 in 14 minutes, in a fresh worktree with an
-empty build folder and an empty HOME, while run 30 shared the machine.
+through `.ci/run` at commit d989c81 in 9.3 minutes, in a fresh worktree with
+an empty build folder and an empty HOME, with nothing else running.
 
 RTL freeze: the RTL is frozen at commit bbe78b0. The changes since the earlier
 freeze (commit 1715c45) come from review findings R14 and R16. A later RTL
