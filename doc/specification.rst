@@ -1146,16 +1146,35 @@ A0's spare cells, fewer than 30 per change. Every spare cell whose pins
 change counts against that limit, diodes and tie cells included. No instance
 is added, moved or resized, and the layers through li1 stay as they are.
 
-The ECO route lands each pin contact (mcon) where its own pin access puts it,
-which can be a few nanometres off A0's point, and the contact's 0.17 um li1
-square can reach past a narrow pin. A step after the route
-(``eco/via_return.py``, before the fill) keeps li1 as A0 drew it. Where A0
-had a contact whose square leaves its pin and A1 has none at that point, the
-square is drawn again, alone, on the net that the pin has in A1. A contact of
-A1 whose square leaves its pin moves to the nearest point inside the pin, with
-a met1 patch around its old and new pads that keeps the met1 spacing from
-other nets, the rails and the cells' own met1, and the mcon spacing from other
-contacts; where no patch does, the contact stays and the step reports it.
+The ECO routes the nets that the changes touch, and no other. The detailed
+router would also reroute their neighbours, clock nets among them, and move
+their pin contacts. Every other net is therefore held for the route: it is
+made special, with special wires that draw its A0 shapes as A0's DEF gives
+them, and gets its own wiring back unchanged after the route
+(``hold_other_nets`` in ``eco/a1.tcl``).
+
+The route lands each contact (mcon) of a touched net where its own pin access
+puts it. That can be off A0's point, and the contact's 0.17 um li1 square can
+reach past a narrow pin. A step after the route (``eco/via_return.py``,
+before the fill) moves each contact of A1 back to a point where A0 had a
+contact on the same pin: the tie's contact on a spare input, or the old net's
+contact on a register pin. A met1 patch around the old and new pads joins it
+to the route, and a met1 wire with square ends runs inside it from the old
+point to the new contact, so that extraction, which follows the route's
+points and not the mask, finds the contact on its net. Each patch keeps the
+met1 spacing from other nets, the rails and the cells' own met1, and the mcon
+spacing from other contacts. li1 and
+mcon on that pin are then A0's. Where no patch fits, a contact whose square
+lies inside the pin stays, any other moves to the nearest point inside the
+pin, and A0's square is drawn again, alone, where it leaves the pin. A spare
+output that A0 left unconnected has no contact in A0 and takes a new one.
+
+The sign-off's frozen check compares li1 objects, contacts included, net by
+net. Its exception list in A1's configuration names the nets whose contacts
+still differ from A0 after this step, which the step reports.
+``scripts/a1_rewired_nets.py`` (``make check-a1``) fails unless that list
+names only nets that the change rewires, and exactly the nets that the step
+reports. Any other net with a changed li1 object fails the frozen check.
 
 Flat synthesis keeps no hierarchical names for combinational nets. The A0
 RTL therefore marks each such net that a change taps with ``keep``. A
@@ -1475,7 +1494,10 @@ HI output a change takes is not counted, because it stood in A0 as its
 cluster's constant. The target that no instance is added, moved or resized
 has no line here, because the sign-off's frozen check already compares every
 instance's master and place with A0 (items ``placement`` and
-``base_layers``).
+``base_layers``). ``scripts/a1_rewired_nets.py``, also in ``make check-a1``,
+holds the frozen check's exception list to the nets whose connections differ
+between A0's and A1's DEF and to the nets that ``eco/via_return.py`` reports
+as differing at their contacts.
 
 ``make check-a1-faults`` plants one fault at a time in a copy of A1 (the
 generators are in ``tests/faults/``) and passes when the fault's line fails
@@ -1498,6 +1520,10 @@ side, so the fault shows even while A1's own XOR finds differences.
    ``a1_flop_off_leaf``       the flag's flop clocked from the root net           ``clock``
    ``a1_flop_off_chain``      a miss flop takes its scan data from its tie        ``scan``
    ``a1_li1_shape``           one li1 square added to A0's GDS                    ``gds_xor``
+   ``except_foreign``         A1's configuration with the clock port's net added  every listed
+                              to the frozen check's exception list                net is rewired
+   ``except_short``           the same list without its last net                  the list is the
+                                                                                  report's
    =========================  ==================================================  ===============
 
 Verification figures

@@ -80,6 +80,248 @@ proc new_net {name} {
   return $net
 }
 
+# Wiring of the other nets, held while the detailed router works
+# The detailed router reroutes neighbours of the nets that it routes, clock nets among them, and
+# moves their pin contacts; a special net is read from its special wires alone and is never
+# routed. Each net that the change leaves alone gets special wires that draw its routed shapes
+# as A0's DEF gives them (segments with their end extensions, contacts, vias and patches), is
+# special while the router works, and loses those wires again after it: its own wire is not
+# rewritten. The shapes are read from a DEF that this script writes of A0's database before any
+# edit. A DEF construct that this reader does not draw stops the script.
+proc read_routed_shapes {path} {
+  set tech [ord::get_db_tech]
+  set shapes [dict create]
+  set stream [open $path]
+  set in_nets 0
+  set text ""
+  while {[gets $stream line] >= 0} {
+    if {!$in_nets} {
+      if {[regexp {^NETS \d+ ;} $line]} {
+        set in_nets 1
+      }
+      continue
+    }
+    if {[string match "END NETS*" $line]} {
+      break
+    }
+    append text " " $line
+    if {[string index [string trimright $line] end] eq ";"} {
+      set net_shapes [net_shapes $tech $text]
+      dict set shapes [lindex $net_shapes 0] [lindex $net_shapes 1]
+      set text ""
+    }
+  }
+  close $stream
+  if {!$in_nets || $text ne ""} {
+    error "A1: $path has no complete NETS section"
+  }
+  return $shapes
+}
+
+# One net's text: its name and its shapes, each {LAYER x1 y1 x2 y2}, {RECT LAYER x1 y1 x2 y2}
+# or {VIA NAME x y}.
+proc net_shapes {tech text} {
+  set tokens [regexp -all -inline {\S+} $text]
+  if {[lindex $tokens 0] ne "-"} {
+    error "A1: unparsed net in DEF: [string range $text 0 80]"
+  }
+  set name [lindex $tokens 1]
+  set shapes {}
+  set count [llength $tokens]
+  set i 2
+  # Connections and other sections up to a routing statement
+  while {$i < $count} {
+    set token [lindex $tokens $i]
+    if {$token eq "+" && [lindex $tokens [expr {$i + 1}]] in {ROUTED FIXED COVER NOSHIELD}} {
+      incr i 2
+      break
+    }
+    incr i
+  }
+  set layer ""
+  set have_point 0
+  while {$i < $count} {
+    set token [lindex $tokens $i]
+    switch -exact -- $token {
+      ";" {
+        break
+      }
+      "+" {
+        set next [lindex $tokens [expr {$i + 1}]]
+        if {$next in {ROUTED FIXED COVER NOSHIELD}} {
+          set layer ""
+          set have_point 0
+          incr i 2
+          continue
+        }
+        # Another section: skip to the next routing statement or the end
+        incr i
+        while {$i < $count && !([lindex $tokens $i] eq "+" &&
+          [lindex $tokens [expr {$i + 1}]] in {ROUTED FIXED COVER NOSHIELD})} {
+          incr i
+        }
+        continue
+      }
+      "NEW" {
+        set layer ""
+        set have_point 0
+        incr i
+        continue
+      }
+      "(" {
+        set close [lsearch -exact -start $i $tokens ")"]
+        set values [lrange $tokens [expr {$i + 1}] [expr {$close - 1}]]
+        if {[llength $values] < 2 || [llength $values] > 3} {
+          error "A1: unparsed point in DEF net $name: $values"
+        }
+        lassign $values x y ext
+        if {$x eq "*"} {
+          set x $px
+        }
+        if {$y eq "*"} {
+          set y $py
+        }
+        if {$ext eq ""} {
+          set ext $half
+        }
+        if {$have_point} {
+          lappend shapes [segment $layer $px $py $pext $x $y $ext $half]
+        }
+        set px $x
+        set py $y
+        set pext $ext
+        set have_point 1
+        set i [expr {$close + 1}]
+        continue
+      }
+      "RECT" {
+        lassign [lrange $tokens [expr {$i + 2}] [expr {$i + 5}]] x1 y1 x2 y2
+        if {[lindex $tokens [expr {$i + 1}]] ne "(" || [lindex $tokens [expr {$i + 6}]] ne ")" ||
+          !$have_point} {
+          error "A1: unparsed RECT in DEF net $name"
+        }
+        lappend shapes [list RECT $layer [expr {$px + $x1}] [expr {$py + $y1}] \
+          [expr {$px + $x2}] [expr {$py + $y2}]]
+        incr i 7
+        continue
+      }
+      default {
+        if {$layer eq ""} {
+          if {[$tech findLayer $token] eq "NULL"} {
+            error "A1: unknown layer $token in DEF net $name"
+          }
+          set layer $token
+          set half [expr {[[$tech findLayer $token] getWidth] / 2}]
+          incr i
+          continue
+        }
+        set via [$tech findVia $token]
+        if {$via eq "NULL" || !$have_point} {
+          error "A1: unparsed token $token in DEF net $name"
+        }
+        lappend shapes [list VIA $token $px $py]
+        set bottom [[$via getBottomLayer] getName]
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+        set half [expr {[[$tech findLayer $layer] getWidth] / 2}]
+        set pext $half
+        incr i
+        continue
+      }
+    }
+  }
+  return [list $name $shapes]
+}
+
+# A wire segment from one point to the next, with each end extended by its point's extension
+proc segment {layer x1 y1 ext1 x2 y2 ext2 half} {
+  if {$y1 == $y2} {
+    if {$x1 > $x2} {
+      lassign [list $x2 $ext2 $x1 $ext1] x1 ext1 x2 ext2
+    }
+    return [list $layer [expr {$x1 - $ext1}] [expr {$y1 - $half}] [expr {$x2 + $ext2}] [expr {$y1 + $half}]]
+  }
+  if {$x1 != $x2} {
+    error "A1: diagonal segment on $layer in DEF"
+  }
+  if {$y1 > $y2} {
+    lassign [list $y2 $ext2 $y1 $ext1] y1 ext1 y2 ext2
+  }
+  return [list $layer [expr {$x1 - $half}] [expr {$y1 - $ext1}] [expr {$x1 + $half}] [expr {$y2 + $ext2}]]
+}
+
+# Every net but the free ones is made special with its A0 shapes as special wires.
+proc hold_other_nets {free} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set ::held_nets {}
+  set boxes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $free $net] >= 0} {
+      continue
+    }
+    set name [$net getName]
+    if {[dict exists $::a0_shapes $name] && [llength [dict get $::a0_shapes $name]] > 0} {
+      if {[$net getWire] eq "NULL"} {
+        error "A1: net $name has no wire but A0 routed it"
+      }
+      set swire [odb::dbSWire_create $net ROUTED]
+      foreach shape [dict get $::a0_shapes $name] {
+        switch -exact -- [lindex $shape 0] {
+          VIA {
+            lassign $shape - via x y
+            odb::dbSBox_create $swire [$tech findVia $via] $x $y STRIPE
+          }
+          RECT {
+            lassign $shape - layer x1 y1 x2 y2
+            odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
+          }
+          default {
+            lassign $shape layer x1 y1 x2 y2
+            odb::dbSBox_create $swire [$tech findLayer $layer] $x1 $y1 $x2 $y2 STRIPE
+          }
+        }
+        incr boxes
+      }
+    } elseif {[$net getWire] ne "NULL"} {
+      error "A1: net $name has a wire but none in A0's DEF"
+    }
+    # The router takes a special net's guides as unconnected (DRT-0218), stops on a pin whose
+    # stored access point it did not compute (DRT-0300), and at its end rewrites the wire of
+    # every net, special or not. So the held net loses A0's guides and access points, which
+    # serve no later step, and its wire is detached until the route is done.
+    $net clearGuides
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $wire detach
+    }
+    $net setSpecial
+    lappend ::held_nets [list $net $wire]
+  }
+  puts "A1: [llength $::held_nets] nets held with $boxes special shapes, [llength $free] free"
+}
+
+proc release_held_nets {} {
+  foreach held $::held_nets {
+    lassign $held net wire
+    $net destroySWires
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      error "A1: the router wrote a wire on held net [$net getName]"
+    }
+    if {$wire ne "NULL"} {
+      $wire attach $net
+    }
+  }
+  set ::held_nets {}
+}
+
+# A0's routed shapes (see hold_other_nets), from a DEF of the database as loaded, before any edit
+write_def $::env(RESULTS_DIR)/a0_final.def
+set ::a0_shapes [read_routed_shapes $::env(RESULTS_DIR)/a0_final.def]
+
 # The kept nets and A0's tie buffer are dont_touch, which odb enforces on every edit, so
 # each edit releases them for its own duration.
 proc move_iterm {iterm net} {
@@ -766,8 +1008,10 @@ foreach net $held {
   $net clearSpecial
 }
 
+hold_other_nets $::touched
 detailed_route -output_drc $::env(REPORTS_DIR)/a1_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
+release_held_nets
 
 # Spare diodes where a net is still over the antenna ratio
 # Each such net takes the nearest free diode of the spare kit, counted with the change whose
@@ -828,8 +1072,10 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_a1_diodes_$round.rpt
+  hold_other_nets [concat $::touched $rerouted]
   detailed_route -output_drc $::env(REPORTS_DIR)/a1_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
+  release_held_nets
 }
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/a1_antennas.log]
 puts "A1: $violations nets over the antenna ratio"

@@ -82,12 +82,17 @@ $(PICTURES)/a1_changes.png: $(PICTURES)/a1_routes.txt $(RESULTS)/1_2_yosys.v $(P
 	$(LAYOUT_PICTURE) -rd layout=$(PICTURES)/a0_layout.txt -rd respin=$(PICTURES)/a1_layout.txt -rd routes=$< -rd picture=$@
 
 # Respin targets that the sign-off command does not measure: spares only, the size of each
-# change, used spare flops on their clock leaves and scan chains, and the XOR through li1
+# change, used spare flops on their clock leaves and scan chains, and the XOR through li1; and
+# the frozen check's exception list against the nets that the change rewires
 A1_BASE_ODB ?= $(RESULTS)/6_final.odb
 A1_BASE_GDS ?= $(RESULTS)/6_final.gds
 A1_ODB ?= $(ECO_RESULTS)/6_final.odb
 A1_GDS ?= $(ECO_RESULTS)/6_final.gds
 A1_FAULTS ?= $(CHECK_REPORTS)/a1_faults
+A1_BASE_DEF ?= $(RESULTS)/6_final.def
+A1_DEF ?= $(ECO_RESULTS)/6_final.def
+A1_CONFIG ?= signoff/channel_estimator_a1.toml
+A1_VIA_RETURN ?= $(ECO_REPORTS)/via_return.txt
 
 .PHONY: check-a1 check-a1-faults
 
@@ -96,10 +101,13 @@ check-a1:
 	set -o pipefail; status=0; \
 	BASE=$(A1_BASE_ODB) REVISED=$(A1_ODB) $(OPENROAD) scripts/check_a1.tcl | tee $(CHECK_REPORTS)/check_a1.txt || status=1; \
 	klayout -b -r scripts/gds_xor.py -rd first=$(A1_BASE_GDS) -rd second=$(A1_GDS) | tee $(CHECK_REPORTS)/a1_xor.txt || status=1; \
+	python3 scripts/a1_rewired_nets.py $(A1_BASE_DEF) $(A1_DEF) $(A1_CONFIG) $(A1_VIA_RETURN) \
+	  | tee $(CHECK_REPORTS)/a1_except.txt || status=1; \
 	echo "check-a1: $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 check-a1-faults:
-	scripts/check_a1_faults $(A1_BASE_ODB) $(A1_ODB) $(A1_BASE_GDS) $(A1_FAULTS)
+	scripts/check_a1_faults $(A1_BASE_ODB) $(A1_ODB) $(A1_BASE_GDS) $(A1_FAULTS) $(A1_BASE_DEF) $(A1_DEF) \
+	  $(A1_CONFIG) $(A1_VIA_RETURN)
 
 # A1's miss is written at publications only: a miter of the tracker against one whose miss
 # is written in reset as well proves equal outputs, and must fail for a miss never written

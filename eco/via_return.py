@@ -5,21 +5,28 @@
 #
 # The li1 of a pin contact (mcon) is a 0.17 um square, and on a narrow pin it can reach a few
 # nanometres past the pin. Where the ECO route lands a pin's contact at another point than A0
-# did, the li1 of A0 and A1 differs in slivers (section Respin of the specification). The route
-# is left as it is, and at each pin where the contacts of A0 and A1 differ:
-#   - a contact of A0 whose square leaves the pin, and which A1 no longer has, is drawn again as
-#     its li1 square alone, on the net that the pin has in A1. li1 is then A0's there, and its
-#     rules hold as in A0, since no other li1 changes;
-#   - a contact of A1 whose square leaves the pin moves to the nearest point inside the pin, and a
-#     met1 patch around its old and new pads joins it to the route. The patch must keep the met1
-#     spacing from every other net, the rails and the cells' own met1, and the cut its spacing
-#     from every other contact; where none does, the contact stays and is reported.
+# did, the li1 of A0 and A1 differs in slivers (section Respin of the specification), and the
+# contacts of the two differ even where the square stays inside the pin. The route is left as it
+# is, and at each pin where the contacts of A0 and A1 differ:
+#   - each contact of A1 goes back to a point where A0 had a contact on the same pin (the
+#     nearest first), with a met1 patch around its old and new pads that joins it to the route.
+#     li1 and mcon on that pin are then A0's, whichever net the pin has in A1;
+#   - a contact of A0 that no contact of A1 takes back, and whose square leaves the pin, is drawn
+#     again as its li1 square alone, on the net that the pin has in A1. li1 is then A0's there,
+#     and its rules hold as in A0, since no other li1 changes;
+#   - a contact of A1 on a pin where A0 had none left (the output of a spare that A0 left
+#     unconnected) stays where it is if its square lies inside the pin, and otherwise moves to the
+#     nearest point inside it.
+# A patch must keep the met1 spacing from every other net, the rails and the cells' own met1,
+# and the cut its spacing from every other contact. Where a return finds no room, the contact
+# stays, or goes inside its pin, and A0's square is drawn again where it leaves the pin; where
+# nothing fits, the contact stays and is reported as a sliver.
 # Each net that changes is written again from its DEF text with these shapes added, and nothing
 # else of it changes. A route that holds a construct that this script does not write (a mask,
 # taper, style or virtual wire) is left as it is and reported.
 #
-# The result is judged by the XOR of the two layouts below mcon (make check-a1) and by the
-# sign-off's design-rule check of A1. This script checks the met1 and cut spacing of what it
+# The result is judged by the XOR of the two layouts below mcon (make check-a1), by the
+# sign-off's frozen check of li1 and by its design-rule check of A1. This script checks the met1 and cut spacing of what it
 # adds, and nothing else.
 
 import math
@@ -230,12 +237,32 @@ for side, points in (("a0", only_a0), ("a1", only_a1)):
         entry = pins.setdefault(pin_name(iterm), {"iterm": iterm, "rects": rects, "a0": [], "a1": []})
         entry[side].append((x, y, net, via, covered(rects, x, y)))
 
-moves = {}  # net -> [(x1, y1, x0, y0, via)]: contacts of A1 that move inside their pin
+moves = {}  # net -> [(x1, y1, x0, y0, via)]: contacts of A1 that move to another point
 squares = {}  # net -> [(x0, y0, via)]: li1 squares of A0's contacts, drawn again
+fallbacks = {}  # (net, x1, y1) -> (inside, point, square) for a contact that returns to A0's point
 remaining = 0
 for name, entry in sorted(pins.items()):
     rects = entry["rects"]
-    for x0, y0, net0, via0, inside in entry["a0"]:
+    # A contact of A1 goes to a point where A0 had a contact on the same pin, the nearest first,
+    # so that li1 and mcon on that pin stay A0's.
+    free = list(entry["a0"])
+    paired = []
+    for x1, y1, net1, via1, inside in entry["a1"]:
+        if not free:
+            break
+        best = min(free, key=lambda c: (abs(c[0] - x1) + abs(c[1] - y1), c[0], c[1]))
+        free.remove(best)
+        paired.append((x1, y1, net1, via1, inside, best))
+    paired_a1 = {(x1, y1) for x1, y1, *_ in paired}
+    for x1, y1, net1, via1, inside, (x0, y0, net0, via0, inside0) in paired:
+        moves.setdefault(net1, []).append((x1, y1, x0, y0, via0))
+        report.write(f"return {name} on {net1}: {x1} {y1} -> {x0} {y0}, A0's contact ({net0} in A0)\n")
+        # Where the return finds no room: the contact stays if it lies inside the pin, or goes
+        # inside it, and A0's square is drawn again if it leaves the pin.
+        point = None if inside else inside_point(rects, x1, y1)
+        fallbacks[(net1, x1, y1)] = (inside, point and (point[0], point[1], via1),
+                                     None if inside0 else (x0, y0, via0))
+    for x0, y0, net0, via0, inside in free:
         if inside:
             continue
         net = entry["iterm"].getNet()
@@ -247,6 +274,9 @@ for name, entry in sorted(pins.items()):
         squares.setdefault(net.getName(), []).append((x0, y0, via0))
         report.write(f"square {name} on {net.getName()}: A0's contact at {x0} {y0} ({net0} in A0)\n")
     for x1, y1, net1, via1, inside in entry["a1"]:
+        if (x1, y1) in paired_a1:
+            continue
+        report.write(f"new {name} on {net1}: {x1} {y1}, A0 had no other contact on the pin\n")
         if inside:
             continue
         point = inside_point(rects, x1, y1)
@@ -308,7 +338,8 @@ def gap(r, q):
 def candidates(paths, x1, y1, x0, y0, via0):
     """met1 patches that join the old point to the new one, in the order tried: the box around
     the met1 of the net's vias at the old point and of the contact at the new one, then the two
-    L shapes of the same pads. Each covers both pads whole, so that no notch opens between them."""
+    L shapes of the same pads. Each covers both pads whole, so that no notch opens between them.
+    Each comes with the corner of the wire that runs inside it from the old point to the new."""
     old = [(x1 + a, y1 + b, x1 + c, y1 + d) for layer, items in paths
            if len(items) == 2 and items[0][0] == "point" and items[0][1:3] == (x1, y1)
            and items[1][0] == "via" for a, b, c, d in via_met1(items[1][1])]
@@ -316,12 +347,12 @@ def candidates(paths, x1, y1, x0, y0, via0):
     o = (min(r[0] for r in old), min(r[1] for r in old), max(r[2] for r in old), max(r[3] for r in old))
     n = (min(r[0] for r in new), min(r[1] for r in new), max(r[2] for r in new), max(r[3] for r in new))
     box = (min(o[0], n[0]), min(o[1], n[1]), max(o[2], n[2]), max(o[3], n[3]))
-    shapes = [[box]]
+    shapes = [([box], (x0, y1))]
     if x1 != x0 and y1 != y0:
         # corner at (x0, y1): along the old pad's rows, then up the new pad's columns
-        shapes.append([(box[0], o[1], box[2], o[3]), (n[0], box[1], n[2], box[3])])
+        shapes.append(([(box[0], o[1], box[2], o[3]), (n[0], box[1], n[2], box[3])], (x0, y1)))
         # corner at (x1, y0): up the old pad's columns, then along the new pad's rows
-        shapes.append([(o[0], box[1], o[2], box[3]), (box[0], n[1], box[2], n[3])])
+        shapes.append(([(o[0], box[1], o[2], box[3]), (box[0], n[1], box[2], n[3])], (x1, y0)))
     return shapes
 
 
@@ -441,6 +472,7 @@ if unread:
 
 moved = 0
 drawn = 0
+unreturned = 0
 for name in sorted(set(moves) | set(squares)):
     tokens = routed_tokens(a1_routes[name]) if name in a1_routes else None
     paths = parse_paths(tokens) if tokens is not None else None
@@ -452,7 +484,24 @@ for name in sorted(set(moves) | set(squares)):
     net = block.findNet(name)
     changed = False
     for x1, y1, x0, y0, via0 in changes:
-        patch = next((shape for shape in candidates(paths, x1, y1, x0, y0, via0) if room(shape, x0, y0, name)), None)
+        patch = next((shape for shape in candidates(paths, x1, y1, x0, y0, via0) if room(shape[0], x0, y0, name)), None)
+        if patch is None and (name, x1, y1) in fallbacks:
+            inside, point, square = fallbacks[(name, x1, y1)]
+            unreturned += 1
+            if square is not None:
+                squares.setdefault(name, []).append(square)
+            if inside:
+                report.write(f"no room {name}: {x1} {y1} -> {x0} {y0}, no met1 patch keeps its spacing, "
+                             f"the contact stays inside its pin\n")
+                continue
+            if point is None:
+                remaining += 1
+                report.write(f"no room {name}: {x1} {y1} -> {x0} {y0}, and no point of the pin holds "
+                             f"the contact, a sliver remains\n")
+                continue
+            report.write(f"no room {name}: {x1} {y1} -> {x0} {y0}, the contact goes inside its pin\n")
+            x0, y0, via0 = point
+            patch = next((shape for shape in candidates(paths, x1, y1, x0, y0, via0) if room(shape[0], x0, y0, name)), None)
         if patch is None:
             remaining += 1
             report.write(f"no room {name}: {x1} {y1} -> {x0} {y0}, no met1 patch keeps its spacing, "
@@ -466,10 +515,17 @@ for name in sorted(set(moves) | set(squares)):
                 break
         else:
             raise SystemExit(f"via_return: no contact of {name} at {x1} {y1}")
+        patch, corner = patch
         for rect in patch:
             paths.append(["met1", [("point", x1, y1, None),
                                    ("rect", rect[0] - x1, rect[1] - y1, rect[2] - x1, rect[3] - y1)]])
             index_met1(name, rect)
+        # The patch alone joins the pads in the mask but not in the route's points, which
+        # extraction follows, so a met1 wire with square ends runs inside it from the old point
+        # to the new contact.
+        wire = [(x1, y1), corner, (x0, y0)]
+        wire = [point for index, point in enumerate(wire) if index == 0 or point != wire[index - 1]]
+        paths.append(["met1", [("point", x, y, 0) for x, y in wire]])
         a1.pop((x1, y1), None)
         a1[(x0, y0)] = (name, via0)
         report.write(f"moved {name}: {x1} {y1} -> {x0} {y0}, patch {patch}\n")
@@ -483,7 +539,18 @@ for name in sorted(set(moves) | set(squares)):
     if changed:
         encode(net, paths)
 
-report.write(f"via_return: {moved} contacts moved inside their pins, {drawn} squares of A0 drawn again, {remaining} slivers remain\n")
+# The nets whose contacts still differ from A0's: a contact of A1 at a point where A0 had none,
+# a contact of A0 that A1 no longer has (named by its net in A0), and a square drawn again. The
+# sign-off's frozen check takes exactly these as its exception list (frozen.except of A1's
+# configuration, compared with this list by scripts/a1_rewired_nets.py).
+differing = {net for point, (net, _) in a1.items() if point not in a0}
+differing |= {net for point, (net, _) in a0.items() if point not in a1}
+differing |= {name for name, drawn_squares in squares.items() if drawn_squares}
+for name in sorted(differing):
+    report.write(f"differs {name}\n")
+report.write(f"via_return: {moved} contacts moved, {unreturned} not returned to A0's point, {drawn} squares "
+             f"of A0 drawn again, {remaining} slivers remain, {len(differing)} nets differ from A0 "
+             f"at their contacts\n")
 report.close()
 os.remove(a1_def)
 odb.write_db(db, OUTPUT)

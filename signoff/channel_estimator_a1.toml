@@ -13,11 +13,84 @@ odb = "build/flow/results/sky130hd/channel_estimator/a1/6_final.odb"
 gds = "build/flow/results/sky130hd/channel_estimator/a1/6_final.gds"
 
 # No instance of A0 is added, moved or resized, and the layers through li1 stay as they are.
+# The exception names the nets whose pin contacts still differ from A0's after the ECO's
+# contact step. That step's report (via_return.txt) lists them, and make check-a1 fails unless
+# this list is that report's and names only nets that A1 rewires.
 [frozen]
 start = "build/flow/results/sky130hd/channel_estimator/a1/a0_final.odb"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["li1"]
-reason = "A1 is a metal-only revision on A0's spare cells"
+except = [
+  "_019289_",
+  "_019290_",
+  "_019291_",
+  "_019293_",
+  "_019294_",
+  "_019295_",
+  "_019296_",
+  "eco_gated_drop_0",
+  "eco_gated_drop_1",
+  "eco_gated_drop_2",
+  "eco_gated_drop_3",
+  "eco_gated_drop_4",
+  "eco_gated_drop_5",
+  "eco_gated_drop_6",
+  "eco_gated_drop_7",
+  "eco_late_start_n",
+  "eco_miss_enable_0",
+  "eco_miss_enable_1",
+  "eco_miss_next_0",
+  "eco_miss_next_1",
+  "eco_miss_next_2",
+  "eco_miss_next_3",
+  "eco_miss_next_4",
+  "eco_miss_next_5",
+  "eco_miss_next_6",
+  "eco_miss_next_7",
+  "eco_previous_held",
+  "eco_snapshot_load_63",
+  "eco_sticky_enable",
+  "eco_sticky_next",
+  "eco_sticky_quiet",
+  "eco_word_1_bit_31_n",
+  "eco_words_0_3_bit_31_n",
+  "spare_sedfxtp_158_Q",
+  "spare_sedfxtp_159_Q",
+  "spare_sedfxtp_288_Q",
+  "spare_sedfxtp_301_Q",
+  "spare_tie_low_147",
+  "spare_tie_low_158",
+  "spare_tie_low_159",
+  "spare_tie_low_160",
+  "spare_tie_low_175",
+  "spare_tie_low_176",
+  "spare_tie_low_279",
+  "spare_tie_low_280",
+  "spare_tie_low_281",
+  "spare_tie_low_286",
+  "spare_tie_low_287",
+  "spare_tie_low_288",
+  "spare_tie_low_289",
+  "spare_tie_low_290",
+  "spare_tie_low_291",
+  "spare_tie_low_300",
+  "spare_tie_low_301",
+  "spare_tie_low_302",
+  "spare_tie_low_307",
+  "spare_tie_low_308",
+  "spare_tie_low_309",
+  "spare_tie_low_320",
+  "u_delay_tracker.slot_load[0]",
+  "u_delay_tracker.slot_load[1]",
+  "u_delay_tracker.slot_load[2]",
+  "u_delay_tracker.slot_load[3]",
+  "u_delay_tracker.slot_load[5]",
+  "u_delay_tracker.slot_load[6]",
+  "u_delay_tracker.slot_load[7]",
+  "u_delay_tracker.tracker_update",
+  "u_response_generator.copy_word_q[1]",
+]
+reason = "A1 is a metal-only revision on A0's spare cells. mcon may change, and the listed nets, which the change rewires, have contacts on spare outputs that A0 left unconnected or contacts that could not return to A0's point; each lies inside its li1 pin, and the XOR through li1 is empty"
 
 [[mode]]
 name = "func"
