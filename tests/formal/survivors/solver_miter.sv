@@ -98,6 +98,8 @@ module solver_miter (
     response_gain_rtl == response_gain_mutant;
 
   logic same_state;
+  logic same_pipeline;
+  logic same_tables;
 `include "solver_state.svh"
 
   // Registers that the mutant cannot reach
@@ -336,16 +338,30 @@ module solver_miter (
     end
   end
 
-  logic [24:0] holds;
+  // The tables take most of the solver's time in the state comparison, so the divider proof
+  // runs as two tasks. Each one asserts its own part of the comparison with every other
+  // property and closes by induction without the other part, so the two parts together
+  // cover the whole comparison. The negative task asserts all of it.
+  logic same_part;
+
+`ifdef TABLES_PART
+  assign same_part = same_tables;
+`elsif PIPELINE_PART
+  assign same_part = same_outputs && same_pipeline;
+`else
+  assign same_part = same_outputs && same_state;
+`endif
+
+  logic [25:0] holds;
 
   always_comb begin
-    holds[0] = same_outputs;
+    holds[0] = same_part;
     holds[1] = legal;
     holds[2] = walk_legal;
-    holds[3] = same_state;
-    holds[4] = same_extra;
+    holds[3] = same_extra;
 
     // sequencer
+    holds[4] = !u_rtl.commit || phase == FINISH && u_rtl.pipeline_empty;
     holds[5] = u_rtl.solve_busy == (phase != IDLE);
     holds[6] = u_rtl.pipeline_empty || phase != IDLE && phase != SETUP;
     holds[7] = !u_rtl.ring_first || u_rtl.landed_valid;
@@ -365,20 +381,21 @@ module solver_miter (
     // divisions
     holds[14] = !u_rtl.u_divider.busy || u_rtl.u_divider.count >= 5'd1 && u_rtl.u_divider.count <= 5'd17;
     holds[15] = !u_mutant.u_divider.busy || extra_count >= 5'd1 && extra_count <= 5'd17;
-    holds[16] = !u_mutant.u_divider.done || u_mutant.u_divider.busy || extra_count == 5'd0;
-    holds[17] = !rtl_dividing || same_divider;
-    holds[18] = !rtl_dividing || (phase == ELIMINATE || phase == PIVOT_WAIT) &&
+    holds[16] = !u_rtl.u_divider.done || !u_rtl.u_divider.busy && u_rtl.u_divider.count == 5'd0;
+    holds[17] = !u_mutant.u_divider.done || !u_mutant.u_divider.busy && extra_count == 5'd0;
+    holds[18] = !rtl_dividing || same_divider;
+    holds[19] = !rtl_dividing || (phase == ELIMINATE || phase == PIVOT_WAIT) &&
       column == u_rtl.divider_column && pending[column];
-    holds[19] = !extra || !pending[extra_column] && !active[extra_column] && extra_window;
-    holds[20] = !extra || stage_pivot == 8'd0 || column != extra_column;
+    holds[20] = !extra || !pending[extra_column] && !active[extra_column] && extra_window;
+    holds[21] = !extra || stage_pivot == 8'd0 || column != extra_column;
 
     // reciprocals and the multiplier path
-    holds[21] = (reciprocal_differs & ~reciprocal_unread) == 8'd0;
-    holds[22] = !reciprocal_operand || active[u_rtl.candidate.a_slot] && !reciprocal_differs[u_rtl.candidate.a_slot];
-    holds[23] = !reciprocal_operand || phase == LOWER && u_rtl.candidate.a_slot == column ||
+    holds[22] = (reciprocal_differs & ~reciprocal_unread) == 8'd0;
+    holds[23] = !reciprocal_operand || active[u_rtl.candidate.a_slot] && !reciprocal_differs[u_rtl.candidate.a_slot];
+    holds[24] = !reciprocal_operand || phase == LOWER && u_rtl.candidate.a_slot == column ||
       phase == DIAGONAL && u_rtl.candidate.a_slot + 3'd1 == column || phase == SCALE ||
       phase == BACK && u_rtl.candidate.a_slot == 3'd7;
-    holds[24] = !u_rtl.operand_tag.valid || u_rtl.operand_a_re == u_mutant.operand_a_re &&
+    holds[25] = !u_rtl.operand_tag.valid || u_rtl.operand_a_re == u_mutant.operand_a_re &&
       u_rtl.operand_a_im == u_mutant.operand_a_im;
   end
 

@@ -1,5 +1,8 @@
 // Registers outside the sequencer column, the candidate, the divider and the multiplier path
-assign same_state =
+assign same_state = same_pipeline && same_tables;
+
+// Sequencer, fetch, rings and accumulator
+assign same_pipeline =
     u_rtl.reset_q == u_mutant.reset_q &&
     u_rtl.queue_valid == u_mutant.queue_valid &&
     u_rtl.queue_bank == u_mutant.queue_bank &&
@@ -66,12 +69,6 @@ assign same_state =
     u_rtl.finish_index == u_mutant.finish_index &&
     u_rtl.sums_turning == u_mutant.sums_turning &&
     u_rtl.right_turning == u_mutant.right_turning &&
-    u_rtl.eliminated_re == u_mutant.eliminated_re &&
-    u_rtl.eliminated_im == u_mutant.eliminated_im &&
-    u_rtl.factor_re == u_mutant.factor_re &&
-    u_rtl.factor_im == u_mutant.factor_im &&
-    u_rtl.vector_re == u_mutant.vector_re &&
-    u_rtl.vector_im == u_mutant.vector_im &&
     u_rtl.ring_sum_re == u_mutant.ring_sum_re &&
     u_rtl.ring_sum_im == u_mutant.ring_sum_im &&
     u_rtl.ring_right_re == u_mutant.ring_right_re &&
@@ -107,7 +104,16 @@ assign same_state =
     u_rtl.solve_done == u_mutant.solve_done &&
     u_rtl.bank_release == u_mutant.bank_release &&
     u_rtl.solve_excluded == u_mutant.solve_excluded &&
+    u_rtl.u_clock_gate.u_cell.enable_latch == u_mutant.u_clock_gate.u_cell.enable_latch;
+
+// Factor, solution and gain tables
+assign same_tables =
+    u_rtl.eliminated_re == u_mutant.eliminated_re &&
+    u_rtl.eliminated_im == u_mutant.eliminated_im &&
+    u_rtl.factor_re == u_mutant.factor_re &&
+    u_rtl.factor_im == u_mutant.factor_im &&
+    u_rtl.vector_re == u_mutant.vector_re &&
+    u_rtl.vector_im == u_mutant.vector_im &&
     u_rtl.cancel_gain == u_mutant.cancel_gain &&
     u_rtl.response_delay == u_mutant.response_delay &&
-    u_rtl.response_gain == u_mutant.response_gain &&
-    u_rtl.u_clock_gate.u_cell.enable_latch == u_mutant.u_clock_gate.u_cell.enable_latch;
+    u_rtl.response_gain == u_mutant.response_gain;

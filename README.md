@@ -63,13 +63,12 @@ What is open, with its cause:
   +0.103 ns. A step that balances the gated branches halved it on run 18's
   placement (specification section `Clock skew`) but is not in the flow,
   because it was never routed and signed off.
-- Mutant survivor 95. The mutant check passes its bars with three survivors
-  (14, 93 and 95). The project's own proofs on the modules (`make
-  prove-survivors`, testbench README section Proofs on the modules) prove 14
-  and 93 equivalent to the RTL by k-induction under stated assumptions, one of
-  which (the correlator's spacing of results) is not proved itself. The proof
-  of 95 stops undecided at its 20-minute limit, so `make prove-survivors`
-  fails on that line, and 95 stays a weakness of the bench.
+- The mutant check's three survivors (14, 93 and 95) stay reported by the
+  sign-off's own proof, which stops undecided on them. The project's proofs
+  on the modules (`make prove-survivors`, testbench README section Proofs on
+  the modules) prove all three equivalent to the RTL by k-induction under
+  stated assumptions, one of which (the correlator's spacing of results) is
+  not proved itself.
 - The figures that rest on the SRAMs' typical-only model are estimates (see
   Hand-off).
 
@@ -218,7 +217,7 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make check-a1-faults` | the planted faults of the A1 check, each of which must fail its own line |
 | `make a1-slivers` | each li1 shape that differs between A0 and A1, with the cell pin under it (none since run 28) |
 | `make prove-miss-reset` | the proof that A1's miss, written at publications only, leaves every output of the delay tracker as a miss also written in reset would (SymbiYosys, k-induction), and that the miter catches a miss never written |
-| `make prove-survivors` | the proofs that mutant survivors 14, 93 and 95 leave every output of their module as the RTL does (SymbiYosys, k-induction), and that each miter catches a real change; fails on survivor 95, whose proof stops undecided |
+| `make prove-survivors` | the proofs that mutant survivors 14, 93 and 95 leave every output of their module as the RTL does (SymbiYosys, k-induction), and that each miter catches a real change |
 | `make check-kept`, `check-li1`, `check-reset-x`, `check-scan`, `check-spares`, `clock-report`, `check` | the project's own checks one by one |
 | `make pictures` | the layout picture of A0 by unit and the picture of A1's changes, in `build/flow/pictures/` |
 | `make cell-counts` | synthesized cells by unit and final cells by kind |
