@@ -320,3 +320,23 @@ means the stage did not produce the figure.
      - 0
      - 63,343
      - 933,408
+   * - `31 <31_a1_neighbours_held.rst>`__
+     - bbe78b0 with the A1 patch, ECO of 2d339cd less the patch wire
+     - A1 with every untouched net held during the route and contacts returned to A0's points; A1 check passes; A1 sign-off FAIL on parasitics alone (30 passed, frozen passed 9 of 9)
+     - +0.310
+     - 0
+     - +0.104
+     - -
+     - 0
+     - 63,036 (A1 synthesis)
+     - -
+   * - `32 <32_a1_held_rebuilt.rst>`__
+     - bbe78b0 with the A1 patch, 2d339cd
+     - A0 rebuilt from an empty build folder on a new machine, bit for bit run 25's, SIGNOFF PASS (31 passed) and own checks pass; A1 with the patch wire, A1 check and faults pass, XOR through li1 empty; A1 sign-off passed parasitics and frozen, had no verdict when recorded
+     - +0.310
+     - 0
+     - +0.103
+     - -
+     - 0
+     - 63,343
+     - -

@@ -12,6 +12,20 @@ the frequency response on all 3,780 carriers. It is one flat block in sky130
 
 ## Status
 
+**Current state (runs 31 and 32, commit 2d339cd and later).** A1's ECO now
+holds every net that the change does not touch while the router runs, and
+returns the touched nets' contacts to A0's points (specification section
+Respin). Run 32 rebuilt A0 from an empty build folder on a new machine, bit
+for bit run 25's, and A0's lane passed again (`SIGNOFF PASS
+channel_estimator: 31 passed`, own checks pass). On the new A1, the A1 check
+and its planted faults pass, the XOR through li1 is empty, change a takes 27
+spares (1 diode) and change b 10, and the sign-off's `frozen` check (li1
+included) and `parasitics` passed; the li1 `tool:` row is gone from
+`signoff/pending`. **A1's whole sign-off had no verdict yet when this was
+written** (rtl, drc, goals, faults and record still running), so A1 is not
+signed off, and release 1.1 below stays the hand-off.
+
+
 **Release 1.1 is commit 8302b1b**, made by run 30: `make signoff` from a
 clean clone with an empty build folder, which passed both lanes in 4 h 35
 min, then `signoff run signoff/channel_estimator.toml --release` and the views
@@ -51,7 +65,7 @@ above, so a minimum per window is not checked.
 
 What is open, with its cause:
 
-- A1's frozen check on li1, a `tool:` row in `signoff/pending`. The sign-off
+- (Release 1.1 only; see the current state above.) A1's frozen check on li1, a `tool:` row in `signoff/pending` at release 1.1. The sign-off
   command compares li1 objects net by net and lists every net with an mcon via
   where A0 had none (86 nets in runs 28 and 30, and again when run 29 tried
   the item anew with signoff 1.6d), not the merged li1 mask, and a metal-only
