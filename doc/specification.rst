@@ -1397,14 +1397,16 @@ A1 as built
 
 .. figure:: a1_changes.png
 
-   A1 (run 26) against A0 (run 25), drawn by ``scripts/layout_picture.py``
-   with ``make pictures``
+   A1 (run 32) against A0 (run 25, rebuilt bit for bit in run 32), drawn by
+   ``scripts/layout_picture.py`` with ``make pictures``
 
 ``make pictures`` compares the connectivity of A1's final database with A0's
-and draws every net whose pins differ on A0's placement. In run 26 there are
+and draws every net whose pins differ on A0's placement. In run 32 there are
 87 such nets, among them the spares' tie nets, which only lose the pins that
-were taken. The new connections use 36 spares, 26 for change a (18 muxes and
-8 flops) and 10 for change b, and no tie cell or diode. Change a's cells lie
+were taken. The new connections use 37 spares, 27 for change a (18 muxes, 8
+flops and the diode of cluster 287, which the antenna repair connected to one
+of its nets) and 10 for change b, and no tie cell. Run 26 had the same nets
+and spares but the diode. Change a's cells lie
 in the clusters around the slot table, between x = 831 and 1,080 um and
 y = 1,333 and 1,583 um, and change b's beside the decoder's status registers.
 The close view tags each cluster with its index, and the list beside it names

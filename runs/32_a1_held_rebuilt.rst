@@ -16,7 +16,7 @@ and ``make check-a1-faults``.
    make final                 11:29 to 14:38, 189 minutes
    make signoff-a0            15:24, ended before 16:37
    make a1                    15:23 to 15:46, 23 minutes
-   A1 sign-off                from 16:33
+   A1 sign-off                16:33 to 17:32, SIGNOFF PASS
    make check-a1, faults      from 16:34, both PASS
 
 A0 is run 25's again
@@ -77,9 +77,9 @@ The 68 nets that differ are exactly the exception list committed from run
    check-a1: PASS
    check_a1_faults: PASS
 
-The XOR passed all 32 layers below mcon. A1's sign-off had passed these
-checks when this record was written, ``parasitics`` and ``frozen`` among
-them, the two that run 31 failed or run 30 left open:
+The XOR passed all 32 layers below mcon. A1's whole sign-off passed, with
+``parasitics`` and ``frozen``, the two that run 31 failed or run 30 left
+open:
 
 .. code-block:: text
 
@@ -90,14 +90,20 @@ them, the two that run 31 failed or run 30 left open:
    PASS  routing      6 of 6 items passed, 995 s
    PASS  ir           2 of 2 items passed, 1221 s
    PASS  lvs          12 of 12 items passed, 1930 s
+   PASS  drc          3 of 3 items passed, 2840 s
+   PASS  rtl          7 of 7 items passed, 3515 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... synth_cells=63036 ... power_mw=85.683 period_ns=13.227 setup_slack_ns=0.30963 hold_slack_ns=0.10356 ...
+   SIGNOFF PASS channel_estimator-a1: 31 passed; not applicable: rebuilt, levels, faults
 
-Its ``rtl``, ``drc``, ``goals``, ``faults`` and ``record`` checks were still
-running, so A1 has no verdict in this record.
+Setup is +0.310 ns at ss and hold +0.104 ns at ff, as in run 28. The layout
+picture of A1's changes (``make pictures``, specification section Respin) was
+drawn from this layout.
 
 What was not done
 -----------------
 
 This is not a release and not one ``make signoff``: the lanes' parts were run
 by hand, and A0's flow started before the commit that it is recorded against.
-The views of both revisions and the layout pictures were not built in this
-run. Release 1.1 (run 30) keeps run 28's A1.
+The views of both revisions were not built in this run. Release 1.1 (run 30) keeps run 28's A1.

@@ -332,10 +332,10 @@ means the stage did not produce the figure.
      - -
    * - `32 <32_a1_held_rebuilt.rst>`__
      - bbe78b0 with the A1 patch, 2d339cd
-     - A0 rebuilt from an empty build folder on a new machine, bit for bit run 25's, SIGNOFF PASS (31 passed) and own checks pass; A1 with the patch wire, A1 check and faults pass, XOR through li1 empty; A1 sign-off passed parasitics and frozen, had no verdict when recorded
+     - A0 rebuilt from an empty build folder on a new machine, bit for bit run 25's, SIGNOFF PASS (31 passed) and own checks pass; A1 with the patch wire, A1 check and faults pass, XOR through li1 empty; A1 SIGNOFF PASS (31 passed), frozen and parasitics included
      - +0.310
      - 0
-     - +0.103
+     - +0.103 (A0), +0.104 (A1)
      - -
      - 0
      - 63,343

@@ -12,18 +12,18 @@ the frequency response on all 3,780 carriers. It is one flat block in sky130
 
 ## Status
 
-**Current state (runs 31 and 32, commit 2d339cd and later).** A1's ECO now
-holds every net that the change does not touch while the router runs, and
-returns the touched nets' contacts to A0's points (specification section
-Respin). Run 32 rebuilt A0 from an empty build folder on a new machine, bit
-for bit run 25's, and A0's lane passed again (`SIGNOFF PASS
-channel_estimator: 31 passed`, own checks pass). On the new A1, the A1 check
-and its planted faults pass, the XOR through li1 is empty, change a takes 27
-spares (1 diode) and change b 10, and the sign-off's `frozen` check (li1
-included) and `parasitics` passed; the li1 `tool:` row is gone from
-`signoff/pending`. **A1's whole sign-off had no verdict yet when this was
-written** (rtl, drc, goals, faults and record still running), so A1 is not
-signed off, and release 1.1 below stays the hand-off.
+**Current state (run 32, commit 2d339cd).** A1's ECO now holds every net
+that the change does not touch while the router runs, and returns the
+touched nets' contacts to A0's points (specification section Respin). Run 32
+rebuilt A0 from an empty build folder on a new machine, bit for bit run 25's,
+and A0's lane passed again (`SIGNOFF PASS channel_estimator: 31 passed`, own
+checks pass). **A1 is signed off**: `SIGNOFF PASS channel_estimator-a1: 31
+passed`, setup +0.310 ns and hold +0.104 ns, `frozen` (li1 included) and
+`parasitics` passed, and the li1 `tool:` row is gone from `signoff/pending`.
+The A1 check and its planted faults pass, the XOR through li1 is empty,
+change a takes 27 spares (1 diode) and change b 10. This A1 is not a release:
+run 32 ran the lanes' parts by hand, not one `make signoff` from a clean
+clone, and its views were not built. Release 1.1 below is the last release.
 
 
 **Release 1.1 is commit 8302b1b**, made by run 30: `make signoff` from a
