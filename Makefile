@@ -219,12 +219,13 @@ signoff-a1:
 CI_FLOW := VARIANT=ci FLOW_ARGS=GPL_TIMING_DRIVEN=0 PLACE_STEP=3_3_place_gp
 
 # The test command: sign-off of the sources beside the flow through placement and its
-# checks. The two run side by side, each with its own sign-off folder, and the command
-# fails if either fails.
+# checks, then the proof of the correlator's spacing. The first two run side by side, each
+# with its own sign-off folder, and the command fails if any part fails.
 ci:
 	mkdir -p build; signoff run signoff/channel_estimator.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-sources > build/ci_sources.log 2>&1 & sources=$$!; \
 	status=0; { $(MAKE) $(CI_FLOW) synth && $(MAKE) $(CI_FLOW) check-kept check check-reset-x early; } || status=1; \
+	scripts/prove_spacing || status=1; \
 	wait $$sources || { status=1; echo "ci: sign-off of the sources failed"; }; \
 	cat build/ci_sources.log; exit $$status
 
@@ -236,7 +237,7 @@ clean:
 SCAN_DATABASE ?= $(firstword $(wildcard $(foreach stage,6_final 5_route 4_cts 3_place,$(RESULTS)/$(stage).odb)) \
   $(RESULTS)/3_place.odb)
 
-.PHONY: check-kept check-li1 check-reset-x check-scan prove-survivors
+.PHONY: check-kept check-li1 check-reset-x check-scan prove-survivors prove-spacing
 
 # The checks read what is built and build nothing themselves, so that a check of a damaged
 # file sees that file. A missing input fails the check.
@@ -255,6 +256,10 @@ check-scan:
 # Survivors 14, 93 and 95 of the mutant check, each against the RTL on its own module
 prove-survivors:
 	scripts/prove_survivors
+
+# The correlator's spacing of results, which the survivor 14 proof assumes
+prove-spacing:
+	scripts/prove_spacing
 
 
 # Spare cells, clock tree figures and the table of targets

@@ -81,8 +81,9 @@ What is open, with its cause:
   sign-off's own proof, which stops undecided on them. The project's proofs
   on the modules (`make prove-survivors`, testbench README section Proofs on
   the modules) prove all three equivalent to the RTL by k-induction under
-  stated assumptions, one of which (the correlator's spacing of results) is
-  not proved itself.
+  stated assumptions. The one about the correlator's spacing of results is
+  proved by `make prove-spacing` with `scan_en` low, so it stands for
+  functional mode only.
 - The figures that rest on the SRAMs' typical-only model are estimates (see
   Hand-off).
 
@@ -220,7 +221,7 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; the flow through global placement in variant `ci` (not timing-driven); the floorplan and scan check, the kept-net check and the four-state reset check; `signoff run --early` on the globally placed database |
+| `make ci` | the test command (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; the flow through global placement in variant `ci` (not timing-driven); the floorplan and scan check, the kept-net check and the four-state reset check; `signoff run --early` on the globally placed database; the proof of the correlator's spacing (`make prove-spacing`) |
 | `make final` | the flow to GDS in `build/flow/results/sky130hd/channel_estimator/base/`, with the post-route ECO stage and the slew stage after it (`make eco`) |
 | `make views`, `views-a1` | the hand-off views of A0 and A1, read back (see Hand-off) |
 | `make signoff` | two lanes side by side: the whole sign-off on the final A0 layout, every own check and the targets table (log in `build/signoff_a0.log`); and A1 on A0's final database, its sign-off, the A1 check and its planted faults |
@@ -231,6 +232,7 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make check-a1-faults` | the planted faults of the A1 check, each of which must fail its own line |
 | `make a1-slivers` | each li1 shape that differs between A0 and A1, with the cell pin under it (none since run 28) |
 | `make prove-miss-reset` | the proof that A1's miss, written at publications only, leaves every output of the delay tracker as a miss also written in reset would (SymbiYosys, k-induction), and that the miter catches a miss never written |
+| `make prove-spacing` | the proof that the header correlator's results never meet the tracker's profile writes, which the survivor 14 proof assumes (SymbiYosys, k-induction), and that a correlator reading a lane every cycle breaks it |
 | `make prove-survivors` | the proofs that mutant survivors 14, 93 and 95 leave every output of their module as the RTL does (SymbiYosys, k-induction), and that each miter catches a real change |
 | `make check-kept`, `check-li1`, `check-reset-x`, `check-scan`, `check-spares`, `clock-report`, `check` | the project's own checks one by one |
 | `make pictures` | the layout picture of A0 by unit and the picture of A1's changes, in `build/flow/pictures/` |
