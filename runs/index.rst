@@ -340,3 +340,13 @@ means the stage did not produce the figure.
      - 0
      - 63,343
      - -
+   * - `33 <33_make_signoff_f891d2a.rst>`__
+     - bbe78b0 with the A1 patch, f891d2a from a clean clone and an empty build folder, no lock beside it
+     - make signoff in 2 hours on a faster machine, A0 bit for bit run 25's; A0 SIGNOFF PASS (30 passed, lock not applicable), A1 SIGNOFF PASS (30 passed, lock not applicable), release sign-off of A0 PASS; own checks, A1 check and faults pass; views of both revisions
+     - +0.310
+     - 0
+     - +0.103 (A0), +0.104 (A1)
+     - 0
+     - 0
+     - 63,343
+     - 933,408
