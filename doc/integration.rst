@@ -9,16 +9,14 @@ to met4, and on met5 it has only its supply straps, which are its power pins.
 The specification, section Floorplan, derives the outline and places the
 macros.
 
-Both revisions are handed over from release 1.1, whose release run (run 30)
-built them from an empty build folder. A0 is signed off there, and its layout
-and views are run 25's bit for bit, so figures of run 25 below hold for it. A1
-is the metal-only respin that ``eco/a1.tcl`` and ``eco/via_return.py`` make
-from A0's routed database, bit for bit run 28's, and its sign-off is open on
-one item that the sign-off command cannot judge for it (see `A0 and A1`_).
-``make views`` builds A0's views and ``make views-a1`` builds A1's, and the
-README lists them. Each figure below names the run that produced it, mostly
-run 25 for A0 and run 28 for A1, and the last section gives what differs
-between the two.
+Both revisions are handed over from release 1.2, whose release run (run 34)
+built them from an empty build folder and signed both off. A0's layout and
+views are run 25's bit for bit, so figures of run 25 below hold for it. A1 is
+the metal-only respin that ``eco/a1.tcl`` and ``eco/via_return.py`` make from
+A0's routed database, as first built in run 32. ``make views`` builds A0's
+views and ``make views-a1`` builds A1's, and the README lists them. Each
+figure below names the run that produced it, mostly run 25 for A0 and run 34
+for A1, and the last section gives what differs between the two.
 
 
 West edge
@@ -254,7 +252,7 @@ the power of its typical Liberty view, which came to 5.43 mW for each
 The worst drops are:
 
 =====  ==========================  ==========================
-Rail   Worst drop, A0 (run 25)     Worst drop, A1 (run 28)
+Rail   Worst drop, A0 (run 25)     Worst drop, A1 (run 34)
 =====  ==========================  ==========================
 VDD    2.21 mV, 0.12% of 1.80 V    2.21 mV, 0.12%
 VSS    2.02 mV, 0.11%              2.02 mV, 0.11%
@@ -326,11 +324,11 @@ top:
   Without the driver the hold figure of the same pin rose by 0.047 ns.
 
 A model contains no path from register to register. It is only as good as
-the block's own sign-off, which A1 passes but for the frozen check's li1 item. The main figures of A0's
+the block's own sign-off, which both revisions pass. The main figures of A0's
 models (run 25) are below, as ``scripts/liberty_figures.py`` reads them.
 Clock insertion is the rising arc of the clock tree paths, setup and hold are
 the larger of the rise and fall constraints, and clock-to-output is
-interpolated in the tables at a 10 fF load. A1's models (run 28) differ from
+interpolated in the tables at a 10 fF load. A1's models (run 34) differ from
 these by at most 0.01 ns.
 
 ============  ================  ==============  ============  ===============
@@ -389,7 +387,7 @@ Scan at the boundary
 The block has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``. In
 the final netlist of run 25, chains 0 to 2 hold 1,665 flops each and chains 3
 to 7 hold 1,664 each, 13,315 in all. The scan shift simulation of run 25
-shifted a pattern through every chain with these lengths, and A1 (run 28)
+shifted a pattern through every chain with these lengths, and A1 (run 34)
 has the same chains, because its spare flops were on them from the start
 (the scan line of the A1 check).
 ``scan_en`` is high for shift at 25 MHz and holds every clock gate open.
@@ -440,7 +438,7 @@ specification, section Respin). Its ports, pin positions and abstract LEF
 are those of A0, and the two LEF views are identical. What differs:
 
 ======================  ==============================  ==============================
-Item                    A0 (run 25)                     A1 (run 28)
+Item                    A0 (run 25)                     A1 (run 34)
 ======================  ==============================  ==============================
 Status word 1, bit 31   reads 0                         late pilot flag, set when the
                                                         first word of a pilot frame is
@@ -452,11 +450,11 @@ Status word 1, bit 31   reads 0                         late pilot flag, set whe
 Slot drop               at the first publication below  at the second consecutive
                         the threshold                   publication below it
 ``rst_n`` low           one cycle suffices              one cycle suffices
-Spare cells in use      none                            36 (26 for the drop, 10 for
-                                                        the flag), no diode
-Sign-off                passes                          open on the frozen check's li1
-                                                        item alone, a ``tool:`` row
-                                                        (29 passed)
+Spare cells in use      none                            37 (27 for the drop, one of
+                                                        them a spare diode on an
+                                                        antenna net, 10 for the flag)
+Sign-off                passes                          passes, the frozen check
+                                                        included
 GDS                     A0                              mcon and the metal layers
                                                         changed; every layer below
                                                         mcon equal to A0's (XOR)
@@ -467,5 +465,5 @@ Liberty                 as above                        within 0.01 ns of A0
 
 The slot drop shows at the ports only through the delays and ``slot_valid``
 in status words 1 to 3 and through the responses. The models hold no
-internal path, so they say nothing about A1's own closure. The run record of
-run 28 and the open items in ``signoff/pending`` give the details.
+internal path, so they say nothing about A1's own closure. The records of
+runs 32 and 34 give the details.

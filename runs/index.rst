@@ -350,3 +350,13 @@ means the stage did not produce the figure.
      - 0
      - 63,343
      - 933,408
+   * - `34 <34_release_1_2.rst>`__
+     - bbe78b0 with the A1 patch, release 1.2 at 7965fe7 from a clean clone beside the lock and an empty build folder
+     - make signoff in 2 h 8 min, every database equal to run 33's; A0 SIGNOFF PASS (31 passed) and own checks pass; A1 SIGNOFF PASS (31 passed, frozen and parasitics included), A1 check and faults pass with the XOR through li1 empty; release sign-off of A0 PASS; views of both revisions
+     - +0.310
+     - 0
+     - +0.103 (A0), +0.104 (A1)
+     - 0
+     - 0
+     - 63,343
+     - 933,408
