@@ -148,12 +148,31 @@ Liberty and SDC files are byte for byte run 33's, the SPEF files differ only
 in their date line, and A1's LEF is A0's. A1's timing models are within
 0.01 ns of A0's (``scripts/liberty_figures.py``).
 
+Release sign-off of A1 and the module proofs
+--------------------------------------------
+
+After the release run, ``signoff run signoff/channel_estimator_a1.toml
+--release`` judged A1 in the same clone with the release bars (22:44 to
+23:15, 31 minutes). Its report gives ``"release": true`` and no check left
+out, with setup +0.310 ns (0.309631) and hold +0.104 ns (0.10356):
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 149 s
+   PASS  frozen       9 of 9 items passed, 371 s
+   PASS  lvs          12 of 12 items passed, 1010 s
+   PASS  drc          3 of 3 items passed, 1454 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS channel_estimator-a1: 31 passed; not applicable: rebuilt, levels, faults
+
+Beside it, ``make prove-survivors`` ran at the release commit in the main
+checkout and ended in ``prove_survivors: PASS`` after 31 minutes, every proof
+closed by induction and every negative copy caught.
+
 Not checked here
 ----------------
 
 Density per window (the kit has no such rule, and its deck bounds each metal
-over the whole die only), the inside of the SRAM macros (black boxes to DRC
-and LVS), and A1 with ``signoff run --release`` (the release bars were applied
-to A0, as in runs 27 and 30). The project's module proofs
-(``make prove-survivors``, 59 minutes) were not run again, because nothing
-that they read changed since their last run.
+over the whole die only) and the inside of the SRAM macros (black boxes to
+DRC and LVS).

@@ -15,8 +15,9 @@ the frequency response on all 3,780 carriers. It is one flat block in sky130
 **Release 1.2 is commit 7965fe7**, made by run 34: `make signoff` from a
 clean clone with an empty build folder, which passed both lanes in 2 h 8 min,
 then `signoff run signoff/channel_estimator.toml --release` and the views of
-both revisions. Both revisions are **signed off** in it. Later commits add
-documents only.
+both revisions. Both revisions are **signed off** in it, and A1 passed the
+release bars too (`signoff run signoff/channel_estimator_a1.toml --release`,
+31 passed). Later commits add documents only.
 
 A0's lane of `make signoff` ended in `SIGNOFF PASS channel_estimator: 31
 passed`, and the release sign-off, under whose bars nothing may be open,
