@@ -39,6 +39,8 @@ read_sdc $::env(CONSTRAINTS_SDC)
 estimate_parasitics -placement
 set slow_corner [lindex $::env(CORNERS) 0]
 
+source $::env(FLOW_DIR)/clock_balance.tcl
+
 proc driver_pin {net} {
   set driver [$net getFirstOutput]
   return [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
