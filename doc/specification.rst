@@ -755,83 +755,66 @@ Clock skew
 
 We take a register's clock arrival midway between its early and late value
 under the 5% derates, as sign-off does, and the skew is the spread of these
-arrivals over all register clock pins. On run 18's layout with the sign-off
-extraction, the 13,331 register clock pins see ``clk_core`` between 4.700 and
-5.524 ns at ss_100C_1v60 (mean 5.082 ns), a skew of 0.823 ns, and the skew at
-ff_n40C_1v95 is 0.316 ns. The project's clock report reads 0.857 ns at ss on
-the flow's own extraction of the same layout.
+arrivals over all register clock pins.
 
-.. table:: Register clock arrival by branch, run 18, sign-off extraction, ss
+The tree builder gives each of the 14 clock gates a subtree of its own and
+balances it against the free registers by its mean arrival. It does this in
+whole delay buffers (``clkbuf_16`` of 0.2 to 0.3 ns each at ss) and on its own
+estimate of the subtrees, which is coarse. On run 25's layout (releases 1.0
+to 1.2) the free registers came 0.26 ns after the register mean at ss, the
+delay tracker's branch 0.26 ns before it and lane 7's 0.49 ns after it, a
+skew of 0.809 ns.
 
-   ==================================  =========  ========  =====  ======
-   Registers                           Count      Earliest  Mean   Latest
-   ==================================  =========  ========  =====  ======
-   Free, functional                    2,720      5.111     5.298  5.524
-   Free, spare flops                   402        5.112     5.271  5.522
-   Free, on a leaf with an SRAM clock  39         5.133     5.201  5.276
-   Gain solver gate                    7,239      4.882     5.053  5.181
-   Delay tracker gate                  1,111      4.700     4.803  4.870
-   Response generator gate             959        4.788     4.868  4.932
-   Header correlator gate              500        5.003     5.075  5.139
-   Correlator lane gates (10)          400        5.053     5.249  5.514
-   ==================================  =========  ========  =====  ======
+After the tree the flow therefore balances the branches
+(``flow/clock_balance.tcl``). Each round times every branch at ss on placement
+estimates and moves the one furthest from the register mean by one buffer.
+A late group of branches loses a delay buffer that only it hangs from, and an
+early gate gets a ``clkbuf_16`` ahead of its clock pin. The tree builder
+leaves chains of delay buffers above the free tree and above most gates, so
+there is usually a buffer to take out. A move is made only where it brings
+the group's registers nearer the mean on average, with the mean's own shift
+counted. On run 36's placement the step took seven rounds: five delay buffers
+came out (two above the free tree, three in the chains above the correlator
+lanes) and two ``clkbuf_16`` went in, ahead of the tracker's gate and lane 7's.
+The table gives each branch's mean arrival against the register mean on the
+final layouts, with the flow's extraction.
 
-Half of the skew comes from the clock gates. The tree builder gives each of
-the 14 gates a subtree of its own and balances it against the free registers
-by its mean arrival, in whole delay buffers of about 0.21 ns at ss and on its
-own placement estimate. On run 18 this left the delay tracker's branch
-0.49 ns ahead of the free registers' mean, and lane 7's branch 0.20 ns behind
-it (lane means range from 5.069 to 5.498 ns). The tracker holds the earliest
-registers of the block. With every branch moved onto the free registers' mean,
-the skew would be 0.413 ns at ss and 0.142 ns at ff.
+.. table:: Register clock arrival by branch at ss, offset from the register mean (ns)
 
-The remaining 0.413 ns is the spread of the free tree itself. The 3,122 free registers
-are spread thinly over the whole die, so the last level of the H-tree drives
-up to 23 leaf buffers over a few hundred micrometres. After run 18's tree
-step, 29 of the 32 nets at that level had more than 0.3 ns of load slew at ss
-on placement estimates (0.69 ns at most). The free registers under the most
-loaded ones, 1,250 to 1,500 um from the south edge, are the latest of the
-block (``u_delay_tracker.pr_address[6]`` at 5.524 ns).
+   ==================================  =========  ===============  ===============
+   Registers                           Count      Run 25           Run 36
+   ==================================  =========  ===============  ===============
+   Free, spare flops included          3,106      +0.258           -0.120
+   Gain solver gate                    7,239      -0.049           +0.038
+   Delay tracker gate                  1,111      -0.263           +0.079
+   Response generator gate             959        -0.115           +0.038
+   Header correlator gate              500        -0.233           -0.085
+   Correlator lanes 0 to 6             280        +0.130..+0.356   +0.032..+0.075
+   Correlator lane 7                   40         +0.489           +0.164
+   Correlator lanes 8 and 9            80         -0.176           -0.028
+   Register mean (absolute)            13,315     4.894            4.832
+   Skew                                           0.809            0.557
+   Skew at ff                                     0.338            0.197
+   ==================================  =========  ===============  ===============
 
-The SRAM leaves and the spare flops do not set either extreme. The registers
-on SRAM leaves sit inside the free registers' range, and the spare flops share
-the late leaves with functional registers, so the skew stays at 0.823 ns
-without either group. The height of the die does not set it either. The
-clock enters on the south edge of a die 2,488 um tall, but the H-tree evens
-out the path lengths, and the free registers' mean arrival stays between 5.23
-and 5.34 ns at every distance from the pin. The height shows instead in the
-clock path that two registers share. The free and the gated trees part at the
-root buffer beside the pin, and each reaches the middle of the die, about
-1.3 mm north and 0.7 mm east of the pin, on a route of its own (the free tree
-through a chain of six delay buffers). A path between a free and a gated
-register therefore shares only the root buffer, and the derates act on about
-4.5 ns of clock latency on each side at ss.
+The skew that is left is the spread inside the branches. The free
+registers are spread thinly over the whole die, so the last levels of their
+tree drive long leaf nets, and they span 0.45 ns among themselves (4.454 to
+4.903 ns on run 36). The gain solver's registers span 0.29 ns. The earliest
+register of the block is now a free one and the latest is in lane 7, whose
+added buffer came out 0.16 ns late once routed, against the placement
+estimate's +0.06.
 
-A step that measures each gate's branch once the tree is built and puts a
-``clkbuf_16`` ahead of every gate whose branch is more than 0.12 ns ahead of
-the free registers' mean at ss, one per round, was tried on run 18's
-placement in a build variant of its own. The late branches are left as they are. On run 18's placement, with
-placement parasitics, this took 14 buffers, and the results compare with run
-18's own tree as follows.
+The price is in hold buffers. Before the step, a scan hop from a free register
+into the tracker's or the gain solver's branch had up to 0.5 ns of hold
+margin from the skew alone. Now these hops sit near the repair target, and
+the repair after the tree put in 2,182 hold buffers where run 25's put in 899.
+The final layout has 10,365 repair buffers against run 25's 9,957 (77,119 um2
+against 73,028). The worst hold slack at ff is on such hops, and came out
+0.03 ns lower than run 25's in the flow's own extraction.
 
-.. table:: Tree step on run 18's placement, placement parasitics
-
-   ==========================================  ===============  =============
-   Figure                                      Run 18's tree    With the step
-   ==========================================  ===============  =============
-   Register skew at ss (ns)                    0.918            0.484
-   Register skew at ff (ns)                    0.381            0.215
-   Mean register arrival at ss (ns)            5.302            5.617
-   Worst setup slack at ss after repair (ns)   -0.03            -0.03
-   Worst hold slack at ff after repair (ns)    +0.15            +0.15
-   Hold buffers inserted by the repair         1,312            2,129
-   ==========================================  ===============  =============
-
-The extra hold buffers sit on scan hops between branches, mostly from free
-registers and spare flops into the gain solver's and the tracker's branches,
-which were early enough before to need none. The step has not been through
-routing and sign-off, and it is not in the flow. Run 23 was built without it,
-with a register skew of 0.80 ns at ss in sign-off's clock figure.
+The SRAM clock pins are hung on register leaves after the step, so they follow
+the new mean (within 0.25 ns of it at ss on run 36).
 
 
 Reset
