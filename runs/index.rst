@@ -360,3 +360,23 @@ means the stage did not produce the figure.
      - 0
      - 63,343
      - 933,408
+   * - `35 <35_clock_balance_first.rst>`__
+     - bbe78b0, flow at 30ab48d from run 25's placement
+     - final layout with the clock branches balanced (first rule), not signed off; skew 0.607 ns at ss
+     - +0.41
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 63,343
+     - 933,408
+   * - `36 <36_clock_balance.rst>`__
+     - bbe78b0, flow at 2a71526 from run 25's placement
+     - final layout with the clock branches balanced by mean offset, and its A1; skew 0.557 ns at ss; A1's exception list renewed from its contact report
+     - +0.38
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 63,343
+     - 933,408
