@@ -44,6 +44,7 @@ HALF = 85  # half the li1 square of a pin contact, in database units (nm)
 HALF_WIDTH = 70  # half the default met1 wire width
 MET1_SPACE = 140  # sky130 m1.2
 MCON_SPACE = 190  # sky130 ct.2 (mcon to mcon)
+MET1_HOLE = 140000  # sky130 m1.7, the least area of a hole in met1, in nm2
 
 db = odb.dbDatabase.create()
 odb.read_db(db, A1_DB)
@@ -335,6 +336,53 @@ def gap(r, q):
     return math.hypot(dx, dy)
 
 
+def holes(rects, window):
+    """The holes that a net's met1 encloses inside the window, each as its area and the
+    rectangles that fill it. The rectangles are cut at every edge inside the window, and a
+    piece that no rectangle covers and that does not reach the window's edge through other
+    uncovered pieces lies in a hole."""
+    inside = [(max(r[0], window[0]), max(r[1], window[1]), min(r[2], window[2]), min(r[3], window[3]))
+              for r in rects]
+    inside = [r for r in inside if r[0] < r[2] and r[1] < r[3]]
+    xs = sorted({window[0], window[2]} | {v for r in inside for v in (r[0], r[2])})
+    ys = sorted({window[1], window[3]} | {v for r in inside for v in (r[1], r[3])})
+    covered_cells = set()
+    for r in inside:
+        for i in range(xs.index(r[0]), xs.index(r[2])):
+            for j in range(ys.index(r[1]), ys.index(r[3])):
+                covered_cells.add((i, j))
+    columns, rows = len(xs) - 1, len(ys) - 1
+    outside = set()
+    queue = [(i, j) for i in range(columns) for j in range(rows)
+             if (i in (0, columns - 1) or j in (0, rows - 1)) and (i, j) not in covered_cells]
+    outside.update(queue)
+    while queue:
+        i, j = queue.pop()
+        for cell in ((i + 1, j), (i - 1, j), (i, j + 1), (i, j - 1)):
+            if (0 <= cell[0] < columns and 0 <= cell[1] < rows and cell not in covered_cells
+                    and cell not in outside):
+                outside.add(cell)
+                queue.append(cell)
+    found = []
+    seen = set()
+    for start in ((i, j) for i in range(columns) for j in range(rows)):
+        if start in covered_cells or start in outside or start in seen:
+            continue
+        component = [start]
+        seen.add(start)
+        queue = [start]
+        while queue:
+            i, j = queue.pop()
+            for cell in ((i + 1, j), (i - 1, j), (i, j + 1), (i, j - 1)):
+                if cell not in covered_cells and cell not in outside and cell not in seen:
+                    seen.add(cell)
+                    component.append(cell)
+                    queue.append(cell)
+        pieces = [(xs[i], ys[j], xs[i + 1], ys[j + 1]) for i, j in component]
+        found.append((sum((c - a) * (d - b) for a, b, c, d in pieces), pieces))
+    return found
+
+
 def candidates(paths, x1, y1, x0, y0, via0):
     """met1 patches that join the old point to the new one, in the order tried: the box around
     the met1 of the net's vias at the old point and of the contact at the new one, then the two
@@ -473,6 +521,8 @@ if unread:
 moved = 0
 drawn = 0
 unreturned = 0
+holes_filled = 0
+holes_left = 0
 for name in sorted(set(moves) | set(squares)):
     tokens = routed_tokens(a1_routes[name]) if name in a1_routes else None
     paths = parse_paths(tokens) if tokens is not None else None
@@ -483,6 +533,7 @@ for name in sorted(set(moves) | set(squares)):
         continue
     net = block.findNet(name)
     changed = False
+    patch_windows = []
     for x1, y1, x0, y0, via0 in changes:
         patch = next((shape for shape in candidates(paths, x1, y1, x0, y0, via0) if room(shape[0], x0, y0, name)), None)
         if patch is None and (name, x1, y1) in fallbacks:
@@ -516,6 +567,8 @@ for name in sorted(set(moves) | set(squares)):
         else:
             raise SystemExit(f"via_return: no contact of {name} at {x1} {y1}")
         patch, corner = patch
+        patch_windows.append((min(r[0] for r in patch) - 2000, min(r[1] for r in patch) - 2000,
+                              max(r[2] for r in patch) + 2000, max(r[3] for r in patch) + 2000))
         for rect in patch:
             paths.append(["met1", [("point", x1, y1, None),
                                    ("rect", rect[0] - x1, rect[1] - y1, rect[2] - x1, rect[3] - y1)]])
@@ -536,6 +589,32 @@ for name in sorted(set(moves) | set(squares)):
             paths.append(["li1", [("point", x0, y0, None), ("rect", a, b, c, d)]])
         drawn += 1
         changed = True
+
+    # Holes that the patches close
+    # A patch beside the route can close a ring of the net's met1 around a small hole (run 37:
+    # Min_Hole on spare_tie_low_307, between the patches at two pins of spare_mux2_307). A hole
+    # under the rule's least area is filled with met1 of the same net, where no other met1 lies
+    # in it.
+    for window in patch_windows:
+        for area, pieces in holes(net_met1(paths), window):
+            if area >= MET1_HOLE:
+                continue
+            blocked = any(other != name and gap(piece, q) == 0 and
+                          min(piece[2], q[2]) > max(piece[0], q[0]) and min(piece[3], q[3]) > max(piece[1], q[1])
+                          for piece in pieces for other, q in near_met1(piece))
+            if blocked:
+                holes_left += 1
+                report.write(f"hole {name}: {area} nm2 at {pieces[0][0]} {pieces[0][1]}, other met1 inside, "
+                             f"left open\n")
+                continue
+            for piece in pieces:
+                paths.append(["met1", [("point", piece[0], piece[1], None),
+                                       ("rect", 0, 0, piece[2] - piece[0], piece[3] - piece[1])]])
+                index_met1(name, piece)
+            holes_filled += 1
+            changed = True
+            report.write(f"filled {name}: hole of {area} nm2 at {pieces[0][0]} {pieces[0][1]}, "
+                         f"{len(pieces)} rectangles\n")
     if changed:
         encode(net, paths)
 
@@ -550,7 +629,7 @@ for name in sorted(differing):
     report.write(f"differs {name}\n")
 report.write(f"via_return: {moved} contacts moved, {unreturned} not returned to A0's point, {drawn} squares "
              f"of A0 drawn again, {remaining} slivers remain, {len(differing)} nets differ from A0 "
-             f"at their contacts\n")
+             f"at their contacts, {holes_filled} met1 holes filled, {holes_left} left open\n")
 report.close()
 os.remove(a1_def)
 odb.write_db(db, OUTPUT)
