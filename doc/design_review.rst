@@ -19,7 +19,10 @@ review of the respin alone, after change a was moved ahead of the
 the drop term ahead of the register gives the same drops as gating it behind,
 for any input sequence and any reset, with the clock gate taken as the plain
 clock. Finding R23 came from a third review, of the miss flop written at
-publications only.
+publications only. Findings R24 to R29 came from a review of the clock
+balance step after the tree (specification section Clock skew), on the
+tree of run 36. None of them changes run 37's layout, and none is fixed yet,
+because a fix to the step changes A0 and needs a new sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +290,61 @@ publications only.
        covers, and fails at step 3 when the miss is never written. The
        four-state reset check passes on a patched copy of the RTL, and the
        A1 bench passes (15 of 15).
+   * - R24
+     - An inserted ``clock_balance_buffer`` drives one pin and serves one
+       branch, so a later round may take it out again. The insert test takes
+       a fixed 0.20 ns and the removal test the measured delay, so with a
+       buffer of 0.26 ns a branch at -0.12 ns gets it, moves to +0.14 ns and
+       loses it, until round 24.
+     - low
+     - Not fixed. The measured delay was about 0.19 ns on run 36, so the
+       loop did not start. The fix is to offer no inserted buffer for
+       removal and to judge both moves with one delay.
+     - clock balance lines of the tree stage's log, runs 36 and 37
+   * - R25
+     - A buffer that every register hangs from has a share of 1, so its
+       step is 0 and the late test passes on rounding residue alone. On a
+       tree whose root net had one sink, the last round would remove
+       ``clock_root_buffer``.
+     - low
+     - Not fixed. ``clk_core_root`` has two sinks in runs 36 and 37. The
+       fix is to skip a candidate whose share is 1 and never to remove the
+       root buffer.
+     - none yet
+   * - R26
+     - The furthest branch is moved first, so round 0 took out lane 7's own
+       delay buffer, round 2 the one that lanes 4 to 7 share, and round 6 put
+       a ``clkbuf_16`` back ahead of lane 7, which came out 0.16 ns late once
+       routed.
+     - low
+     - Not fixed. A rule that picks the move with the largest drop in the
+       register-weighted sum of squared offsets would have taken the shared
+       buffer first.
+     - run 36 record
+   * - R27
+     - While the walk climbs the buffers below a clock gate it files them
+       under the free branch. A one-sink buffer inside a gated subtree that
+       served exactly as many registers as the free branch would then be
+       removed at the free branch's offset.
+     - low
+     - Not fixed. No such buffer exists in runs 36 and 37. The fix is to
+       label the buffers once the walk reaches a gate or the root.
+     - none yet
+   * - R28
+     - The SRAM pin hanging and the leaf slew repair in ``flow/cts.tcl`` run
+       after the balance and nothing balances again. A ``split_leaf`` would
+       add a level of ``clkbuf_8`` that the balance never saw.
+     - low
+     - Not fixed. In run 36 the slew repair moved two registers one level
+       down and split no leaf. The skew is measured on the final layout by
+       the clock report.
+     - clock report, run 37
+   * - R29
+     - The header comment of ``flow/clock_balance.tcl`` gives run 25's free
+       and tracker offsets as +0.30 and -0.22 ns, which are placement
+       estimates, while the specification gives +0.258 and -0.263 ns on the
+       final extraction.
+     - low
+     - Not fixed, since the comment is part of the tree stage's input and a
+       change would rebuild it. The specification's figures stand.
+     - none

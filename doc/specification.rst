@@ -1070,10 +1070,10 @@ Layout by unit
 
 .. figure:: layout.png
 
-   Final layout of A0 (run 25) by unit, drawn by ``scripts/layout_picture.py``
+   Final layout of A0 (run 37) by unit, drawn by ``scripts/layout_picture.py``
    with ``make pictures``
 
-The picture shows the final layout of run 25 with routing, supplies and fill
+The picture shows the final layout of run 37 with routing, supplies and fill
 hidden. Each standard cell has the colour of its unit, found as in the
 section `Size`_. The gain solver fills most of the middle band. The response
 generator and the packet decoder sit in its north-west corner near their
@@ -1380,16 +1380,17 @@ A1 as built
 
 .. figure:: a1_changes.png
 
-   A1 (run 32) against A0 (run 25, rebuilt bit for bit in run 32), drawn by
+   A1 (run 37, rebuilt at commit 8ad63a5) against A0 (run 37), drawn by
    ``scripts/layout_picture.py`` with ``make pictures``
 
 ``make pictures`` compares the connectivity of A1's final database with A0's
-and draws every net whose pins differ on A0's placement. In run 32 there are
+and draws every net whose pins differ on A0's placement. In run 37 there are
 87 such nets, among them the spares' tie nets, which only lose the pins that
 were taken. The new connections use 37 spares, 27 for change a (18 muxes, 8
-flops and the diode of cluster 287, which the antenna repair connected to one
-of its nets) and 10 for change b, and no tie cell. Run 26 had the same nets
-and spares but the diode. Change a's cells lie
+flops and the diode of cluster 288, which the antenna repair connected to one
+of its nets) and 10 for change b, and no tie cell. On run 25's A0 (run 32)
+the same count of nets and spares came out, with three other spare flops and
+the diode of cluster 287. Change a's cells lie
 in the clusters around the slot table, between x = 831 and 1,080 um and
 y = 1,333 and 1,583 um, and change b's beside the decoder's status registers.
 The close view tags each cluster with its index, and the list beside it names

@@ -369,7 +369,7 @@ means the stage did not produce the figure.
      - 0
      - 0
      - 63,343
-     - 933,408
+     - -
    * - `36 <36_clock_balance.rst>`__
      - bbe78b0, flow at 2a71526 from run 25's placement
      - final layout with the clock branches balanced by mean offset, and its A1; skew 0.557 ns at ss; A1's exception list renewed from its contact report
@@ -379,4 +379,14 @@ means the stage did not produce the figure.
      - 0
      - 0
      - 63,343
-     - 933,408
+     - -
+   * - `37 <37_balanced_tree_signoff.rst>`__
+     - bbe78b0 with the A1 patch; make signoff from a clean clone at 2a71526, A1 rebuilt at 8ad63a5 in the same build
+     - A0 SIGNOFF PASS (31 passed), release sign-off of A0 PASS, own checks pass, views of A0; A1 FAIL at 2a71526 (one met1 hole, m1.7), then SIGNOFF PASS (31 passed) at 8ad63a5 with the A1 check and faults passing and the XOR through li1 empty; A1's release sign-off killed (out of memory)
+     - +0.298
+     - 0
+     - +0.074 (A0 and A1)
+     - 0
+     - 0
+     - 63,343
+     - 937,649

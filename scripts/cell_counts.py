@@ -17,7 +17,7 @@ BUFFER = re.compile(r"__(clk)?buf_\d+$")
 
 # Cells that the flow adds after synthesis, by the names that each step gives them
 FLOW_KINDS = [
-    ("clock tree", r"^(clkbuf_|clkload|delaybuf_|clock_root_buffer)"),
+    ("clock tree", r"^(clkbuf_|clkload|delaybuf_|clock_root_buffer|clock_balance_buffer_)"),
     ("repair buffers", r"^(place|hold|wire|load_slew|rebuffer|max_cap|slew_buffer|clone|split)\d*"),
     ("port buffers", r"^(input|output)\d+$"),
     ("SRAM pin, scan enable and scan port buffers", r"^(sram_pin_buffer_|scan_enable_buffer|scan_in_buffer|scan_out_buffer)"),
