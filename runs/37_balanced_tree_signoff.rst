@@ -20,6 +20,7 @@ HOME during the first minutes of the flow, and passed in 262 s.
    make a1 at 8ad63a5, same build                          04:10 to 04:21
    signoff run signoff/channel_estimator_a1.toml           04:21 to 04:56, SIGNOFF PASS
    make check-a1 check-a1-faults at 8ad63a5                04:21 to 04:36, both pass
+   make views-a1 at 8ad63a5                                04:57 to 05:04, read back
    signoff run signoff/channel_estimator_a1.toml --release 04:21 to 04:28, killed (out of memory)
 
 The databases of A0 are bit for bit those of run 36 (``sha1sum``), so the
@@ -146,7 +147,10 @@ The release sign-off of A1 was started beside its own sign-off and beside
 the first stages of another flow run. After its first nine checks the
 kernel killed its largest process for lack of memory (``Out of memory:
 Killed process ... python3 ... anon-rss:7448980kB``), and the run ended with
-no verdict. It counts as not run.
+no verdict. It counts as not run. A1's views were built after its sign-off
+and read back (37 lines passed). A1's LEF is identical to A0's, and its timing
+models differ from A0's by at most 0.01 ns. The models' clock insertion at
+ss spans 4.53 to 5.11 ns (release 1.2: 4.66 to 5.46 ns).
 
 A1 then has setup +0.298 ns and hold +0.074 ns (A0's paths), the frozen check
 passed with the 64 nets of the contact report as its exceptions, and the XOR

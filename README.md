@@ -138,9 +138,11 @@ Chip integration gets both revisions from release 1.2 (run 34), both
 signed off. `make views` writes A0's views into `build/views/a0/` and
 `make views-a1` writes A1's into `build/views/a1/`. Both were built from the
 release commit and read back in run 34. The integration notes
-(`doc/integration.rst`) describe release 1.2. At the current flow, A0's
-views were built and read back in run 37 (37 lines passed, setup +0.298 ns
-and hold +0.074 ns with the views' own netlist, SDC and SPEF). Each file is also a target of its
+(`doc/integration.rst`) describe release 1.2. At the current flow, the views
+of both revisions were built and read back in run 37 (37 lines passed for
+each, setup +0.298 ns and hold +0.074 ns with the views' own netlist, SDC and
+SPEF, A1's LEF identical to A0's). Their clock insertion at ss spans 4.53 to
+5.11 ns, against 4.66 to 5.46 ns in release 1.2. Each file is also a target of its
 own, for example `make build/views/a0/channel_estimator.lef` or
 `make VIEW_REVISION=a1 build/views/a1/channel_estimator.lef`. The views are
 built from the final database of the current build, or from the one that
