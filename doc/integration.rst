@@ -9,14 +9,15 @@ to met4, and on met5 it has only its supply straps, which are its power pins.
 The specification, section Floorplan, derives the outline and places the
 macros.
 
-Both revisions are handed over from release 1.2, whose release run (run 34)
-built them from an empty build folder and signed both off. A0's layout and
-views are run 25's bit for bit, so figures of run 25 below hold for it. A1 is
-the metal-only respin that ``eco/a1.tcl`` and ``eco/via_return.py`` make from
-A0's routed database, as first built in run 32. ``make views`` builds A0's
-views and ``make views-a1`` builds A1's, and the README lists them. Each
-figure below names the run that produced it, mostly run 25 for A0 and run 34
-for A1, and the last section gives what differs between the two.
+Both revisions are handed over from release 1.3, whose release run (run 38)
+built them from an empty build folder and signed both off. Its layouts and
+views are run 37's bit for bit, so figures of run 37 below hold for them. A1
+is the metal-only respin that ``eco/a1.tcl`` and ``eco/via_return.py`` make
+from A0's routed database. ``make views`` builds A0's views and ``make
+views-a1`` builds A1's, and the README lists them. Each figure below names
+the run that produced it, and the last section gives what differs between
+the two revisions. Release 1.3 differs from release 1.2 in its clock tree
+(the specification, section Clock skew), so its timing models differ too.
 
 
 West edge
@@ -247,12 +248,13 @@ block alone, fed on its straps, with the logic at the activity of the
 sustained workload. Each SRAM is taken at the specification's 4 mW on top of
 the power of its typical Liberty view, which came to 5.43 mW for each
 1 kbyte macro and 6.11 mW for the header window in run 18. The block draws
-85.7 mW on the workload in run 25, 49.6 mW of it in the SRAMs.
+85.6 mW on the workload in run 37. In run 25, 49.6 mW of its 85.7 mW were in
+the SRAMs, and run 37's share was not read.
 
 The worst drops are:
 
 =====  ==========================  ==========================
-Rail   Worst drop, A0 (run 25)     Worst drop, A1 (run 34)
+Rail   Worst drop, A0 (run 37)     Worst drop, A1 (run 37)
 =====  ==========================  ==========================
 VDD    2.21 mV, 0.12% of 1.80 V    2.21 mV, 0.12%
 VSS    2.02 mV, 0.11%              2.02 mV, 0.11%
@@ -325,23 +327,24 @@ top:
 
 A model contains no path from register to register. It is only as good as
 the block's own sign-off, which both revisions pass. The main figures of A0's
-models (run 25) are below, as ``scripts/liberty_figures.py`` reads them.
+models (run 37) are below, as ``scripts/liberty_figures.py`` reads them.
 Clock insertion is the rising arc of the clock tree paths, setup and hold are
 the larger of the rise and fall constraints, and clock-to-output is
-interpolated in the tables at a 10 fF load. A1's models (run 34) differ from
+interpolated in the tables at a 10 fF load. A1's models (run 37) differ from
 these by at most 0.01 ns.
 
 ============  ================  ==============  ============  ===============
 Corner        Clock insertion   Largest setup   Largest hold  Clock to output
               min, max (ns)     (ns)            (ns)          at 10 fF (ns)
 ============  ================  ==============  ============  ===============
-ss_100C_1v60  4.66, 5.46        1.34 (scan_en)  3.48          6.24 to 10.94
-tt_025C_1v80  2.60, 3.07        0.79 (scan_en)  2.06          3.47 to 5.92
-ff_n40C_1v95  1.74, 2.05        0.40 (scan_en)  1.40          2.29 to 3.89
+ss_100C_1v60  4.53, 5.11        1.44 (scan_en)  3.54          5.80 to 10.50
+tt_025C_1v80  2.55, 2.83        0.79 (scan_en)  2.02          3.23 to 5.68
+ff_n40C_1v95  1.71, 1.88        0.37 (scan_en)  1.37          2.15 to 3.73
 ============  ================  ==============  ============  ===============
 
-The largest hold figure is that of ``sample_in_data[13]`` at every corner,
-and the slowest output is ``scan_out[7]``.
+The largest hold figure is that of ``scan_in[6]`` at every corner (in
+release 1.2 it was ``sample_in_data[13]``), and the slowest output is
+``scan_out[7]``.
 
 
 Reset at the boundary
@@ -385,9 +388,9 @@ Scan at the boundary
 --------------------
 
 The block has eight scan chains from ``scan_in[k]`` to ``scan_out[k]``. In
-the final netlist of run 25, chains 0 to 2 hold 1,665 flops each and chains 3
-to 7 hold 1,664 each, 13,315 in all. The scan shift simulation of run 25
-shifted a pattern through every chain with these lengths, and A1 (run 34)
+the final netlist of run 37, chains 0 to 2 hold 1,665 flops each and chains 3
+to 7 hold 1,664 each, 13,315 in all. The scan shift simulation of run 37
+shifted a pattern through every chain with these lengths, and A1 (run 37)
 has the same chains, because its spare flops were on them from the start
 (the scan line of the A1 check).
 ``scan_en`` is high for shift at 25 MHz and holds every clock gate open.
@@ -438,7 +441,7 @@ specification, section Respin). Its ports, pin positions and abstract LEF
 are those of A0, and the two LEF views are identical. What differs:
 
 ======================  ==============================  ==============================
-Item                    A0 (run 25)                     A1 (run 34)
+Item                    A0 (run 37)                     A1 (run 37)
 ======================  ==============================  ==============================
 Status word 1, bit 31   reads 0                         late pilot flag, set when the
                                                         first word of a pilot frame is
@@ -466,4 +469,4 @@ Liberty                 as above                        within 0.01 ns of A0
 The slot drop shows at the ports only through the delays and ``slot_valid``
 in status words 1 to 3 and through the responses. The models hold no
 internal path, so they say nothing about A1's own closure. The records of
-runs 32 and 34 give the details.
+runs 37 and 38 give the details.

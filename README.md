@@ -12,11 +12,19 @@ the frequency response on all 3,780 carriers. It is one flat block in sky130
 
 ## Status
 
-**Release 1.2 is commit 7965fe7** (run 34), and it stays the released
-design: chip integration takes its views (see Hand-off). Both of its
-revisions are signed off.
+**Release 1.3 is commit 8ad63a5**, made by run 38: `make signoff` from a
+clean clone with an empty build folder, which passed both lanes in 2 h 14 min
+(`SIGNOFF PASS channel_estimator: 31 passed` and `SIGNOFF PASS
+channel_estimator-a1: 31 passed`, every own check, the A1 check and its
+planted faults), then `signoff run signoff/channel_estimator.toml --release`
+(SIGNOFF PASS) and the views of both revisions. Every database of both
+revisions is bit for bit that of run 37, so the figures below hold for
+release 1.3. Later commits add documents and teach the cell-count report
+(`make cell-counts`, which sign-off does not run) the clock balance's
+buffers. Release 1.2 (commit 7965fe7,
+run 34) has the older clock tree.
 
-The current commit adds a step that balances the clock tree's branches after
+Release 1.3 adds a step that balances the clock tree's branches after
 the tree is built (`flow/clock_balance.tcl`, specification section `Clock
 skew`). It brings the register skew from 0.809 to 0.557 ns at ss and from
 0.338 to 0.197 ns at ff, at the cost of 0.029 ns of hold margin. Run 37
@@ -37,10 +45,8 @@ signed off both revisions with it:
   pin or antenna net is over, DRC and LVS are clean, and the patched RTL
   matches the layout's netlist.
 
-Run 37 is therefore not a release run, since A1 was not built from a clean
-checkout at one commit. Release 1.3 needs one `make signoff` from a clean
-clone at the current flow, then the release sign-off of both levels and the
-views of both revisions.
+Run 37 was not a release run, since A1 was not built from a clean checkout
+at one commit. Run 38 is.
 
 The A1 check passes at commit 8ad63a5: only spares rewired, 27 spares for
 change a (18 `mux2_2`, 8 `sedfxtp_1` and one spare diode) and 10 for change
@@ -76,9 +82,9 @@ What is open, with its cause:
   in `signoff/channel_estimator_a1.toml`), and the XOR through li1 is empty
   with them. The list follows A0's routing and had to be renewed for the
   balanced tree (run 36).
-- A1's release sign-off (`--release`) at commit 8ad63a5 was started beside
-  A1's own sign-off and was killed by the kernel for lack of memory after its
-  first nine checks, so it has not run.
+- A1's release sign-off (`--release`) is not among the release criteria. In
+  run 37 it was killed by the kernel for lack of memory. For release 1.3 it
+  was started after the views and had not ended when this status was written.
 - The mutant check's three survivors (14, 93 and 95) stay reported by the
   sign-off's own proof, which stops undecided on them. The project's proofs
   on the modules (`make prove-survivors`, testbench README section Proofs on
@@ -103,9 +109,10 @@ respin's RTL change is a patch in `eco/` that make applies to a copy.
 
 ## Targets and results
 
-Figures come from run 37 at the current flow (layout above): A0's lane of
-`make signoff` from a clean clone, its whole sign-off and the project's own
-checks on that layout, and A1's sign-off at commit 8ad63a5. The testbench
+Figures come from run 37 (layout above): A0's lane of `make signoff` from a
+clean clone, its whole sign-off and the project's own checks on that layout,
+and A1's sign-off at commit 8ad63a5. Run 38, the release run of release 1.3,
+built the same databases bit for bit and gave the same verdicts and slacks. The testbench
 figures are from the sign-off's bench check. Release 1.2's figures (run 34)
 are given where they differ.
 
@@ -134,15 +141,12 @@ are given where they differ.
 
 ## Hand-off
 
-Chip integration gets both revisions from release 1.2 (run 34), both
+Chip integration gets both revisions from release 1.3 (run 38), both
 signed off. `make views` writes A0's views into `build/views/a0/` and
 `make views-a1` writes A1's into `build/views/a1/`. Both were built from the
-release commit and read back in run 34. The integration notes
-(`doc/integration.rst`) describe release 1.2. At the current flow, the views
-of both revisions were built and read back in run 37 (37 lines passed for
-each, setup +0.298 ns and hold +0.074 ns with the views' own netlist, SDC and
-SPEF, A1's LEF identical to A0's). Their clock insertion at ss spans 4.53 to
-5.11 ns, against 4.66 to 5.46 ns in release 1.2. Each file is also a target of its
+release commit and read back in run 38. The models' clock insertion at ss
+spans 4.53 to 5.11 ns, against 4.66 to 5.46 ns in release 1.2, so a chip
+that took release 1.2 must balance its tree again. Each file is also a target of its
 own, for example `make build/views/a0/channel_estimator.lef` or
 `make VIEW_REVISION=a1 build/views/a1/channel_estimator.lef`. The views are
 built from the final database of the current build, or from the one that
@@ -161,9 +165,9 @@ built from the final database of the current build, or from the one that
 | read-back of all of the above | `readback.txt` | `scripts/check_gds_view.py`, `scripts/check_views.tcl`, Yosys, `scripts/view_timing.tcl` |
 
 The ECO script (`eco/a1.tcl` and `eco/via_return.py`, with
-`eco/rtl.patch`), the run records (`runs/34_release_1_2.rst` for both
-revisions, `runs/32_a1_held_rebuilt.rst` for A1's ECO with its neighbours
-held) and the
+`eco/rtl.patch`), the run records (`runs/38_release_1_3.rst` and
+`runs/37_balanced_tree_signoff.rst` for both revisions,
+`runs/32_a1_held_rebuilt.rst` for A1's ECO with its neighbours held) and the
 integration notes (`doc/integration.rst`) go with the views from the
 repository. The SPEF of each corner is extracted with the PDK's OpenRCX rules
 for that corner (`rules.openrcx.sky130A.{max,nom,min}.calibre` at ss, tt and
@@ -171,14 +175,13 @@ ff) and the via resistances of the PDK's nominal tech LEF. These are the
 rules and values that sign-off extracts with. The platform's single
 `rcx_patterns.rules` only feeds the flow's own `6_final.spef`.
 
-The views of run 34 took 8 minutes for A0 and 7 for A1 to build and read
+The views of run 38 took 9 minutes for A0 and 9 for A1 to build and read
 back, one OpenROAD session at a time, and 37 read-back lines passed for each.
-Both revisions' views are those of run 33 (LEF, netlists, Liberty and SDC
-byte for byte, the SPEF apart from its date line, the GDS apart from its
-header dates). Timed
+Both revisions' views are those of run 37 (LEF, netlists, Liberty
+and SDC byte for byte, the SPEF apart from its date line). Timed
 with the views' own netlist, SDC and SPEF, both give their sign-off figures:
-setup +0.310 ns in `func` and +15.258 ns in `shift` at ss, and hold
-+0.103 ns (A0) and +0.104 ns (A1) at ff in both modes. A1's abstract LEF is
+setup +0.298 ns in `func` and +15.339 ns in `shift` at ss, and hold
++0.074 ns at ff in both modes. A1's abstract LEF is
 identical to A0's, and its timing models differ from A0's by at most
 0.01 ns.
 
@@ -194,10 +197,11 @@ data. These figures rest on it and are estimates:
   input at ff (+0.184 ns in run 18). The worst setup and hold figures of the
   table above are on paths without an SRAM, but they stand only as long as
   the SRAM paths do not become worse than them;
-- the power, 85.7 mW in run 34, of which 49.6 mW is in the SRAMs. Each SRAM
+- the power, 85.6 mW in run 37 (85.7 mW in run 34, of which 49.6 mW is in
+  the SRAMs). Each SRAM
   is taken at the specification's 4 mW on top of the power of its typical
   view (about 1.4 mW of the 5.4 mW of a 1 kbyte macro);
-- the IR drop (0.12% and 0.11% in run 34), which takes the SRAMs at the same
+- the IR drop (0.12% and 0.11% in run 37), which takes the SRAMs at the same
   power;
 - the SRAM clock-pin figures of the clock report, which take the macros' pin
   capacitance from the same view.
