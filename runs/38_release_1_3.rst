@@ -17,7 +17,7 @@ sign-off was killed for lack of memory. This run lost no process.
    signoff run signoff/channel_estimator.toml --release    05:44 to 06:16, SIGNOFF PASS
    make views                                              05:44 to 05:52, read back
    make views-a1                                           06:04 to 06:13, read back
-   signoff run signoff/channel_estimator_a1.toml --release 06:16, not ended when this record was written
+   signoff run signoff/channel_estimator_a1.toml --release 06:16 to 06:53, SIGNOFF PASS
 
 ``make signoff`` took 2 hours 14 minutes. Every database compared is bit for bit that
 of run 37 (A0 from its clean clone at 2a71526, A1 from its rebuild at
@@ -78,7 +78,11 @@ and 10 spares for the two changes. The verdicts:
    release sign-off of A0
    SIGNOFF PASS channel_estimator: 31 passed; not applicable: frozen, rebuilt, levels
 
-Not checked in this run: the GDS files were not compared with run 37's, and
-A1's release sign-off had not ended when this record was written. The test
+
+   release sign-off of A1
+   PASS  rtl          7 of 7 items passed, 2212 s
+   SIGNOFF PASS channel_estimator-a1: 31 passed; not applicable: rebuilt, levels, faults
+
+Not checked in this run: the GDS files were not compared with run 37's. The test
 command last ran at commit 2a71526 (run 37); commit 8ad63a5 changes only A1's
 contact step and documents, which it does not run.

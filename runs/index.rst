@@ -352,7 +352,7 @@ means the stage did not produce the figure.
      - 933,408
    * - `34 <34_release_1_2.rst>`__
      - bbe78b0 with the A1 patch, release 1.2 at 7965fe7 from a clean clone beside the lock and an empty build folder
-     - make signoff in 2 h 8 min, every database equal to run 33's; A0 SIGNOFF PASS (31 passed) and own checks pass; A1 SIGNOFF PASS (31 passed, frozen and parasitics included), A1 check and faults pass with the XOR through li1 empty; release sign-off of A0 PASS; views of both revisions
+     - make signoff in 2 h 8 min, every database equal to run 33's; A0 SIGNOFF PASS (31 passed) and own checks pass; A1 SIGNOFF PASS (31 passed, frozen and parasitics included), A1 check and faults pass with the XOR through li1 empty; release sign-off of A0 and of A1 PASS; views of both revisions
      - +0.310
      - 0
      - +0.103 (A0), +0.104 (A1)
@@ -392,7 +392,7 @@ means the stage did not produce the figure.
      - 937,649
    * - `38 <38_release_1_3.rst>`__
      - bbe78b0 with the A1 patch, release 1.3 at 8ad63a5 from a clean clone beside the lock and an empty build folder
-     - make signoff in 2 h 14 min, every database equal to run 37's; A0 SIGNOFF PASS (31 passed) and own checks pass; A1 SIGNOFF PASS (31 passed, frozen and parasitics included), A1 check and faults pass with the XOR through li1 empty; release sign-off of A0 PASS; views of both revisions
+     - make signoff in 2 h 14 min, every database equal to run 37's; A0 SIGNOFF PASS (31 passed) and own checks pass; A1 SIGNOFF PASS (31 passed, frozen and parasitics included), A1 check and faults pass with the XOR through li1 empty; release sign-off of A0 and of A1 PASS; views of both revisions
      - +0.298
      - 0
      - +0.074 (A0 and A1)

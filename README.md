@@ -17,7 +17,9 @@ clean clone with an empty build folder, which passed both lanes in 2 h 14 min
 (`SIGNOFF PASS channel_estimator: 31 passed` and `SIGNOFF PASS
 channel_estimator-a1: 31 passed`, every own check, the A1 check and its
 planted faults), then `signoff run signoff/channel_estimator.toml --release`
-(SIGNOFF PASS) and the views of both revisions. Every database of both
+(SIGNOFF PASS), the views of both revisions, and A1's release sign-off
+(`signoff run signoff/channel_estimator_a1.toml --release`, SIGNOFF PASS, 31
+passed). Every database of both
 revisions is bit for bit that of run 37, so the figures below hold for
 release 1.3. Later commits add documents and teach the cell-count report
 (`make cell-counts`, which sign-off does not run) the clock balance's
@@ -82,9 +84,6 @@ What is open, with its cause:
   in `signoff/channel_estimator_a1.toml`), and the XOR through li1 is empty
   with them. The list follows A0's routing and had to be renewed for the
   balanced tree (run 36).
-- A1's release sign-off (`--release`) is not among the release criteria. In
-  run 37 it was killed by the kernel for lack of memory. For release 1.3 it
-  was started after the views and had not ended when this status was written.
 - The mutant check's three survivors (14, 93 and 95) stay reported by the
   sign-off's own proof, which stops undecided on them. The project's proofs
   on the modules (`make prove-survivors`, testbench README section Proofs on
