@@ -322,8 +322,10 @@ VIEW_STAMP := $(STAMPS)/views-$(VIEW_REVISION)
 SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(MACROS)/$(macro).lib)
 SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(MACROS)/$(macro).lef)
 
+TIMING_MODEL_FILTER := /^set_driving_cell /d
+
 $(eval $(call content_stamp,views-$(VIEW_REVISION),flow/view_lef.tcl flow/view_netlist.tcl flow/view_spef.tcl \
-  flow/view_liberty.tcl flow/view_sdc.tcl $(SDC)))
+  flow/view_liberty.tcl flow/view_sdc.tcl $(SDC) <(echo '$(TIMING_MODEL_FILTER)')))
 
 .PHONY: views views-a1
 
@@ -359,13 +361,16 @@ $(VIEW_NAME)_%.spef: $(VIEW_RESULTS)/6_final.gds $(VIEW_STAMP)
 	  RC_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_$*).calibre SPEF=$@ $(OPENROAD) flow/view_spef.tcl
 
 # The timing models are written from the flow's reading of the constraints, which leaves
-# scan_en free, so that they time scan_en as well. The clock port loses its driving cell:
-# with it, the clkbuf_4's own delay and slew went into the model's clock insertion delay
-# (0.081 ns more at ss on run 18), and the chip's clock tree would count that driver twice.
+# scan_en free, so that they time scan_en as well. The ports lose their driving cells,
+# because write_timing_model counts a driving cell's delay into every arc and the chip
+# counts its own driver again. The clock port's clkbuf_4 added 0.081 ns to the clock
+# insertion at ss (run 18), and the buf_2 on the data inputs took up to 0.55 ns at ss and
+# 0.17 ns at ff off their hold constraints (run 39), which would hide hold misses at the top.
 $(VIEW_DIR)/timing_model.sdc: $(SDC) $(VIEW_STAMP)
 	mkdir -p $(VIEW_DIR)
-	sed '/set_driving_cell .*get_ports clk_core/d' $< > $@
-	test "$$(diff $< $@ | grep -c '^<')" -eq 1
+	sed '$(TIMING_MODEL_FILTER)' $< > $@
+	test "$$(diff $< $@ | grep -c '^<')" -eq 2
+	! grep -q set_driving_cell $@
 
 $(VIEW_NAME)_%.lib: $(VIEW_NAME)_%.spef $(VIEW_DIR)/timing_model.sdc | macros
 	env -u SIGNOFF_MODE CORNER=$* DATABASE=$(VIEW_DATABASE) VIEW_DIR=$(VIEW_DIR) SDC=$(VIEW_DIR)/timing_model.sdc \

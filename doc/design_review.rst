@@ -21,8 +21,9 @@ for any input sequence and any reset, with the clock gate taken as the plain
 clock. Finding R23 came from a third review, of the miss flop written at
 publications only. Findings R24 to R29 came from a review of the clock
 balance step after the tree (specification section Clock skew), on the
-tree of run 36. None of them changes run 37's layout, and none is fixed yet,
-because a fix to the step changes A0 and needs a new sign-off.
+tree of run 36. R24, R25, R27 and R29 are fixed in the step, and the tree
+stage then gave run 37's database bit for bit (run 39). R26 and R28 are not
+fixed, because their fixes would change A0's tree.
 
 .. list-table::
    :header-rows: 1
@@ -297,20 +298,22 @@ because a fix to the step changes A0 and needs a new sign-off.
        buffer of 0.26 ns a branch at -0.12 ns gets it, moves to +0.14 ns and
        loses it, until round 24.
      - low
-     - Not fixed. The measured delay was about 0.19 ns on run 36, so the
-       loop did not start. The fix is to offer no inserted buffer for
-       removal and to judge both moves with one delay.
-     - clock balance lines of the tree stage's log, runs 36 and 37
+     - Fixed: a ``clock_balance_buffer`` is never offered for removal, so
+       the two delays never judge the same buffer. The measured delay was
+       about 0.19 ns on run 36, so the loop had not started, and the tree
+       stage's database is unchanged.
+     - clock balance lines of the tree stage's log and its database
+       (``sha1sum``), run 39
    * - R25
      - A buffer that every register hangs from has a share of 1, so its
        step is 0 and the late test passes on rounding residue alone. On a
        tree whose root net had one sink, the last round would remove
        ``clock_root_buffer``.
      - low
-     - Not fixed. ``clk_core_root`` has two sinks in runs 36 and 37. The
-       fix is to skip a candidate whose share is 1 and never to remove the
-       root buffer.
-     - none yet
+     - Fixed: a buffer above every register is not a candidate, and
+       ``clock_root_buffer`` is never removed. ``clk_core_root`` has two
+       sinks in runs 36 and 37, so the tree stage's database is unchanged.
+     - tree stage's database, run 39; the one-sink root is not exercised
    * - R26
      - The furthest branch is moved first, so round 0 took out lane 7's own
        delay buffer, round 2 the one that lanes 4 to 7 share, and round 6 put
@@ -327,9 +330,10 @@ because a fix to the step changes A0 and needs a new sign-off.
        served exactly as many registers as the free branch would then be
        removed at the free branch's offset.
      - low
-     - Not fixed. No such buffer exists in runs 36 and 37. The fix is to
-       label the buffers once the walk reaches a gate or the root.
-     - none yet
+     - Fixed: the walk files a register's buffers only once it has
+       reached the gate or the root. No such buffer exists in runs 36 to
+       39, so the tree stage's database is unchanged.
+     - tree stage's database, run 39; the case itself is not exercised
    * - R28
      - The SRAM pin hanging and the leaf slew repair in ``flow/cts.tcl`` run
        after the balance and nothing balances again. A ``split_leaf`` would
@@ -345,6 +349,6 @@ because a fix to the step changes A0 and needs a new sign-off.
        estimates, while the specification gives +0.258 and -0.263 ns on the
        final extraction.
      - low
-     - Not fixed, since the comment is part of the tree stage's input and a
-       change would rebuild it. The specification's figures stand.
+     - Fixed: the comment gives run 25's final figures (+0.26 and
+       -0.26 ns), as the specification does.
      - none

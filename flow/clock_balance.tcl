@@ -1,8 +1,8 @@
 # Branch balancing after the tree
 # The tree builder gives each clock gate a subtree of its own and balances it against the
-# free registers in whole delay buffers, on its own estimate of the subtrees. Run 25 came out
-# with the free registers 0.30 ns after the register mean at ss and the delay tracker's
-# branch 0.22 ns before it, a register skew of 0.81 ns. Each round here times every branch
+# free registers in whole delay buffers, on its own estimate of the subtrees. Run 25's final
+# layout had the free registers 0.26 ns after the register mean at ss and the delay tracker's
+# branch 0.26 ns before it, a register skew of 0.81 ns. Each round here times every branch
 # and moves the one furthest from the register mean by one buffer: a late group of branches
 # loses a delay buffer that only it hangs from, and an early gated branch gets a clkbuf_16
 # ahead of its gate. A move is made only where it brings the branch nearer the mean, with
@@ -22,8 +22,8 @@ proc is_clock_gate {inst} {
   return [regexp {__sdlclkp_\d+$} [[$inst getMaster] getName]]
 }
 
-# Branch of every register clock pin: the clock gate above it, or free. For each clock
-# buffer on the way up, the branches and the number of registers below it.
+# Branch of every register clock pin: the clock gate nearest above it, or free. For each
+# clock buffer on the way up, the branches and the number of registers below it.
 proc clock_branches {corner} {
   lassign [::clock_arrival::measure clk_core] clock pins means
   set branches {}
@@ -33,6 +33,7 @@ proc clock_branches {corner} {
     set iterm [lindex [sta::sta_to_db_pin $pin] 0]
     set arrival [sta::time_sta_ui [dict get $corners $corner]]
     set branch free
+    set buffers {}
     set net [$iterm getNet]
     while {$net ne "NULL"} {
       set driver [$net getFirstOutput]
@@ -46,20 +47,36 @@ proc clock_branches {corner} {
         }
         set net [[$inst findITerm CLK] getNet]
       } elseif {[is_clock_buffer $inst]} {
-        dict set below [$inst getName] $branch 1
-        dict incr counts [$inst getName]
+        lappend buffers [$inst getName]
         set net [[$inst findITerm A] getNet]
       } else {
         break
       }
+    }
+
+    # Buffers between a gate and its registers belong to the gate's branch, so they are
+    # filed only once the walk has reached the gate or the root.
+    foreach name $buffers {
+      dict set below $name $branch 1
+      dict incr counts $name
     }
     dict lappend branches $branch $arrival
   }
   return [list $branches $below $counts]
 }
 
-# A delay buffer drives one pin, and all registers of its branches lie below it
-proc removable {inst branches below counts} {
+# A delay buffer drives one pin, and all registers of its branches lie below it. A buffer
+# that this step put in is never taken out again, because its insertion was judged with a
+# fixed delay and its removal would be judged with the measured one, and the two can undo
+# each other in every round. A buffer above every register moves no branch against another.
+proc removable {inst branches below counts total} {
+  set name [$inst getName]
+  if {[string match clock_balance_buffer_* $name] || $name eq "clock_root_buffer"} {
+    return 0
+  }
+  if {[dict get $counts $name] == $total} {
+    return 0
+  }
   set output [[$inst findITerm X] getNet]
   set sinks 0
   foreach iterm [$output getITerms] {
@@ -148,7 +165,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   set best_late_offset 0.0
   foreach name [lsort [dict keys $below]] {
     set inst [$block findInst $name]
-    if {![removable $inst $branches $below $counts]} {
+    if {![removable $inst $branches $below $counts [llength $all]]} {
       continue
     }
     set sum 0.0
