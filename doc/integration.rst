@@ -9,15 +9,17 @@ to met4, and on met5 it has only its supply straps, which are its power pins.
 The specification, section Floorplan, derives the outline and places the
 macros.
 
-Both revisions are handed over from release 1.3, whose release run (run 38)
-built them from an empty build folder and signed both off. Its layouts and
-views are run 37's bit for bit, so figures of run 37 below hold for them. A1
+Both revisions are handed over from release 1.4, whose release run (run 39)
+built them from an empty build folder and signed both off. Its layouts are
+run 37's bit for bit, so figures of run 37 below hold for them. A1
 is the metal-only respin that ``eco/a1.tcl`` and ``eco/via_return.py`` make
 from A0's routed database. ``make views`` builds A0's views and ``make
 views-a1`` builds A1's, and the README lists them. Each figure below names
 the run that produced it, and the last section gives what differs between
 the two revisions. Release 1.3 differs from release 1.2 in its clock tree
 (the specification, section Clock skew), so its timing models differ too.
+Release 1.4 has release 1.3's layouts and new timing models, written
+without the data inputs' driving cell (section Timing models).
 
 
 West edge
@@ -312,39 +314,46 @@ which would hide hold misses at the top.
 A model holds a clock-tree-path arc on ``clk_core``, setup and hold on every
 other input and a clock-to-output table on every output. The supply pins are
 ``pg_pin`` groups. The models are written with ``scan_en`` free, so that
-``scan_en`` and the scan ports are timed as well. Two choices matter at the
-top:
+``scan_en`` and the scan ports are timed as well.
 
-* The clock port has no driving cell in the model. With the constraints'
-  ``clkbuf_4`` on it, the buffer's own delay and slew went into the model's
-  clock insertion delay (0.081 ns more at ss on run 18), and the chip's clock
-  tree would then count its driver twice.
-* The data inputs keep their ``buf_2`` driver, which gives them a realistic
-  slew but counts the driver's delay both in the model and at the top. On
-  ``sample_in_data[0]`` at ss (run 18) that delay is 0.024 ns, so the setup
-  figure is pessimistic and the hold figure optimistic by about as much.
-  Without the driver the hold figure of the same pin rose by 0.047 ns.
+No port has a driving cell in the model. ``write_timing_model`` counts a
+driving cell's delay into every arc of its port, and the chip then counts
+its own driver again. With the constraints' ``clkbuf_4`` on the clock port,
+the model's clock insertion came out 0.081 ns longer at ss (run 18). With the
+``buf_2`` on the data inputs, their hold figures came out up to 0.55 ns lower
+at ss and 0.17 ns lower at ff (release 1.3's models, on
+``sample_in_data[6]``), which would hide hold misses at the top. The inputs
+are now modelled from an ideal edge at the pin. The pin capacitance of the
+model includes the pin's net inside the block, so the chip's driver sees the
+real load. It is largest on ``sample_in_data[6]`` (0.066 pF), whose net runs
+266 um from the pin to its input buffer, and 18 inputs are above 0.01 pF.
+Note that the model's setup and hold figures are scalars, taken at the ideal
+edge. A chip driver with a slow edge makes the first cell behind the pin
+slower than the model assumes, so for such a driver the setup figures are
+somewhat optimistic and the hold figures somewhat pessimistic. The block's
+own sign-off assumes a ``buf_2`` driver, as above.
 
 A model contains no path from register to register. It is only as good as
 the block's own sign-off, which both revisions pass. The main figures of A0's
-models (run 37) are below, as ``scripts/liberty_figures.py`` reads them.
+models (run 39) are below, as ``scripts/liberty_figures.py`` reads them.
 Clock insertion is the rising arc of the clock tree paths, setup and hold are
 the larger of the rise and fall constraints, and clock-to-output is
-interpolated in the tables at a 10 fF load. A1's models (run 37) differ from
+interpolated in the tables at a 10 fF load. A1's models (run 39) differ from
 these by at most 0.01 ns.
 
 ============  ================  ==============  ============  ===============
 Corner        Clock insertion   Largest setup   Largest hold  Clock to output
               min, max (ns)     (ns)            (ns)          at 10 fF (ns)
 ============  ================  ==============  ============  ===============
-ss_100C_1v60  4.53, 5.11        1.44 (scan_en)  3.54          5.80 to 10.50
-tt_025C_1v80  2.55, 2.83        0.79 (scan_en)  2.02          3.23 to 5.68
-ff_n40C_1v95  1.71, 1.88        0.37 (scan_en)  1.37          2.15 to 3.73
+ss_100C_1v60  4.53, 5.11        1.18 (scan_en)  3.84          5.80 to 10.50
+tt_025C_1v80  2.55, 2.83        0.64 (scan_en)  2.20          3.23 to 5.68
+ff_n40C_1v95  1.71, 1.88        0.28 (scan_en)  1.49          2.15 to 3.73
 ============  ================  ==============  ============  ===============
 
-The largest hold figure is that of ``scan_in[6]`` at every corner (in
-release 1.2 it was ``sample_in_data[13]``), and the slowest output is
-``scan_out[7]``.
+The largest hold figure is that of ``sample_in_data[5]`` at every corner (in
+release 1.3 it was ``scan_in[6]``, at 3.54, 2.02 and 1.37 ns), and the
+slowest output is ``scan_out[7]``. A chip that was timed with release 1.3's
+models must time its inputs again.
 
 
 Reset at the boundary

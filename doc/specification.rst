@@ -769,7 +769,10 @@ After the tree the flow therefore balances the branches
 (``flow/clock_balance.tcl``). Each round times every branch at ss on placement
 estimates and moves the one furthest from the register mean by one buffer.
 A late group of branches loses a delay buffer that only it hangs from, and an
-early gate gets a ``clkbuf_16`` ahead of its clock pin. The tree builder
+early gate gets a ``clkbuf_16`` ahead of its clock pin. A buffer that the step
+put in, the root buffer and any buffer above every register are never taken
+out, and a buffer between a gate and its registers counts for that gate's
+branch. The tree builder
 leaves chains of delay buffers above the free tree and above most gates, so
 there is usually a buffer to take out. A move is made only where it brings
 the group's registers nearer the mean on average, with the mean's own shift

@@ -400,3 +400,13 @@ means the stage did not produce the figure.
      - 0
      - 63,343
      - 937,649
+   * - `39 <39_release_1_4.rst>`__
+     - bbe78b0 with the A1 patch, release 1.4 at 9c46b81 from a clean clone beside the lock and an empty build folder
+     - make signoff in 2 h 6 min, every database equal to runs 37 and 38; A0 SIGNOFF PASS (31 passed) and own checks pass; A1 SIGNOFF PASS (31 passed, frozen and parasitics included), A1 check and faults pass with the XOR through li1 empty; release sign-off of A0 and of A1 PASS; views of both revisions with timing models written without driving cells
+     - +0.298
+     - 0
+     - +0.074 (A0 and A1)
+     - 0
+     - 0
+     - 63,343
+     - 937,649
