@@ -369,8 +369,12 @@ mid-frame                 canceller gains. Gains already in the table are not
 Status reply against      A reply starts only when the output buffer is empty
 response words            and no response frame is running, so it waits for
                           the last word of a frame in progress. If a reply and
-                          a frame are both waiting, the reply goes first.
-                          Words of the two are never interleaved.
+                          a frame are both waiting, the reply goes first only
+                          if its state was taken before the frame's solve
+                          ended. A reply whose state is taken later waits for
+                          that frame's last word, so a frame waits for at
+                          most one reply. Words of the two are never
+                          interleaved.
 Single SRAM port of each  In the header window the write wins, which matters
 memory                    only when a frame mark aborts a correlation. In the
                           delay line, writes and reads fall in different

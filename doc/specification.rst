@@ -521,8 +521,11 @@ host writes the table through configuration packets.
 A status reply is copied from its snapshot into the output buffer in eight
 cycles, and ``status_sent`` pulses in the first. A reply starts only when no
 word is waiting in the output buffer or its pipeline and no frame is running.
-A reply that waits goes ahead of a waiting response frame, and the words of
-the two never interleave.
+A waiting reply goes ahead of a waiting response frame only if its snapshot
+was taken before ``response_start``. A reply whose snapshot is taken while a
+frame waits goes after that frame, so a frame waits for at most one reply
+and status reads at any rate cannot hold it back further. The words of the
+two never interleave.
 
 Packet decoder
 ~~~~~~~~~~~~~~
@@ -704,10 +707,10 @@ simulation). The last response word leaves 30,250
 cycles after ``response_start``. A frame's last response word therefore
 leaves at most 35,346 cycles after its last pilot (testbench runs echoes,
 full_table and replacement), against the required 42,000. The margin of
-about 6,650 cycles also covers a status reply of eight words, which can hold
-a response frame back. Since a frame's solve and response end before the
-next frame's last pilot, a solve does not wait for the previous response in
-steady state.
+about 6,650 cycles also covers the one status reply of eight words that can
+go ahead of a response frame (section `Response generator`_). Since a frame's
+solve and response end before the next frame's last pilot, a solve does not
+wait for the previous response in steady state.
 
 Back-pressure on ``response_out`` stretches a response by the cycles in
 which ``response_out_ready`` is low, less the few that the eight-word output

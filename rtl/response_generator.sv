@@ -2,8 +2,9 @@
 // carriers one path per cycle, so a carrier takes eight cycles. Each slot keeps k*d mod 3780 as
 // a quadrant and a remainder mod 945, reads the quarter-wave table at the remainder and applies
 // the quadrant as a swap and sign of the phasor's Booth digits. A carrier only starts once its
-// word has a place reserved in the output FIFO, so back-pressure never stalls the pipeline, and
-// status replies queue behind the current frame's last word.
+// word has a place reserved in the output FIFO, so back-pressure never stalls the pipeline.
+// Status replies queue behind the current frame's last word, and behind a waiting frame unless
+// their snapshot came first.
 
 module response_generator
   import channel_estimator_pkg::*;
@@ -141,6 +142,7 @@ module response_generator
   logic        copying_q;
   logic        reply_pending_q;
   logic        request_waiting_q;
+  logic        reply_behind_q;
   logic [2:0]  slot_q;
   logic [11:0] carrier_q;
   logic [2:0]  copy_word_q;
@@ -157,8 +159,10 @@ module response_generator
   logic [3:0]  path_flags_q [STAGES];
 
   assign idle = ~running_q & ~copying_q;
-  assign start_reply = idle & reply_pending_q & (outstanding_q == 4'd0);
-  assign start_frame = idle & frame_pending_q & ~reply_pending_q & ~request_waiting_q;
+  // A reply whose snapshot is taken while a frame waits goes after that frame. If it went
+  // first, status reads every nine cycles could hold the frame back for as long as they came.
+  assign start_reply = idle & reply_pending_q & (outstanding_q == 4'd0) & ~reply_behind_q;
+  assign start_frame = idle & frame_pending_q & (~reply_pending_q | reply_behind_q);
   assign issue = running_q & ((slot_q != 3'd0) | (outstanding_q < 4'(FIFO_DEPTH)));
   assign reserve = (issue & (slot_q == 3'd0)) | copying_q;
   assign snapshot_load = (status_request | request_waiting_q) & ~copying_q;
@@ -196,6 +200,7 @@ module response_generator
     if (reset_q) begin
       request_waiting_q <= 1'b0;
       reply_pending_q <= 1'b0;
+      reply_behind_q <= 1'b0;
       copying_q <= 1'b0;
       copy_word_q <= 3'd0;
       status_sent <= 1'b0;
@@ -210,6 +215,12 @@ module response_generator
         reply_pending_q <= 1'b1;
       end else if (start_reply) begin
         reply_pending_q <= 1'b0;
+      end
+
+      if (snapshot_load) begin
+        reply_behind_q <= frame_pending_q & ~start_frame;
+      end else if (start_frame) begin
+        reply_behind_q <= 1'b0;
       end
 
       if (start_reply) begin
@@ -508,6 +519,7 @@ module response_generator
       assert (outstanding_q <= 4'(FIFO_DEPTH));
       assert (fifo_count <= outstanding_q);
       assert (!(snapshot_load && reply_pending_q));
+      assert (!(reply_behind_q && !frame_pending_q));
     end
   end
 
