@@ -171,9 +171,10 @@ the opcode in bits 31:28, ``count`` in bits 27:16 and the address in bits
 ======  ==============  ==================================================
 Opcode  Packet          Data words
 ======  ==============  ==================================================
-1       register write  write registers ``address``, ``address`` + 1, ...
-2       table write     bits 23:0 write table entries ``address``,
-                        ``address`` + 1, ..., wrapping at 1,024
+1       register write  write registers ``address``, ``address`` + 1, ...,
+                        and addresses do not wrap
+2       table write     bits 23:0 write table entries starting at
+                        ``address`` mod 1,024, wrapping at 1,024
 3       status read     none, ``count`` must be 0
 ======  ==============  ==================================================
 
@@ -209,11 +210,13 @@ Registers
 Registers are 32 bits wide. Unused bits read as 0 and are ignored on write.
 A write goes to a shadow register, and the shadow registers are copied to the
 active registers at the next accepted frame mark. The frame that mark starts
-uses the new values throughout. The commit to the shadow registers and the
-copy at a mark are internal steps a few cycles after the packet's last word
-and after the mark, so a packet that ends within a few cycles of a mark may
-take effect at that mark or at the next one (the specification, section
-Packet decoder). Test cases keep the two apart.
+uses the new values throughout. The commit to the shadow registers lands one
+cycle after the decoder takes the packet's last word from its buffer. When
+that word waits behind a held word (section `Pilots and configuration in`_),
+this can be a whole response frame or more after its acceptance at the port.
+The copy at a mark follows the mark by a few cycles, so a commit within a few
+cycles of a mark may take effect at that mark or at the next one (the
+specification, section Packet decoder). Test cases keep the two apart.
 
 =======  =================  =====================================  =============
 Address  Register           Bits                                   Reset
@@ -383,7 +386,11 @@ memory                    only when a frame mark aborts a correlation. In the
                           profile reads and writes never meet. The phasor
                           table is shared as in the first row.
 New frame mark during a   The correlation is aborted and nothing is published,
-correlation               also for a mark in the cycle of lag 255's result.
+correlation               also for a mark whose ``frame_start`` falls in the
+                          cycle of lag 255's result, that is a mark at the
+                          port two cycles before it. At 10 lanes a mark at
+                          the port up to cycle 11,983 of the frame aborts,
+                          and from cycle 11,984 on the frame publishes.
                           The slots, the canceller's set and the gain table
                           stay as they were, and profile lags already written
                           stay written.

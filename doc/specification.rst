@@ -284,7 +284,8 @@ group reads out only its first six lanes (lags 250 to 255).
 
 ``correlation_done`` follows lag 255's result by one cycle. A frame mark that
 arrives during a correlation aborts it, and nothing is published for that
-frame. This includes a mark in the cycle of lag 255's result.
+frame. This includes a mark whose ``frame_start`` falls in the cycle of lag
+255's result, that is a mark at the port two cycles before it.
 
 Delay tracker
 ~~~~~~~~~~~~~
@@ -342,7 +343,8 @@ the table in one cycle:
 The selection in steps 2 and 3 reads the drop decision only through
 ``slot_drop``, which is the insertion point of respin change a. An aborted
 frame publishes nothing and leaves the slots as they were. Results delivered
-before the abort have been written to the profile and stay written. A reset
+before the abort, including a result in the cycle of the mark's
+``frame_start``, have been written to the profile and stay written. A reset
 discards the results in flight.
 
 Gain solver
@@ -850,10 +852,12 @@ reset cycle either. The interface specification, section Reset at each
 interface, gives what each port does in these cycles. ``rst_n`` must stay low
 for at least one cycle, in A0 and in A1.
 
-Reset returns the slots to invalid, the gain table to zero, the registers to
-their defaults and the counters to zero, and clears ``primed``. It does not
-touch the RAM contents, and the phasor table survives a reset. What each
-interface does during and after reset is in the interface specification.
+Reset returns the slots to invalid, the canceller's copy of the set to no
+valid slot, the gain table to zero, the registers to their defaults and the
+counters to zero, and clears ``primed``. Until the next publication, body
+samples 0 to 255 therefore leave with only ``sat12`` applied. The RAM contents
+are not touched, and the phasor table survives a reset. What each interface
+does during and after reset is in the interface specification.
 
 
 Scan and test modes

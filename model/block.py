@@ -422,7 +422,7 @@ class BlockModel:
         bank = self.ready_banks.pop(0)
         self.bank_state[bank] = 'solving'
         self.solver_busy = True
-        snapshot = (list(self.tracker.valid), list(self.tracker.delay))
+        snapshot = (list(self.tracker.valid), list(self.tracker.delay), self.active[3])
         self.result.log('solve_start', time, valid=snapshot[0], delay=snapshot[1])
         self.schedule(time + self.timing.solve, SOLVE_END, self.on_solve_end, self.epoch, bank, snapshot,
                       time)
@@ -430,12 +430,12 @@ class BlockModel:
     def on_solve_end(self, time, epoch, bank, snapshot, start):
         if epoch != self.epoch:
             return
-        valid, delays = snapshot
+        valid, delays, gain_scale = snapshot
         if any(word is None for word in self.table[:ar.QUARTER]):
             raise ModelError('solve at %d reads a phasor entry never written' % time)
         solution = ar.solve(valid, delays, self.banks[bank], self.table)
-        mantissa = self.active[3] & 0xFFFF
-        shift = (self.active[3] >> 16) & 0x1F
+        mantissa = gain_scale & 0xFFFF
+        shift = (gain_scale >> 16) & 0x1F
         for i in range(ar.SLOTS):
             if solution.active[i] and self.tracker.valid[i] and self.tracker.delay[i] == delays[i]:
                 self.gain_table[i] = (solution.gains[i], ar.cancel_gain(solution.gains[i], mantissa, shift))
