@@ -54,7 +54,7 @@
       "+case=replacement",
       "+case=exclusion,exclusion_more",
       "+test=framing_errors",
-      "+test=reset_alone"
+      "+test=reset_alone,status_stream"
     ]
   },
   "spec": "doc/specification.rst",

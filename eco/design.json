@@ -52,7 +52,7 @@
    "+case=reset_mid,reset_burst",
    "+case=exclusion,exclusion_more",
    "+test=framing_errors",
-   "+test=reset_alone",
+   "+test=reset_alone,status_stream",
    "+case=late_pilot_flag",
    "+case=drop_two_misses,replacement_first_miss"
   ]

@@ -124,6 +124,7 @@ module channel_estimator_tb;
   int segment_gap_percent[$];
   int unsigned segment_gap_seed[$];
   bit segment_stepping_b[$];
+  int segment_free_frames[$];
 
   // Clock
   real period_ns = 13.227;
@@ -316,6 +317,7 @@ module channel_estimator_tb;
     segment_gap_percent.push_back(gap_level);
     segment_gap_seed.push_back(gap_seed);
     segment_stepping_b.push_back(stepping_mode);
+    segment_free_frames.push_back(0);
   endtask
 
   // A list of cases plays them one after another, each after a reset as long
@@ -342,6 +344,12 @@ module channel_estimator_tb;
   int segment_next = 0;
   int segment_checked = 0;
 
+  // Response frames whose place among the status replies is left to the
+  // design. They have no lines among the expected words, and their data is
+  // not checked.
+  int free_frames = 0;
+  int free_frames_built = 0;
+
   function automatic void apply_segment(int c);
     if (segment_next >= segment_begin.size() || c != segment_begin[segment_next]) return;
     ready_random = segment_ready_random[segment_next];
@@ -351,6 +359,7 @@ module channel_estimator_tb;
     gap_percent = segment_gap_percent[segment_next];
     gap_state = segment_gap_seed[segment_next];
     stepping_b = segment_stepping_b[segment_next];
+    free_frames = segment_free_frames[segment_next];
     segment_next++;
   endfunction
 
@@ -530,6 +539,197 @@ module channel_estimator_tb;
     expect_reply(0, 32'h0000_0000, DEFAULT_REGISTERS, STATUS_WORDS);
 
     end_cycle = 33800;
+  endtask
+
+  localparam int STREAM_READS = 1000;
+  localparam int PILOT_SCALE = 8192;
+  localparam logic [31:0] STREAM_REGISTERS = 32'h0100_0810;
+
+  // Standard phasor table. The two entries that fall on a half take the
+  // values that the specification gives for them.
+  task automatic add_phasor_table(input int earliest);
+    real angle;
+    int cosine;
+    int sine;
+    add_word(earliest, 1'b1, 1'b0, {4'h2, 12'(QUARTER), 16'h0000});
+    for (int r = 0; r < QUARTER; r++) begin
+      angle = 2.0 * 3.141592653589793 * r / CARRIERS;
+      cosine = int'(2047.0 * $cos(angle));
+      sine = int'(2047.0 * $sin(angle));
+      if (r == 315) sine = 1024;
+      if (r == 630) cosine = 1023;
+      add_word(earliest + 1 + r, 1'b1, r == QUARTER - 1, {8'h00, cosine[11:0], sine[11:0]});
+    end
+  endtask
+
+  // One frame through two echoes publishes delays 40 and 170. Its pilot frame
+  // follows the publication, and the solve ends after body sample 255 has
+  // left, so the canceller's gains are still zero and the body leaves
+  // unchanged. Back-to-back status reads start about 1,000 cycles before the
+  // solve ends and go on for some 8,000 cycles of replies. No reply that
+  // counts the solve may go ahead of the response frame.
+  task automatic build_status_stream();
+    int delays [2] = '{40, 170};
+    real gain_real [2];
+    real gain_imaginary [2];
+    int chip;
+    real angle;
+    real sum_real;
+    real sum_imaginary;
+    int value_real;
+    int value_imaginary;
+    int mark;
+    int pilot_start;
+    int reads_start;
+    logic [31:0] reply [STATUS_WORDS];
+    logic [33:0] mask;
+
+    gain_real[0] = 0.8 * $cos(0.7);
+    gain_imaginary[0] = 0.8 * $sin(0.7);
+    gain_real[1] = 0.5 * $cos(-2.2);
+    gain_imaginary[1] = 0.5 * $sin(-2.2);
+
+    // flush, threshold 3,000,000 and average shift 0, phasor table
+    add_word(0, 1'b1, 1'b1, FLUSH_WORD);
+    add_word(1, 1'b1, 1'b0, 32'h1002_0000);
+    add_word(1, 1'b1, 1'b0, 32'd3_000_000);
+    add_word(1, 1'b1, 1'b1, 32'h0000_0000);
+    add_phasor_table(4);
+
+    // frame of header chips at 600 through the echoes, random body
+    mark = 1000;
+    for (int n = 0; n < FRAME_SAMPLES; n++) begin
+      sum_real = 0.0;
+      sum_imaginary = 0.0;
+      for (int p = 0; p < 2; p++) begin
+        if (n - delays[p] >= 0 && n - delays[p] < HEADER_SAMPLES) begin
+          chip = HEADER_CHIPS[n - delays[p]] ? -600 : 600;
+          sum_real += chip * gain_real[p];
+          sum_imaginary += chip * gain_imaginary[p];
+        end
+      end
+      value_real = int'(sum_real);
+      value_imaginary = int'(sum_imaginary);
+      if (n >= HEADER_SAMPLES) begin
+        value_real += int'($signed(random_component(700)));
+        value_imaginary += int'($signed(random_component(700)));
+      end
+      samples.push_back('{mark + SLOT_CYCLES * n, n == 0, {value_real[11:0], value_imaginary[11:0]}});
+    end
+
+    // pilots of the same channel at K = 2^13
+    pilot_start = mark + 12500;
+    for (int n = 0; n < PILOTS; n++) begin
+      sum_real = 0.0;
+      sum_imaginary = 0.0;
+      for (int p = 0; p < 2; p++) begin
+        angle = -2.0 * 3.141592653589793 * PILOT_SPACING * n * delays[p] / CARRIERS;
+        sum_real += PILOT_SCALE * (gain_real[p] * $cos(angle) - gain_imaginary[p] * $sin(angle));
+        sum_imaginary += PILOT_SCALE * (gain_real[p] * $sin(angle) + gain_imaginary[p] * $cos(angle));
+      end
+      value_real = int'(sum_real);
+      value_imaginary = int'(sum_imaginary);
+      add_word(pilot_start + n, 1'b0, n == PILOTS - 1, {value_real[15:0], value_imaginary[15:0]});
+    end
+    free_frames_built = 1;
+
+    // Every reply shows the publication, slots 0 and 1 and no error. Word 5
+    // reads 0 solves in the first reply and 1 in the last, and between them
+    // the bench only holds it to the response frames already sent.
+    reads_start = pilot_start + PILOTS + 3800;
+    reply[0] = 32'h5C00_0001;
+    reply[1] = 32'h0000_0003;
+    reply[2] = {8'd0, 8'd0, 8'(delays[1]), 8'(delays[0])};
+    reply[3] = '0;
+    reply[4] = '0;
+    reply[5] = '0;
+    reply[6] = '0;
+    reply[7] = STREAM_REGISTERS;
+    for (int r = 0; r < STREAM_READS; r++) begin
+      add_status_read(reads_start);
+      reply[5] = (r == STREAM_READS - 1) ? 32'h0001_0000 : 32'h0000_0000;
+      for (int w = 0; w < STATUS_WORDS; w++) begin
+        mask = 34'h3_FFFF_FFFF;
+        if (w == 6) mask = 34'h3_0000_0000;
+        if (w == 5 && r != 0 && r != STREAM_READS - 1) mask = 34'h3_0000_FFFF;
+        expect_word({w == STATUS_WORDS - 1, 1'b1, reply[w]}, mask);
+      end
+    end
+
+    end_cycle = 60000;
+  endtask
+
+  task automatic build_test(input string name);
+    if (name == "framing_errors") build_framing_errors();
+    else if (name == "reset_alone") build_reset_alone();
+    else if (name == "status_stream") build_status_stream();
+    else fail($sformatf("no directed test named %s", name));
+  endtask
+
+  // A list of directed tests plays like a list of cases. Each test is built
+  // from its own cycle 0 and then moved to its place in the run.
+  task automatic load_tests(input string names);
+    string name;
+    int offset;
+    int from;
+    int samples_before;
+    int pilots_before;
+    int responses_before;
+    int resets_before;
+    int stalls_before;
+    int response_stalls_before;
+    int quiet_before;
+    from = 0;
+    offset = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i < names.len() && names.substr(i, i) != ",") continue;
+      name = names.substr(from, i - 1);
+      from = i + 1;
+      if (segment_name.size() > 0) begin
+        reset_start.push_back(end_cycle + 1);
+        reset_length.push_back(INITIAL_RESET);
+        offset = end_cycle + 1 + INITIAL_RESET;
+      end
+      samples_before = samples.size();
+      pilots_before = pilot_words.size();
+      responses_before = response_expected.size();
+      resets_before = reset_start.size();
+      stalls_before = stall_after_words.size();
+      response_stalls_before = response_stall_start.size();
+      quiet_before = quiet_from.size();
+      free_frames_built = 0;
+      build_test(name);
+
+      // move the test to its offset
+      for (int k = samples_before; k < samples.size(); k++) samples[k].cycle += offset;
+      for (int k = pilots_before; k < pilot_words.size(); k++) pilot_words[k].earliest += offset;
+      for (int k = resets_before; k < reset_start.size(); k++) reset_start[k] += offset;
+      for (int k = stalls_before; k < stall_after_words.size(); k++) begin
+        stall_after_words[k] += responses_before;
+        stall_until[k] += offset;
+      end
+      for (int k = response_stalls_before; k < response_stall_start.size(); k++) response_stall_start[k] += offset;
+      for (int k = quiet_before; k < quiet_from.size(); k++) begin
+        quiet_from[k] += offset;
+        quiet_until[k] += offset;
+      end
+      end_cycle += offset;
+
+      segment_name.push_back(name);
+      segment_begin.push_back(offset - INITIAL_RESET);
+      segment_end.push_back(end_cycle);
+      segment_body.push_back(0);
+      segment_responses.push_back(response_expected.size());
+      segment_pilots.push_back(pilot_words.size());
+      segment_ready_random.push_back(1'b0);
+      segment_ready_percent.push_back(100);
+      segment_ready_seed.push_back(32'h1);
+      segment_gaps_random.push_back(1'b0);
+      segment_gap_percent.push_back(100);
+      segment_gap_seed.push_back(32'h1);
+      segment_stepping_b.push_back(1'b0);
+      segment_free_frames.push_back(free_frames_built);
+    end
   endtask
 
   // Run state
@@ -777,6 +977,8 @@ module channel_estimator_tb;
   logic [33:0] held_word = '0;
   int replies_seen = 0;
   int frames_seen = 0;
+  int frames_since_reset = 0;
+  int replies_ahead = 0;
   int reply_published = 0;
 
   function automatic void check_pilot_transfer(int c);
@@ -811,6 +1013,14 @@ module channel_estimator_tb;
         delays_ready_seen = 1'b1;
         if (int'(data[15:0]) > delays_ready_max) delays_ready_max = int'(data[15:0]);
       end
+      // A reply whose state shows a solve done goes after that solve's response frame
+      5: if (int'(data[31:16]) > frames_since_reset) begin
+        replies_ahead++;
+        if (replies_ahead == 1) begin
+          fail($sformatf("status word 5 is %08h, %0d solves done but %0d response frames sent since reset", data, data[31:16],
+                         frames_since_reset));
+        end
+      end
       7: if (data[15:13] != '0 || data[7] || data[3]) fail($sformatf("status word 7 is %08h, unused bits must read 0", data));
       default: ;
     endcase
@@ -820,6 +1030,7 @@ module channel_estimator_tb;
     logic [33:0] word;
     int start;
     bit queued;
+    bit free_word;
 
     word = {response_out_last, response_out_tag, response_out_data};
     foreach (quiet_from[q]) begin
@@ -837,16 +1048,20 @@ module channel_estimator_tb;
     if (!(response_out_valid && response_out_ready)) return;
 
     if ($isunknown(response_out_data)) fail("response_out_data unknown in a transfer");
-    if (response_seen < response_expected.size()) begin
-      if (((word ^ response_expected[response_seen]) & response_mask[response_seen]) != '0) begin
-        fail($sformatf("response word %0d is %09h, expected %09h (mask %09h)", response_seen, word,
-                       response_expected[response_seen], response_mask[response_seen]));
+    // Frames in free order have no place in response.hex
+    free_word = !response_out_tag && free_frames > 0;
+    if (!free_word) begin
+      if (response_seen < response_expected.size()) begin
+        if (((word ^ response_expected[response_seen]) & response_mask[response_seen]) != '0) begin
+          fail($sformatf("response word %0d is %09h, expected %09h (mask %09h)", response_seen, word,
+                         response_expected[response_seen], response_mask[response_seen]));
+        end
       end
+      else begin
+        fail($sformatf("response word %0d (%09h) beyond the %0d expected", response_seen, word, response_expected.size()));
+      end
+      response_seen++;
     end
-    else begin
-      fail($sformatf("response word %0d (%09h) beyond the %0d expected", response_seen, word, response_expected.size()));
-    end
-    response_seen++;
 
     if (!response_out_tag) begin
       if (reply_position != 0) fail($sformatf("response word inside a status reply at reply word %0d", reply_position));
@@ -856,6 +1071,10 @@ module channel_estimator_tb;
       end
       if (response_out_last || frame_position == CARRIERS - 1) begin
         frames_seen++;
+        frames_since_reset++;
+        if (free_word) free_frames--;
+        if (replies_ahead > 1) fail($sformatf("%0d status replies in all went ahead of this response frame", replies_ahead));
+        replies_ahead = 0;
         frame_position = 0;
         if (pilot_frame_done.size() == 0) begin
           fail("response frame completed without a pilot frame to answer");
@@ -956,6 +1175,8 @@ module channel_estimator_tb;
       pilot_frame_queued.delete();
       frame_position = 0;
       reply_position = 0;
+      frames_since_reset = 0;
+      replies_ahead = 0;
       held = 1'b0;
     end
   endfunction
@@ -963,7 +1184,7 @@ module channel_estimator_tb;
   // End of each case but the last in a list
   function automatic void check_segment(int c);
     if (segment_checked >= segment_end.size() - 1 || c != segment_end[segment_checked]) return;
-    if (body_seen != segment_body[segment_checked]) begin
+    if (from_files && body_seen != segment_body[segment_checked]) begin
       fail($sformatf("%s: %0d of %0d expected body words seen by its end", segment_name[segment_checked], body_seen, segment_body[segment_checked]));
     end
     if (response_seen != segment_responses[segment_checked]) begin
@@ -973,7 +1194,8 @@ module channel_estimator_tb;
     if (pilot_next != segment_pilots[segment_checked]) begin
       fail($sformatf("%s: %0d of %0d pilot words accepted by its end", segment_name[segment_checked], pilot_next, segment_pilots[segment_checked]));
     end
-    $display("case %s ends at cycle %0d with %0d errors so far", segment_name[segment_checked], c, errors);
+    if (free_frames != 0) fail($sformatf("%s: %0d response frames not seen by its end", segment_name[segment_checked], free_frames));
+    $display("%s %s ends at cycle %0d with %0d errors so far", from_files ? "case" : "test", segment_name[segment_checked], c, errors);
     segment_checked++;
   endfunction
 
@@ -993,6 +1215,7 @@ module channel_estimator_tb;
     if (pilot_next != pilot_words.size()) begin
       fail($sformatf("%0d of %0d pilot words accepted", pilot_next, pilot_words.size()));
     end
+    if (free_frames != 0) fail($sformatf("%0d response frames not seen", free_frames));
     if (!from_files) begin
       if (!delays_ready_seen || delays_ready_max == 0) fail("no status reply reported a publication time");
     end
@@ -1017,9 +1240,7 @@ module channel_estimator_tb;
     end
     else if ($value$plusargs("test=%s", test_name)) begin
       run_name = test_name;
-      if (test_name == "framing_errors") build_framing_errors();
-      else if (test_name == "reset_alone") build_reset_alone();
-      else fail($sformatf("no directed test named %s", test_name));
+      load_tests(test_name);
     end
     else begin
       fail("give +case=NAME or +test=NAME");
