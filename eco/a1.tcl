@@ -891,22 +891,38 @@ lappend cells_b $held_mux $late_gate $next_gate $quiet_gate $enable_gate $sticky
 # Status snapshot bit 63
 # A0 has no flop for it, since synthesis saw a constant, and bit 31 of the reply selects
 # nothing for word 1. The snapshot flops hold through a mux whose select is the inverted
-# load (the o21bai after status_read), so the new flop takes that load through an inverter
-# on DE. The reply's bit 31 for words 0 to 3 is NOR(A, B) in _091191_, where A selects
-# words 2 and 3 and B is the inverted word 2 or 3 bit. It becomes NOR(copy_word_q[2],
-# copy_word_q[1] ? B : NAND(copy_word_q[0], snapshot bit 63)), which is the same for words 0,
-# 2 and 3 and gives the flag in word 1.
-set load_gate [find_instance _076530_]
-if {[[$load_gate findITerm A1] getNet] ne $status_read} {
-  error "A1: _076530_ is no longer the snapshot load gate"
+# load (the o21bai with status_read on A1), so the new flop takes that load through an
+# inverter on DE. The reply's bit 31 for words 0 to 3 is NOR(A, B), where A selects words 2
+# and 3 and B is the inverted word 2 or 3 bit from the mux2i of snapshot bits 95 and 127. It
+# becomes NOR(copy_word_q[2], copy_word_q[1] ? B : NAND(copy_word_q[0], snapshot bit 63)),
+# which is the same for words 0, 2 and 3 and gives the flag in word 1.
+# Both gates are found by their pins, since synthesis numbers its instances afresh.
+proc gate_on {net pin pattern what} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq $pin && [string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "A1: [llength $found] cells for $what, one expected"
+  }
+  return [lindex $found 0]
+}
+
+set load_gate [gate_on $status_read A1 *__o21bai_* "the snapshot load gate"]
+if {[pin_net $load_gate A2] ne [kept_net u_response_generator.request_waiting_q]} {
+  error "A1: [$load_gate getName] does not load on a waiting request"
 }
 set hold [pin_net $load_gate Y]
-set reply_gate [find_instance _091191_]
-set words_2_3 [pin_net $reply_gate B]
-set word_2_3_mux [[driver $words_2_3] getInst]
-if {[pin_net $word_2_3_mux A0] ne [kept_net u_response_generator.snapshot_q\[95\]]} {
-  error "A1: _091191_/B no longer carries snapshot bit 95"
+set word_2_3_mux [gate_on [kept_net u_response_generator.snapshot_q\[95\]] A0 *__mux2i_* \
+  "the mux of snapshot bits 95 and 127"]
+if {[pin_net $word_2_3_mux A1] ne [kept_net u_response_generator.snapshot_q\[127\]]} {
+  error "A1: [$word_2_3_mux getName] does not select snapshot bit 127"
 }
+set words_2_3 [pin_net $word_2_3_mux Y]
+set reply_gate [gate_on $words_2_3 B *__nor2_* "the reply's bit 31 gate"]
 set word_select {}
 foreach bit {0 1 2} {
   lappend word_select [kept_net u_response_generator.copy_word_q\[$bit\]]
