@@ -58,7 +58,14 @@ global_route -start_incremental
 repair_design_helper
 # Setup is repaired to 0.1 ns, twice the earlier stages' margin, for the difference between
 # placement estimates here and sign-off's extracted wires on long nets.
+# It is repaired with scan_en held low, as in the functional mode. The flow's constraints leave
+# scan_en free, which times the scan enable and scan data paths at the functional period where
+# scan shift has 40 ns. On run 40 the repair went round the scan enable of
+# u_packet_decoder.table_write_data[20] (+0.092 ns) until the rebuffer stopped with RSZ-0074.
+# Hold is repaired with scan_en free again, so that it also covers the shift paths.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.1 -verbose
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Only new and resized cells are legalized. The others are locked meanwhile, so that their
