@@ -207,7 +207,7 @@ signoff: $(RESULTS)/6_final.gds
 
 signoff-a0:
 	status=0; signoff run signoff/channel_estimator.toml || status=1; \
-	$(MAKE) -k check-kept check-li1 check-reset-x check-scan targets || status=1; exit $$status
+	$(MAKE) -k check-kept check-li1 check-reset-x check-scan targets check-floorplan-faults || status=1; exit $$status
 
 signoff-a1:
 	status=0; { $(MAKE) eco-synth a1 && signoff run signoff/channel_estimator_a1.toml; } || status=1; \
@@ -294,12 +294,21 @@ floorplan-report:
 	set -o pipefail; DATABASE=$(SPARE_DATABASE) FLOW_DIR=$(CURDIR)/flow CONFIG=$(CURDIR)/flow/config.mk \
 	  $(OPENROAD) scripts/check_floorplan.tcl | tee $(CHECK_REPORTS)/check_floorplan.txt
 
-# The checks are run afresh and judged by their own targets, so their failures do not stop the
-# table. It reads their reports and fails on any target left unmeasured or failing.
+# The checks are run afresh, and the table is written even when one of them fails. The target
+# fails when a check fails or when the table finds a target unmeasured or failing.
 targets:
-	-$(MAKE) --no-print-directory -k check-spares clock-report floorplan-report
+	status=0; $(MAKE) --no-print-directory -k check-spares clock-report floorplan-report || status=1; \
 	python3 scripts/targets_table.py --reports $(CHECK_REPORTS) --config flow/config.mk \
-	  --signoff $(SIGNOFF_REPORT) --output build/targets.rst
+	  --signoff $(SIGNOFF_REPORT) --output build/targets.rst || status=1; exit $$status
+
+# Planted faults of the floorplan check and the scan shift simulation, each on a copy of the
+# database that the two checks read
+FLOORPLAN_FAULTS ?= $(CHECK_REPORTS)/floorplan_faults
+
+.PHONY: check-floorplan-faults
+
+check-floorplan-faults:
+	scripts/check_floorplan_faults $(SCAN_DATABASE) $(FLOORPLAN_FAULTS)
 
 # The A1 respin
 include eco/eco.mk

@@ -234,7 +234,7 @@ verdict [expr {$signal_wires_above == 0}] "$signal_wires_above signal wire shape
 # Scan: every register a scan flop, eight chains balanced to one flop
 set plain 0
 foreach inst [$block getInsts] {
-  if {[regexp {__(dfxtp|dfxbp|edfxtp|dfrtp|dfstp)_} [[$inst getMaster] getName]]} {
+  if {[regexp {^sky130_fd_sc_hd__(e?df|dl[xr])\w*_\d+$} [[$inst getMaster] getName]]} {
     incr plain
   }
 }

@@ -71,6 +71,13 @@ ok, match = verdict(floorplan, r"south pins on (\S+) .* order")
 add("Clock, reset and scan pins", "south edge", floorplan_path,
     match and f"south edge on {match.group(1)}, documented order", ok)
 
+# The check's own total, so that a failing line that no row above reads still fails the table
+total = re.search(r"^floorplan check: (\d+) failed$", floorplan or "", re.MULTILINE)
+checked = re.findall(r"^(ok|FAIL) ", floorplan or "", re.MULTILINE)
+failing = checked.count("FAIL")
+add("Floorplan and scan check, every rule", "every rule met", floorplan_path,
+    total and f"{failing} of {len(checked)} failing", bool(total) and int(total.group(1)) == 0 and failing == 0)
+
 # Routing layers
 config = read(arguments.config)
 layers = {}
@@ -118,6 +125,14 @@ for corner in ("ss_100C_1v60", "ff_n40C_1v95"):
         measured = f"{min(offsets):+.3f} to {max(offsets):+.3f} ns"
         ok = not re.search(r"^FAIL .*clk0", clock, re.MULTILINE)
     add(f"SRAM clk0 against the register mean, {corner}", "within 0.5 ns", clock_path, measured, ok)
+    holds = [float(value) for value in re.findall(r"^SRAM \w+ read hold slack \(ns\)\s+([-+\d.]+)$", clock,
+                                                  re.MULTILINE)]
+    measured, ok = None, None
+    if complete and len(holds) == 9:
+        measured = f"worst slack {min(holds):+.3f} ns"
+        ok = not re.search(r"^FAIL .*read data hold", clock, re.MULTILINE)
+    add(f"SRAM read data hold at the capture flops, {corner}", "dout0 held from the clk0 edge", clock_path,
+        measured, ok)
 
 # Latency figures of the sustained workload
 signoff_text = read(arguments.signoff)

@@ -232,7 +232,7 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make ci` | the test command (`.ci/run`): sign-off of lock, design, bench, coverage and mutants; the flow through global placement in variant `ci` (not timing-driven); the floorplan and scan check, the kept-net check and the four-state reset check; `signoff run --early` on the globally placed database; the proof of the correlator's spacing (`make prove-spacing`) |
 | `make final` | the flow to GDS in `build/flow/results/sky130hd/channel_estimator/base/`, with the post-route ECO stage and the slew stage after it (`make eco`) |
 | `make views`, `views-a1` | the hand-off views of A0 and A1, read back (see Hand-off) |
-| `make signoff` | two lanes side by side: the whole sign-off on the final A0 layout, every own check and the targets table (log in `build/signoff_a0.log`); and A1 on A0's final database, its sign-off, the A1 check and its planted faults |
+| `make signoff` | two lanes side by side: the whole sign-off on the final A0 layout, every own check, the targets table and the planted faults of the floorplan check (log in `build/signoff_a0.log`); and A1 on A0's final database, its sign-off, the A1 check and its planted faults |
 | `make eco-rtl`, `eco-synth` | the patched RTL of A1 in `build/eco/rtl`, and its synthesis in variant `a1` |
 | `make a1` | the A1 layout: `eco/a1.tcl` on a copy of A0's final database, final report and GDS in variant `a1` |
 | `make a1-xor` | the XOR of the A0 and A1 GDS on every layer below mcon (`scripts/gds_xor.py`) |
@@ -243,6 +243,7 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make prove-spacing` | the proof that the header correlator's results never meet the tracker's profile writes, which the survivor 14 proof assumes (SymbiYosys, k-induction), and that a correlator reading a lane every cycle breaks it |
 | `make prove-survivors` | the proofs that mutant survivors 14, 93 and 95 leave every output of their module as the RTL does (SymbiYosys, k-induction), and that each miter catches a real change |
 | `make check-kept`, `check-li1`, `check-reset-x`, `check-scan`, `check-spares`, `clock-report`, `check` | the project's own checks one by one |
+| `make check-floorplan-faults` | the planted faults of the floorplan check and the scan shift simulation (a flop off its chain, a register without scan), each of which must fail its own line in both |
 | `make pictures` | the layout picture of A0 by unit and the picture of A1's changes, in `build/flow/pictures/` |
 | `make cell-counts` | synthesized cells by unit and final cells by kind |
 
