@@ -891,8 +891,8 @@ lappend cells_b $held_mux $late_gate $next_gate $quiet_gate $enable_gate $sticky
 # Status snapshot bit 63
 # A0 has no flop for it, since synthesis saw a constant, and bit 31 of the reply selects
 # nothing for word 1. The snapshot flops hold through a mux whose select is the inverted
-# load (the o21bai with status_read on A1), so the new flop takes that load through an
-# inverter on DE. The reply's bit 31 for words 0 to 3 is NOR(A, B), where A selects words 2
+# load (the o21bai with status_read, or a buffer of it, on A1), so the new flop takes that
+# load through an inverter on DE. The reply's bit 31 for words 0 to 3 is NOR(A, B), where A selects words 2
 # and 3 and B is the inverted word 2 or 3 bit from the mux2i of snapshot bits 95 and 127. It
 # becomes NOR(copy_word_q[2], copy_word_q[1] ? B : NAND(copy_word_q[0], snapshot bit 63)),
 # which is the same for words 0, 2 and 3 and gives the flag in word 1.
@@ -911,9 +911,20 @@ proc gate_on {net pin pattern what} {
   return [lindex $found 0]
 }
 
-set load_gate [gate_on $status_read A1 *__o21bai_* "the snapshot load gate"]
-if {[pin_net $load_gate A2] ne [kept_net u_response_generator.request_waiting_q]} {
-  error "A1: [$load_gate getName] does not load on a waiting request"
+# The net behind any buffers and delay cells that repair put on it
+proc buffered_source {net} {
+  while {1} {
+    set driver [driver $net]
+    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf|dlygate|dlymetal)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+}
+
+set load_gate [gate_on [kept_net u_response_generator.request_waiting_q] A2 *__o21bai_* "the snapshot load gate"]
+if {[buffered_source [pin_net $load_gate A1]] ne $status_read} {
+  error "A1: [$load_gate getName] does not load on status_read"
 }
 set hold [pin_net $load_gate Y]
 set word_2_3_mux [gate_on [kept_net u_response_generator.snapshot_q\[95\]] A0 *__mux2i_* \
