@@ -932,8 +932,26 @@ set word_2_3_mux [gate_on [kept_net u_response_generator.snapshot_q\[95\]] A0 *_
 if {[pin_net $word_2_3_mux A1] ne [kept_net u_response_generator.snapshot_q\[127\]]} {
   error "A1: [$word_2_3_mux getName] does not select snapshot bit 127"
 }
-set words_2_3 [pin_net $word_2_3_mux Y]
-set reply_gate [gate_on $words_2_3 B *__nor2_* "the reply's bit 31 gate"]
+# The mux's output, or the buffer of it that repair put in, which the NOR reads
+set found {}
+set queue [list [pin_net $word_2_3_mux Y]]
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {__(buf|clkbuf|dlygate|dlymetal)} $master]} {
+      lappend queue [pin_net $inst X]
+    } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "B" && [string match *__nor2_* $master]} {
+      lappend found $inst
+    }
+  }
+}
+if {[llength $found] != 1} {
+  error "A1: [llength $found] cells for the reply's bit 31 gate, one expected"
+}
+set reply_gate [lindex $found 0]
+set words_2_3 [pin_net $reply_gate B]
 set word_select {}
 foreach bit {0 1 2} {
   lappend word_select [kept_net u_response_generator.copy_word_q\[$bit\]]
