@@ -142,7 +142,6 @@ module response_generator
   logic        copying_q;
   logic        reply_pending_q;
   logic        request_waiting_q;
-  logic        reply_behind_q;
   logic [2:0]  slot_q;
   logic [11:0] carrier_q;
   logic [2:0]  copy_word_q;
@@ -159,10 +158,11 @@ module response_generator
   logic [3:0]  path_flags_q [STAGES];
 
   assign idle = ~running_q & ~copying_q;
-  // A reply whose snapshot is taken while a frame waits goes after that frame. If it went
-  // first, status reads every nine cycles could hold the frame back for as long as they came.
-  assign start_reply = idle & reply_pending_q & (outstanding_q == 4'd0) & ~reply_behind_q;
-  assign start_frame = idle & frame_pending_q & (~reply_pending_q | reply_behind_q);
+  // A read that waits for the end of a copy does not hold a waiting frame back. Its snapshot
+  // is taken in the frame's first cycle and its reply follows the frame, so status reads at
+  // any rate delay a frame by one reply at most.
+  assign start_reply = idle & reply_pending_q & (outstanding_q == 4'd0);
+  assign start_frame = idle & frame_pending_q & ~reply_pending_q;
   assign issue = running_q & ((slot_q != 3'd0) | (outstanding_q < 4'(FIFO_DEPTH)));
   assign reserve = (issue & (slot_q == 3'd0)) | copying_q;
   assign snapshot_load = (status_request | request_waiting_q) & ~copying_q;
@@ -200,7 +200,6 @@ module response_generator
     if (reset_q) begin
       request_waiting_q <= 1'b0;
       reply_pending_q <= 1'b0;
-      reply_behind_q <= 1'b0;
       copying_q <= 1'b0;
       copy_word_q <= 3'd0;
       status_sent <= 1'b0;
@@ -215,12 +214,6 @@ module response_generator
         reply_pending_q <= 1'b1;
       end else if (start_reply) begin
         reply_pending_q <= 1'b0;
-      end
-
-      if (snapshot_load) begin
-        reply_behind_q <= frame_pending_q & ~start_frame;
-      end else if (start_frame) begin
-        reply_behind_q <= 1'b0;
       end
 
       if (start_reply) begin
@@ -519,7 +512,6 @@ module response_generator
       assert (outstanding_q <= 4'(FIFO_DEPTH));
       assert (fifo_count <= outstanding_q);
       assert (!(snapshot_load && reply_pending_q));
-      assert (!(reply_behind_q && !frame_pending_q));
     end
   end
 
