@@ -209,11 +209,43 @@ proc rehang_registers {net} {
   return [llength $registers]
 }
 
+# Every clock net that drives registers, through clock gates too. Run 40 left a register of the
+# response generator's gated tree on a net of clkbuf_16 loads, 278 ps at tt on the final layout.
+proc register_nets {} {
+  set nets {}
+  set queue [list [port_net clk_core]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set output NULL
+      if {[regexp {__clkbuf_} $master_name]} {
+        set output [[$inst findITerm X] getNet]
+      } elseif {[regexp {__sdlclkp_} $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } elseif {[regexp {__s?e?dfxtp_} $master_name]} {
+        incr registers
+      }
+      if {$output ne "NULL"} {
+        lappend queue $output
+      }
+    }
+    if {$registers && [$net getFirstOutput] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 set leaf_slew_limit 0.20
 set upsized 0
 set split 0
-foreach leaf $leaves {
-  set net [lindex $leaf 0]
+foreach net [register_nets] {
   for {set step 0} {$step < 2} {incr step} {
     set worst 0.0
     foreach iterm [$net getITerms] {
