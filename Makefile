@@ -135,7 +135,7 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(STAMPS)/eco
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_after \
 	  ECO_DATABASE=5_4_eco.odb ECO_SPEF=5_4_eco_after.spef run
 
-# Stronger drivers where the extracted slew comes within 10% of the limit
+# Stronger drivers where the extracted slew comes within 20% of the limit
 $(RESULTS)/5_5_slew.odb: $(RESULTS)/5_4_eco.odb $(STAMPS)/slew
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_5_slew run
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_slew_after \

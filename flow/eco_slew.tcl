@@ -1,9 +1,11 @@
 # Slew on the extracted wires after the ECO stage: stronger drivers in place
 # The stage's repair works on placement estimates, and on run 15 the routed wires of 13
 # nets were longer than those, with diodes on them (1.0 ns against 0.75 in this extraction,
-# 1.09 in sign-off's). Each driver of a net over the limit, less 10%, takes the next drive
+# 1.09 in sign-off's). Each driver of a net over the limit, less 20%, takes the next drive
 # strength of its own cell that at least doubles it, or a buf_8 beside it where it has none.
-# Only those cells are legalized, and only their nets are routed again.
+# Only those cells are legalized, and only their nets are routed again. The margin was 10%
+# up to run 40, where a clkbuf_16 net with six antenna diodes read 0.650 ns in this extraction
+# and 0.775 ns in sign-off's (place16048/A), which takes the PDK's rules and via resistance.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_1_grt.sdc
@@ -18,8 +20,8 @@ proc route_details {} {
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
 }
 
-# Pins over the limit less 10%, from the report of every violator
-set_max_transition 0.675 [current_design]
+# Pins over the limit less 20%, from the report of every violator
+set_max_transition 0.60 [current_design]
 set report $::env(REPORTS_DIR)/5_5_slew_before.rpt
 sta::redirect_file_begin $report
 report_check_types -max_slew -violators
@@ -87,6 +89,44 @@ foreach inst $drivers {
     continue
   }
   set stronger [stronger_master $master]
+  if {$stronger eq "" && [regexp {__(clk)?buf_} [$master getName]]} {
+    # A buffer at its largest size gets a copy on the same input, which takes the half of the
+    # sinks furthest from it. A buf_8 beside it would only weaken the net.
+    set net [[$inst findITerm X] getNet]
+    lassign [$inst getLocation] x0 y0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm [expr {abs($x - $x0) + abs($y - $y0)}] $x $y]
+      }
+    }
+    if {[llength $sinks] < 2 || [$net isDoNotTouch]} {
+      puts "slew: [$inst getName] left as it is"
+      continue
+    }
+    set sinks [lsort -real -index 1 $sinks]
+    set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    set index [llength $swapped]
+    set copy [odb::dbInst_create $block $master slew_copy_$index]
+    set copy_net [odb::dbNet_create $block slew_net_$index]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    set x_sum 0
+    set y_sum 0
+    foreach sink $far {
+      lassign $sink iterm distance x y
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $copy setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    lappend swapped $inst $copy
+    puts "slew: [$inst getName] ([$master getName]) shares its [llength $sinks] sinks with a copy"
+    continue
+  }
   if {$stronger eq ""} {
     # A driver at its largest size gets a buf_8 beside it, which drives the long wire.
     foreach iterm [$inst getITerms] {
