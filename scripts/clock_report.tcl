@@ -75,6 +75,173 @@ foreach {label master pattern orient} $::sram_plan {
 }
 verdict [expr {$timed == [dict size $srams]}] "$timed of [dict size $srams] SRAM clk0 pins timed"
 
+# SRAM read data hold
+# dout0 holds the read data only up to some time after the rising edge of clk0 that follows
+# the read, and the capture flops take it at that same edge. The kit's Liberty has no arc for
+# this, so the timer credits the path with half a period. We check it here instead. clk0's
+# early arrival, plus the macro's output hold, plus the early delay from dout0 to D must cover
+# the capture flop's late clock arrival less the common path's pessimism, its library hold and
+# the hold uncertainty. The kit does not give the output hold, so we take 0.30 ns at every
+# corner, under the 0.34 ns that scripts/sram_output_hold finds for the fastest macro at ff.
+set output_hold 0.30
+set sdc_text [read [set stream [open $::env(SDC)]]][close $stream]
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+)} $sdc_text -> hold_uncertainty]} {
+  verdict 0 "hold uncertainty not found in $::env(SDC)"
+  set hold_uncertainty 0.0
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Rising clk_core at a clock pin, early (min) or late (max); empty if none
+proc clock_arrival {pin side} {
+  dict for {key time} [::clock_arrival::edges [lindex [$pin vertices] 0] rise $side] {
+    if {[lindex $key 0] eq "clk_core" && [lindex $key 2] eq "rise"} {
+      return [sta::time_sta_ui $time]
+    }
+  }
+  return ""
+}
+
+# Early data arrival at a pin, the later of its rise and fall
+proc data_arrival {pin} {
+  set latest ""
+  foreach edge {rise fall} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge min]
+    set earliest ""
+    while {[$paths has_next]} {
+      set time [[$paths next] arrival]
+      if {$earliest eq "" || $time < $earliest} {
+        set earliest $time
+      }
+    }
+    $paths finish
+    if {$earliest ne "" && ($latest eq "" || $earliest > $latest)} {
+      set latest $earliest
+    }
+  }
+  return [expr {$latest eq "" ? "" : [sta::time_sta_ui $latest]}]
+}
+
+# Clock pins from a sink up to the port, each the output of a buffer or gate
+proc clock_drivers {iterm} {
+  set drivers {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend drivers $driver
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      error "no clock input on [$inst getName]"
+    }
+    set net [$input getNet]
+  }
+  return $drivers
+}
+
+# Flops whose D is reached from a pin through gates alone: the SRAM pin buffer, wire buffers
+# and the enable mux, which synthesis may build from NAND and OAI gates
+proc capture_flops {iterm} {
+  set flops {}
+  set queue [list [list [$iterm getNet] 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set inst [$sink getInst]
+      set master [$inst getMaster]
+      if {[regexp {__s?e?dfxtp_} [$master getName]]} {
+        if {[[$sink getMTerm] getName] eq "D"} {
+          lappend flops $inst
+        }
+      } elseif {![$master isBlock] && $depth < 30} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [list [$output getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+set hold_rows {}
+foreach {label master pattern orient} $::sram_plan {
+  set inst [dict get $srams $label]
+  set clock_pin [$inst findITerm clk0]
+  set clock_early [clock_arrival [iterm_pin $clock_pin] min]
+  set clock_path [clock_drivers $clock_pin]
+  set worst ""
+  set pairs 0
+  set problems {}
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match dout0* $name] || [$iterm getNet] eq "NULL" || [llength [[$iterm getNet] getITerms]] < 2} {
+      continue
+    }
+    set flops [capture_flops $iterm]
+    if {![llength $flops]} {
+      lappend problems "$name reaches no flop"
+      continue
+    }
+    set output_pin [iterm_pin $iterm]
+    set output_arrival [data_arrival $output_pin]
+    foreach flop $flops {
+      set ends [find_timing_paths -from $output_pin -to [get_pins "[$flop getName]/D"] -path_delay min]
+      set sink [$flop findITerm CLK]
+      set sink_late [clock_arrival [iterm_pin $sink] max]
+      if {![llength $ends] || $output_arrival eq "" || $clock_early eq "" || $sink_late eq ""} {
+        lappend problems "$name to [$flop getName] not timed"
+        continue
+      }
+      set end [lindex $ends 0]
+      set wire [expr {[sta::time_sta_ui [$end data_arrival_time]] - $output_arrival}]
+      set library_hold [sta::time_sta_ui [$end margin]]
+      set credit 0.0
+      foreach driver [clock_drivers $sink] {
+        if {$driver in $clock_path} {
+          set common [iterm_pin $driver]
+          set credit [expr {[clock_arrival $common max] - [clock_arrival $common min]}]
+          break
+        }
+      }
+      set lag [expr {$sink_late - $credit - $clock_early}]
+      set slack [expr {$output_hold + $wire - $lag - $library_hold - $hold_uncertainty}]
+      incr pairs
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $lag $wire $library_hold "$name to [$flop getName]"]
+      }
+    }
+  }
+  foreach problem $problems {
+    verdict 0 "$label read data hold: $problem"
+  }
+  if {$worst eq ""} {
+    verdict 0 "$label read data hold: no dout0 path timed"
+    continue
+  }
+  lassign $worst slack lag wire library_hold path
+  lappend hold_rows [list $label $slack]
+  verdict [expr {$slack >= 0.0}] [format \
+    "%s read data hold: %d paths, worst %s: lag %.3f, wire %.3f, hold %.3f, slack %+.3f ns on an output hold of %.3f ns" \
+    $label $pairs $path $lag $wire $library_hold $slack $output_hold]
+}
+
 # Summary
 puts ""
 puts "clk_core at $::env(CORNER), func mode, parasitics $parasitics, SRAMs on their typical Liberty"
@@ -91,6 +258,10 @@ foreach row $rows {
   puts [format "%-34s  %+9.3f" "SRAM $label clk0 from the mean (ns)" $offset]
 }
 puts [format "%-34s  %9.3f" "SRAM offset bound (ns)" $bound]
+foreach row $hold_rows {
+  lassign $row label slack
+  puts [format "%-34s  %+9.3f" "SRAM $label read hold slack (ns)" $slack]
+}
 puts "[string repeat = 34]  [string repeat = 9]"
 
 puts "clock report: $failures failed"
