@@ -310,6 +310,14 @@ FLOORPLAN_FAULTS ?= $(CHECK_REPORTS)/floorplan_faults
 check-floorplan-faults:
 	scripts/check_floorplan_faults $(SCAN_DATABASE) $(FLOORPLAN_FAULTS)
 
+# Output hold of the SRAM macros in ngspice at ff, against the clock report's assumption
+SRAM_HOLD_OPTIONS ?=
+
+.PHONY: sram-output-hold
+
+sram-output-hold:
+	scripts/sram_output_hold $(SRAM_HOLD_OPTIONS)
+
 # The A1 respin
 include eco/eco.mk
 

@@ -7,23 +7,23 @@ specification was fixed as the table says. The run names are those of the
 testbench and of the run records. All twelve testbench runs pass on the RTL
 at 10 lanes. They play the twelve cases, two runs pairing full_table with
 direct_path and backpressure with long_stall, and the directed tests
-framing_errors and reset_alone. Line coverage of 99.9%, branch coverage of
-99.5% and the last mutant run of sign-off, which killed 29 of 30 mutants in
-its full set and 18 of 20 in its control set, were measured before
-direct_path and long_stall were added. A covering run marked planned has not
-been run yet, which is the case for every gate-level simulation and every
-check on the routed layout. Findings R13 to R16 came after the design work,
-on the specification as it then stood. Findings R18 to R22 came from a second
-review of the respin alone, after change a was moved ahead of the
-``slot_drop`` register. That review also proved that gating
-the drop term ahead of the register gives the same drops as gating it behind,
-for any input sequence and any reset, with the clock gate taken as the plain
-clock. Finding R23 came from a third review, of the miss flop written at
-publications only. Findings R24 to R29 came from a review of the clock
-balance step after the tree (specification section Clock skew), on the
-tree of run 36. R24, R25, R27 and R29 are fixed in the step, and the tree
-stage then gave run 37's database bit for bit (run 39). R26 and R28 are not
-fixed, because their fixes would change A0's tree.
+framing_errors, reset_alone and status_stream, the last two in one run. Line
+coverage of 99.9%, branch coverage of 99.5% and the last mutant run of sign-
+off, which killed 29 of 30 mutants in its full set and 18 of 20 in its
+control set, were measured before direct_path and long_stall were added. A
+covering run marked planned has not been run yet, which is the case for
+every gate-level simulation and every check on the routed layout. Findings
+R13 to R16 came after the design work, on the specification as it then
+stood. Findings R18 to R22 came from a second review of the respin alone,
+after change a was moved ahead of the ``slot_drop`` register. That review
+also proved that gating the drop term ahead of the register gives the same
+drops as gating it behind, for any input sequence and any reset, with the
+clock gate taken as the plain clock. Finding R23 came from a third review,
+of the miss flop written at publications only. Findings R24 to R29 came from
+a review of the clock balance step after the tree (specification section
+Clock skew), on the tree of run 36. R24, R25, R27 and R29 are fixed in the
+step, and the tree stage then gave run 37's database bit for bit (run 39).
+R26 and R28 are not fixed, because their fixes would change A0's tree.
 
 .. list-table::
    :header-rows: 1

@@ -608,7 +608,11 @@ Pilots and configuration in).
 
 The macro drives ``dout0`` after the falling edge of its clock, which leaves
 the read data half a cycle to reach a flop. Each wrapper captures it in
-``read_data_q``, a flop placed beside the macro with no logic in front of it.
+``read_data_q`` behind the flop's enable mux. A ``dout0`` net that reaches
+further than 40 um gets a buffer beside the pin (``flow/sram_buffers.tcl``),
+so the flops can sit where the placer puts them. On run 40's layout the
+phasor table's flops and those of two delay line macros sit near their
+readers, up to 2.3 ns of wire and buffers from the macro at ss.
 
 .. table:: Half-cycle read budget at ss, 100 C, 1.60 V
 
@@ -624,13 +628,45 @@ the read data half a cycle to reach a flop. Each wrapper captures it in
    ====================================================  ========
 
 The setup and the remainder are approximate. Time is not the binding limit
-here. ``dout0`` may drive only 27.6 fF, which is about 128 um of met3. The capture flops must sit at the macro's pin face.
-The floorplan keeps rows for them at the mouth of each channel. The kit has
-only typical Liberty for the macros. They are timed with a 10% derate, and
-all figures that rest on them are estimates. Their Liberty also gives the
+here. ``dout0`` may drive only 27.6 fF, which is about 128 um of met3, hence
+the pin buffer. The kit has only typical Liberty for the macros. They are
+timed with a 10% derate, and all figures that rest on them are estimates. Their Liberty also gives the
 address, data and mask inputs a 0.04 ns transition limit that no driver in
 the library meets. The constraints set a realistic limit on those pins, and
 sign-off lists them.
+
+The read data must also hold at the capture flop. ``dout0`` keeps the data
+only until some time after the next rising edge of ``clk0``, and that is the
+edge at which ``read_data_q`` takes it. The kit's Liberty gives ``dout0`` no
+arc from the rising edge, so static timing checks this hold against the
+rising edge half a period before the launch, which always passes. The clock
+report (``scripts/clock_report.tcl``) checks the real case for every macro at
+ss and ff on the final extraction. The early arrival at ``clk0``, plus the
+macro's output hold, plus the early delay from ``dout0`` to D must cover the
+capture flop's late clock arrival less the pessimism of their common clock
+path, the flop's library hold and the 50 ps hold uncertainty. A failing line
+fails ``make signoff``.
+
+The kit does not characterize the output hold, and its simulation model marks
+its own figure as arbitrary. The check takes 0.30 ns at every corner. In the
+kit's netlist ``dout0`` comes straight from the sense amplifier's output
+inverter, whose latch is cut off from the bitlines while the sense enable is
+high, so ``dout0`` cannot change before the sense enable starts to fall after
+the rising edge. ``make sram-output-hold`` simulates that delay with ngspice
+on the kit's own control logic and sense amplifier array, without
+parasitics, which only makes it shorter. From ``clk0`` at 50% to the first
+10% fall of the sense enable, with a write in the next cycle as the fastest
+case, it gives:
+
+.. table:: Lower bound of the output hold (ns)
+
+   ==========================  =====  =====  =====
+   Macro                       ff     tt     ss
+   ==========================  =====  =====  =====
+   ``8x1024`` (PH, DL)         0.342  0.558  1.064
+   ``32x256`` (PI, PR)         0.396  0.641  1.181
+   ``32x512`` (HW)             0.401  0.650  1.195
+   ==========================  =====  =====  =====
 
 Access schedules
 ~~~~~~~~~~~~~~~~

@@ -244,6 +244,7 @@ Magic and Netgen, Python 3 with NumPy, and the sky130A PDK in `$PDK_ROOT`
 | `make prove-survivors` | the proofs that mutant survivors 14, 93 and 95 leave every output of their module as the RTL does (SymbiYosys, k-induction), and that each miter catches a real change |
 | `make check-kept`, `check-li1`, `check-reset-x`, `check-scan`, `check-spares`, `clock-report`, `check` | the project's own checks one by one |
 | `make check-floorplan-faults` | the planted faults of the floorplan check and the scan shift simulation (a flop off its chain, a register without scan), each of which must fail its own line in both |
+| `make sram-output-hold` | the output hold of each SRAM macro at ff, bounded from below in ngspice by the time from clk0 to the fall of the sense enable, checked against the output hold that the clock report assumes (`SRAM_HOLD_OPTIONS=--all-corners` adds tt and ss) |
 | `make pictures` | the layout picture of A0 by unit and the picture of A1's changes, in `build/flow/pictures/` |
 | `make cell-counts` | synthesized cells by unit and final cells by kind |
 
