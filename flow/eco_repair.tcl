@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/route.tcl
+source $::env(FLOW_DIR)/guides.tcl
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
@@ -135,6 +136,7 @@ foreach net [signal_nets] {
 }
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+box_guides
 route_details
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
