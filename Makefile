@@ -80,8 +80,8 @@ $(eval $(call content_stamp,place,$(PLACE_SCRIPTS)))
 $(eval $(call content_stamp,cts,flow/cts_prepare.tcl flow/sram_buffers.tcl flow/cts.tcl flow/clock_balance.tcl flow/placement_rules.tcl))
 $(eval $(call content_stamp,grt,flow/route.tcl flow/antenna.tcl))
 $(eval $(call content_stamp,eco,flow/eco_extract.tcl flow/eco_repair.tcl flow/eco_antenna.tcl flow/route.tcl flow/guides.tcl))
-$(eval $(call content_stamp,slew,flow/eco_slew.tcl flow/eco_extract.tcl flow/route.tcl flow/guides.tcl))
-$(eval $(call content_stamp,antenna,flow/eco_antenna_gate.tcl flow/route.tcl flow/guides.tcl))
+$(eval $(call content_stamp,slew,flow/eco_slew.tcl flow/eco_extract.tcl flow/route.tcl))
+$(eval $(call content_stamp,antenna,flow/eco_antenna_gate.tcl flow/route.tcl))
 $(eval $(call content_stamp,final,flow/final_supplies.tcl))
 
 FORCE:

@@ -6,7 +6,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_routed.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/route.tcl
-source $::env(FLOW_DIR)/guides.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
@@ -140,7 +139,6 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_antenna_$round.rpt
-  box_guides
   route_details
 }
 set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]

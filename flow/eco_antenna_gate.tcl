@@ -6,7 +6,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_slew.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/route.tcl
-source $::env(FLOW_DIR)/guides.tcl
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6]
@@ -87,7 +86,6 @@ if {$violations > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_antenna_gate.rpt
-  box_guides
   detailed_route -output_drc $::env(REPORTS_DIR)/5_6_antenna_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_6_antennas.log]

@@ -10,7 +10,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_1_grt.sdc
 source $::env(FLOW_DIR)/route.tcl
-source $::env(FLOW_DIR)/guides.tcl
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
@@ -190,7 +189,6 @@ foreach inst $swapped {
 }
 puts "slew: [llength $swapped] drivers swapped or buffered, [llength $nets] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew.rpt
-box_guides
 route_details
 
 # One diode round on the rerouted wires, as in the ECO stage. On run 16 the first pass of
@@ -256,7 +254,6 @@ if {$violations > 0} {
   }
   puts "slew: [llength $diodes] diodes on [llength $nets] nets"
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_slew_antenna.rpt
-  box_guides
   route_details
   set violations [check_antennas -report_file $::env(REPORTS_DIR)/5_5_slew_antennas.log]
   puts "slew: $violations nets over the antenna ratio at the end"

@@ -2,8 +2,10 @@
 # On run 41 the detailed router stopped in GuideProcessor::genGuides (signal 6, an index out of
 # range) on the guides that the incremental global route gave some of the post-route ECO's 60
 # nets, in the ECO's session and in a fresh one alike, and with those nets' guides removed it
-# went on. Each unrouted signal net therefore gets plain guides in place of the global route's:
-# one gcell on li1 over each pin, and the gcells of the net's pin box on met1 to met4.
+# went on. Each unrouted signal net of that stage therefore gets plain guides in place of the
+# global route's: one gcell on li1 over each pin, and the gcells of the net's pin box on met1 to
+# met4. The antenna and slew rounds keep the global route's guides, because with box guides for
+# their 200 or so nets the router ended its 30 iterations at about 900 violations.
 
 proc gcell_span {lines low_value high_value} {
   set low [lindex $lines 0]
