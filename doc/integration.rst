@@ -21,6 +21,12 @@ the two revisions. Release 1.3 differs from release 1.2 in its clock tree
 Release 1.4 has release 1.3's layouts and new timing models, written
 without the data inputs' driving cell (section Timing models).
 
+Release 1.4's response generator lets status reads at one every nine cycles
+or faster hold a finished solve's response frame back without bound (the
+interface specification, section Where requests meet). The RTL after it
+mends this, and its layout is not yet signed off, so the figures below are
+release 1.4's until it is.
+
 
 West edge
 ---------

@@ -410,3 +410,13 @@ means the stage did not produce the figure.
      - 0
      - 63,343
      - 937,649
+   * - `40 <40_reply_order_first_layout.rst>`__
+     - e7f15d8 (new reply order), flow to b4f9b71, clean clone
+     - final layout and A1 after the ECO stage's RSZ-0074 stop was mended; sign-off 28 passed, failed electrical (10 pins over 0.75 ns at ss), clocks (278 ps at tt) and rtl (no random run moved the flops behind the tied bits); XOR through li1 empty
+     - +0.186
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - 62,092
+     - -

@@ -12,99 +12,98 @@ the frequency response on all 3,780 carriers. It is one flat block in sky130
 
 ## Status
 
-**Release 1.4 is commit 9c46b81**, made by run 39: `make signoff` from a
-clean clone with an empty build folder, which passed both lanes in 2 h 6 min
-(`SIGNOFF PASS channel_estimator: 31 passed` and `SIGNOFF PASS
-channel_estimator-a1: 31 passed`, every own check, the A1 check and its
-planted faults), then `signoff run signoff/channel_estimator.toml --release`
-(SIGNOFF PASS), the views of both revisions, and A1's release sign-off
-(`signoff run signoff/channel_estimator_a1.toml --release`, SIGNOFF PASS, 31
-passed). Every database of both revisions is bit for bit that of runs 37 and
-38, and so are the GDS files apart from their dates.
+**This commit is not signed off.** It changes the response generator's
+reply order, so A0 needs a new layout and A1 a new ECO on it, and no
+`make signoff` has passed on them yet. Run 41 builds A0's layout at this
+commit's flow. Its post-route ECO and antenna rounds have passed, and the
+slew stage, the final stage, A1 and the sign-off have not been run on it.
 
-Release 1.4 differs from release 1.3 (commit 8ad63a5, run 38) in two ways.
-The timing models are now written without the data inputs' driving cell,
-which release 1.3's models counted into their setup and hold figures. Their
-hold figures were up to 0.55 ns too low at ss and 0.17 ns at ff
-(`sample_in_data[6]`), so a chip that took release 1.3's models must time its
-inputs again (integration notes, section Timing models). The clock balance
-step fixes review findings R24, R25, R27 and R29, none of which occurs on
-this tree, and the tree stage gives the same database. Release 1.2 (commit
-7965fe7, run 34) has the older clock tree.
+The last release signed off is **release 1.4, commit 9c46b81** (run 39), in
+which both lanes of `make signoff` passed from a clean clone (`SIGNOFF PASS
+channel_estimator: 31 passed` and `SIGNOFF PASS channel_estimator-a1: 31
+passed`). Its figures are in the table below. Release 1.4 has three faults
+that this commit mends, so it is not the design to hand off:
 
-The clock tree's branches are balanced after the tree is built
-(`flow/clock_balance.tcl`, specification section `Clock skew`). That brought
-the register skew from release 1.2's 0.809 to 0.557 ns at ss and from 0.338
-to 0.197 ns at ff, at the cost of 0.029 ns of hold margin. Both revisions
-sign off with it. A0 has setup +0.298 ns at ss, hold +0.074 ns at ff, IR drop
-0.12% and 0.11%, power 85.6 mW and a die of 4,093,410 um2, and every own
-check passes. A1 has setup +0.298 ns and hold +0.074 ns, no slew pin or
-antenna net over, clean DRC and LVS, the frozen check (li1 included) and the
-parasitics check passed, and the patched RTL matches the layout's netlist.
+- Status reads at one every nine cycles or faster hold a finished solve's
+  response frame back for as long as they come, past the 42,000 cycles that
+  the specification allows (44,052 cycles after the last pilot with 1,000
+  back-to-back reads). Here a read that waits for the end of a copy no longer
+  holds a waiting frame, so a frame waits for one reply at most (35,112
+  cycles in the same case). The directed test `status_stream` fails on
+  release 1.4's RTL and passes here (testbench README).
+- Nothing checks the hold of SRAM read data at its capture flop, since the
+  kit's Liberty gives `dout0` no arc from the rising edge of `clk0`. The
+  clock report now checks it for every macro at ss and ff, against an output
+  hold of 0.30 ns that an ngspice simulation of the kit's own control logic
+  bounds from below (0.342 ns at ff for the fastest macro, `make
+  sram-output-hold`), and a failing line fails `make signoff`
+  (specification, section Read timing). A planted fault, PH0's `clk0` on the
+  clock root, fails the line.
+- The floorplan and scan check cannot fail `make signoff`, and the scan
+  shift simulation does not ask whether every scan flop is on a chain. Both
+  now can, and `make check-floorplan-faults` (in the A0 lane) plants a flop
+  off its chain and a register without scan, each of which fails its line.
 
-The A1 check passes: only spares rewired, 27 spares for change a (18
-`mux2_2`, 8 `sedfxtp_1` and one spare diode) and 10 for change b, used spare
-flops on their A0 clock leaves and scan chains, and the **XOR of A0 and A1
-through li1 is empty** (all 32 layers below mcon equal). Its nine planted
-faults each fail their own line. A1's ECO holds every net that the change
-does not touch while the router runs, returns the touched nets' contacts to
-A0's points, draws a met1 patch inside each moved contact and fills any small
-met1 hole that the patches close (specification section Respin).
-
-The sign-off DRC of both revisions includes the kit's density deck, which
-passed in runs 34 to 39 with no marker. The deck bounds each metal's density
-from above over the whole die, and the kit gives no minimum and no window
-rule, so neither is checked.
+Run 40, the first layout of the new order, found five faults of the flow,
+each mended since (runs/40_reply_order_first_layout.rst): the post-route
+setup repair chased scan enable paths at the functional period until the
+resizer stopped (now repaired with `scan_en` low), the sink slew repair of
+the tree missed gated subtrees (a clock pin at 278 ps at tt), the slew
+stage's 10% margin let 10 pins reach 0.775 ns at ss in sign-off's
+extraction (now 20%, with a copy of a buffer that is already at its
+largest size), the RTL comparison's random runs moved no flop behind the
+tied status bits in 20,000 cycles (now 100,000, as A1 has had since run
+20), and the netlist carried a flop that could never be set (removed from
+the RTL). Run 41 met a crash of the detailed router on the incremental
+global route's guides in the ECO stage, and the ECO stages now route on
+plain box guides (runs/41_reply_order_layout.rst).
 
 What is open, with its cause:
 
-- The register skew left (0.557 ns at ss in the project's clock report,
-  0.581 ns in sign-off's clock figure) is the spread inside the branches: the
-  free registers span 0.45 ns among themselves and the gain solver's 0.29 ns.
-  The hold margin at ff fell from +0.103 to +0.074 ns, because scan hops
-  between branches that the skew used to protect now sit near the repair
-  target. The post-route repair fixes hold to 0.05 ns on placement
-  estimates, not on the extraction.
-- Two findings of the clock balance step's review stay unfixed, because
-  their fixes would change A0's tree (design review R26 and R28, both low).
-  The step moves the furthest branch first, where the move with the largest
-  drop in the weighted squared offsets would take a shared buffer sooner, and
-  the SRAM pin hanging and the leaf slew repair come after the balance.
-- In A1, 32 contacts of the rewired nets stand inside their pins but not at
-  A0's point. They found no room for a met1 patch, mostly where another
-  touched net's new met1 runs past A0's point. The 64 nets whose contacts
-  differ from A0's are listed exceptions of the frozen check (`frozen.except`
-  in `signoff/channel_estimator_a1.toml`), and the XOR through li1 is empty
-  with them. The list follows A0's routing and had to be renewed for the
-  balanced tree (run 36).
+- This commit's A0 and A1 are not signed off (above). The flow fixes of
+  run 40 (slew, clock slew, random cycles) and run 41 (box guides) are not
+  yet seen in a sign-off, and the ECO's box guides are a workaround for a
+  crash of the detailed router whose cause in the guides was not found.
+- The register skew of release 1.4 (0.557 ns at ss) is the spread inside
+  the clock branches; its hold margin at ff was +0.074 ns. The post-route
+  repair fixes hold to 0.05 ns on placement estimates, not on the
+  extraction.
+- Design review findings R26 and R28 on the clock balance step stay unfixed
+  (both low). Their fixes change the tree stage, and this layout's change
+  did not take them in.
+- A1's frozen check lists the nets whose contacts differ from A0's
+  (`frozen.except`), and the list follows A0's routing. The list in
+  `signoff/channel_estimator_a1.toml` is run 39's and must be renewed from
+  the new layout's contact report, which the A1 check compares it with.
 - The mutant check's three survivors (14, 93 and 95) stay reported by the
   sign-off's own proof, which stops undecided on them. The project's proofs
-  on the modules (`make prove-survivors`, testbench README section Proofs on
-  the modules) prove all three equivalent to the RTL by k-induction under
-  stated assumptions. The one about the correlator's spacing of results is
-  proved by `make prove-spacing` with `scan_en` low, so it stands for
+  on the modules (`make prove-survivors`) prove all three equivalent to the
+  RTL by k-induction under stated assumptions; the spacing proof holds for
   functional mode only.
-- The figures that rest on the SRAMs' typical-only model are estimates (see
-  Hand-off). The SRAM macros are black boxes to DRC and LVS.
+- The SRAM output hold that the read data check assumes rests on a
+  simulation without parasitics of part of the macro, not on the kit's
+  characterization, which gives none. The figures that rest on the SRAMs'
+  typical-only model are estimates (see Hand-off). The SRAM macros are black
+  boxes to DRC and LVS.
 
-The case `reset_burst` resets the block during a primed burst of correlation
-results, and runs in the A1 list as well. The test command (`make ci`) passed
-through `.ci/run` at commit 9c46b81 in 6.5 minutes, in a fresh worktree with
-an empty build folder and an empty HOME, beside the flow of run 39.
+The test command (`make ci`) passed through `.ci/run` at commit 612f836 in
+7.4 minutes, in a fresh worktree with an empty build folder and an empty
+HOME.
 
-RTL freeze: the RTL is frozen at commit bbe78b0. The changes since the earlier
-freeze (commit 1715c45) come from review findings R14 and R16. A later RTL
+RTL freeze: the RTL was frozen at commit bbe78b0, and the reply order change
+(commits e7f15d8 and 0f6c461) comes from the failing test above. A later RTL
 change needs a reason from a report, a review finding or a failing test. The
 respin's RTL change is a patch in `eco/` that make applies to a copy.
 
 ## Targets and results
 
-Figures come from run 39, the release run of release 1.4 (layout above): both
+The layout figures come from run 39, the release run of release 1.4: both
 lanes of `make signoff` from a clean clone at commit 9c46b81, the whole
-sign-off of each revision and the project's own checks. Runs 37 and 38 built
-the same databases bit for bit and gave the same verdicts and figures. The
-testbench figures are from the sign-off's bench check. Release 1.2's figures
-(run 34) are given where they differ.
+sign-off of each revision and the project's own checks. That layout has the
+old reply order and predates the read data hold check, so these figures are
+release 1.4's and not this commit's. The testbench figures are from the
+sign-off's bench check on this commit's RTL. Release 1.2's figures (run 34)
+are given where they differ.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -115,7 +114,7 @@ testbench figures are from the sign-off's bench check. Release 1.2's figures
 | slew | 0.75 ns | no pin over the limit | run 39, electrical |
 | body latency | exactly 10,240 cycles | 10,240 | testbench, every run |
 | delays ready | at most 10,240 cycles after body sample 0 | 7,802 | testbench, every run |
-| response | within 42,000 cycles of the last pilot, absent back-pressure | 35,346 at most | run 39, bench |
+| response | within 42,000 cycles of the last pilot, absent back-pressure | 35,346 at most; 35,112 with 1,000 back-to-back status reads (`status_stream`) | sign-off bench check at commit 0f6c461 |
 | size | 63,343 synthesized cells planned; the requirements' about 38,000 instances was an estimate | 63,343 synthesized cells; 106,342 cells in the final layout without fill | run 39, size; final cells by `make cell-counts` on run 37's layout |
 | outline | near 3:2, long edge west; die at most 4,094,000 um2 | core 1,625.18 x 2,469.76 um, die 1,645.42 x 2,487.76 um (ratio 1.52), 4,093,410 um2 | floorplan check and sign-off goals, run 39 |
 | utilization | 45% | 45.1% (937,649 um2 of cells in the final layout; release 1.2: 44.9%) | floorplan check, run 39 |
@@ -124,6 +123,7 @@ testbench figures are from the sign-off's bench check. Release 1.2's figures
 | IR drop | within 3% per rail, each SRAM at 4 mW | VDD 0.12%, VSS 0.11% (estimate, typical SRAM model) | run 39, ir |
 | power | (no limit) | 85.6 mW on the workload (estimate, typical SRAM model) | run 39, power |
 | spares | 2 to 4% of cell area, kit in every 100 um square | 2.68% (386 clusters with a diode each), kit in 270 of 270 squares, every spare oriented as its row | spare check, run 39 |
+| SRAM read data hold | `dout0` held from the `clk0` edge at the capture flops, output hold taken at 0.30 ns | +0.288 ns worst (DL0 at ff) on run 40's layout; not measured on release 1.4's | clock report, run 40 |
 | SRAM clock pins | within 0.5 ns of the register mean | within -0.246 ns at ss (HW), on the final extraction | clock report, run 39 |
 | register skew | (no limit) | 0.557 ns at ss, 0.197 ns at ff (release 1.2: 0.809 and 0.338 ns) | clock report, run 39 |
 | DRC and LVS | clean | no DRC marker, the kit's density deck included, which bounds each metal from above only; LVS clean (SRAMs as black boxes) | run 39, drc and lvs |
@@ -131,8 +131,9 @@ testbench figures are from the sign-off's bench check. Release 1.2's figures
 
 ## Hand-off
 
-Chip integration gets both revisions from release 1.4 (run 39), both
-signed off. `make views` writes A0's views into `build/views/a0/` and
+The last signed-off views are release 1.4's (run 39), of both revisions,
+which carry the reply order fault above. This commit's views follow once its
+layout is signed off, and will have new timing models. `make views` writes A0's views into `build/views/a0/` and
 `make views-a1` writes A1's into `build/views/a1/`. Both were built from the
 release commit and read back in run 39. The models' clock insertion at ss
 spans 4.53 to 5.11 ns, against 4.66 to 5.46 ns in release 1.2, so a chip
