@@ -55,3 +55,24 @@ stopped. The incremental global route's guides had converged in the same
 rounds in runs 36 to 40, so only the post-route ECO's own nets now take box
 guides (commit dbb8a29), and the stage was run again from the routed
 database.
+
+Run again, the ECO stage routed its 60 nets to no violation, the antenna
+rounds ended with 2 nets over the ratio and 240 diodes, as in run 40, and the
+slew stage strengthened or copied 59 drivers (419 pins over its 0.60 ns
+limit in the flow's extraction, the SRAM address and mask pins among them,
+whose Liberty limit is 0.04 ns). The final stage then stopped in its report:
+
+.. code-block:: text
+
+   [WARNING PSM-0039] Unconnected instance wire17946/VPWR at location (330.737um, 478.415um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+   Error: final_report.tcl, 61 PSM-0069
+
+``wire17946`` is a ``sky130_fd_sc_hd__probec_p_8`` on ``net17946``, one of the
+ECO's 60 nets. The ECO stage's resizer gave a wire buffer this cell, which
+shares the buffer's footprint but is on the flow's dont-use list, and its
+supply pin does not meet the row rail. The ECO stage must take the flow's
+dont-use list before it repairs. That is the next change; it was not made or
+run here, because the session ended first. Run 41 therefore has no final
+layout, no A1 and no sign-off, and no figure of this commit's layout is
+claimed.

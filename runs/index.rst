@@ -420,3 +420,13 @@ means the stage did not produce the figure.
      - 0
      - 62,092
      - -
+   * - `41 <41_reply_order_layout.rst>`__
+     - 0f6c461 (new reply order, dead flag removed), flow to dbb8a29, clean clone
+     - routed and through the ECO, antenna and slew stages; the detailed router crashed on the ECO's incremental guides (box guides since); final report stopped on PSM-0069, a dont-use probec_p_8 from the ECO's resizer; no A1, not signed off
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 62,801
+     - -

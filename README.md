@@ -14,9 +14,11 @@ the frequency response on all 3,780 carriers. It is one flat block in sky130
 
 **This commit is not signed off.** It changes the response generator's
 reply order, so A0 needs a new layout and A1 a new ECO on it, and no
-`make signoff` has passed on them yet. Run 41 builds A0's layout at this
-commit's flow. Its post-route ECO and antenna rounds have passed, and the
-slew stage, the final stage, A1 and the sign-off have not been run on it.
+`make signoff` has passed on them yet. Run 41 built A0's layout with this
+commit's flow up to the final stage, which stopped on a supply pin that no
+rail reaches: the post-route ECO's resizer gave a wire buffer the
+`probec_p_8` cell of the flow's dont-use list (runs/41_reply_order_layout.rst).
+A1 and the sign-off were not run on it.
 
 The last release signed off is **release 1.4, commit 9c46b81** (run 39), in
 which both lanes of `make signoff` passed from a clean clone (`SIGNOFF PASS
@@ -60,7 +62,9 @@ plain box guides (runs/41_reply_order_layout.rst).
 
 What is open, with its cause:
 
-- This commit's A0 and A1 are not signed off (above). The flow fixes of
+- This commit's A0 and A1 are not signed off (above). The next change is to
+  give the post-route ECO stage the flow's dont-use list and run the layout
+  again from its routed database. The flow fixes of
   run 40 (slew, clock slew, random cycles) and run 41 (box guides) are not
   yet seen in a sign-off, and the ECO's box guides are a workaround for a
   crash of the detailed router whose cause in the guides was not found.
