@@ -90,9 +90,10 @@ What is open, with its cause:
   typical-only model are estimates (see Hand-off). The SRAM macros are black
   boxes to DRC and LVS.
 
-The test command (`make ci`) passed through `.ci/run` at commit 612f836 in
-7.4 minutes, in a fresh worktree with an empty build folder and an empty
-HOME.
+The test command (`make ci`) passed through `.ci/run` at commit 7c1c4a0 in
+4.9 minutes, in a fresh worktree with an empty build folder and an empty
+HOME. The commits after it change only documents, run records and the
+pending list.
 
 RTL freeze: the RTL was frozen at commit bbe78b0, and the reply order change
 (commits e7f15d8 and 0f6c461) comes from the failing test above. A later RTL
